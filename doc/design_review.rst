@@ -1,0 +1,132 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through it: area and pins against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
+Findings R1 to R11 came from that review. A second review of the fixed plan found S1 to S5. The fixes below are part of
+the specification, and each row names the bench run (``+test=...``), own test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``odu_ready`` registered ahead of the port register, the port loads the next word in the cycle in which
+       the current one is refused and then offers that next word twice. One stall cycle loses a word and repeats
+       another.
+     - high
+     - The raw ``odu_ready`` holds the port register, its registered copy stops the read issue, and a skid buffer
+       takes the words in flight.
+     - ``+test=ready_stall``
+   * - R2
+     - A map loaded only at the next multiframe start reaches a slice up to 298 us after lock. The first frames
+       are rebuilt with the reset map. In a change the two slices of one partition can switch a multiframe apart, and
+       a reset of one side can lose or clear the map.
+     - high
+     - Staged, committed and active copies. One ``map_apply`` while all locked slices are between MFAS 2 and 250, and
+       the switch at the next MFAS 0. Unlocked slices and slices in reset follow the committed copy, which only the
+       configuration reset clears.
+     - ``+test=func600``, ``+test=map_change``, ``+test=reset_lane``, ``+test=reset_ring``
+   * - R3
+     - In FUNC800 the line carries all columns. Fill inserted without consuming the unequipped slot's line byte
+       shifts all later columns, and 760 bytes per frame are left over for one unequipped slot.
+     - high
+     - In FUNC800 each payload column consumes a line byte and the map chooses between it and fill. Only FUNC600
+       skips the unequipped bytes.
+     - ``+test=unequipped800``
+   * - R4
+     - Writers that each synchronize the arm and pick their own target can see the arm either side of one slice's
+       frame start and choose targets 42 and 43. The earlier slice then overflows.
+     - medium
+     - One arm synchronizer and one target register in ``frm_align_ctrl``, two ahead of the most advanced
+       ``wr_mfas``.
+     - ``+test=skew``
+   * - R5
+     - In FUNC600 with slots 15 to 19 unequipped and the decoder at 3 valid words in 4, the window peaks above 32
+       bytes every 20 cycles. A 32-byte window overflows, and throughput would depend on ``SRC_WINDOW``.
+     - medium
+     - A line word FIFO of 32 bytes in front of the window absorbs the cadence. Any window from 32 to 64 bytes
+       then gives the same throughput.
+     - ``tests/expander_tb.sv``
+   * - R6
+     - A ring reset alone returns ``rate_sel`` to its default. The five muxes switch one or two cycles apart under
+       traffic, and the partition-to-buffer paths run between unrelated clocks.
+     - high
+     - A ring reset alone clears only the ring transport. The configuration resets only with ``rst_ring_n`` and
+       ``rst_lane_n`` low together.
+     - ``+test=reset_ring``
+   * - R7
+     - After a core reset alone the synchronized align flags are still high and the read pointer restarts at 0, so
+       the slices are read 64 words apart. After a lane reset alone a write pointer jumps to 0 in one step, a
+       multi-bit Gray change, and stale words are read.
+     - high
+     - Arm is a core level cleared by ``rst_core_n``. Writers drop their flags while it is low, the release waits
+       until all flags have been seen low, and the words behind the port register are dropped when the AND falls.
+       The read pointer is cleared only at arm rise, and the writers hold theirs at 0 while the arm is low.
+     - ``+test=reset_core``, ``+test=reset_lane``, ``+test=reset_all``
+   * - R8
+     - CK_LF's phases are 444.4 ps. An AND-OR mux output alone skews them by about 4 ps at SS, leaving a 440.4 ps
+       low phase.
+     - medium
+     - Matched inverter pairs on both clock branches and a NAND-NAND output. The 444 ps limit is not eased.
+     - minimum pulse width at the mux outputs (STA, SS and FF), rate-switch test
+   * - R9
+     - At FF a partition flop reaches a macro data pin 56 ps after its clock, against 55 ps of macro hold, 8 ps of
+       uncertainty and about 25 ps of OCV between two trees. Slack is about -32 ps with matched trees, and planned
+       skew would use two thirds of the 100 ps budget.
+     - high
+     - Hold cells on the macro inputs in the channel, about 85 ps at FF on each write data bit, counted in the
+       top's cells.
+     - FF hold at the top and flat timing
+   * - R10
+     - With a separate rotate stage and a gap of 3 idle cycles, a byte reaches the buffer 13 cycles after the line
+       port.
+     - medium
+     - Rotation folded into the expander's select, compare and hysteresis in one stage, and the largest decoder gap
+       stated in the cadence rule.
+     - ``tests/latency_tb.sv``
+   * - R11
+     - A lean count of the plan's top (output stages, 64 x 2 flag arrays, port buffers, hold cells, one tie cell per
+       mask pin) reaches about 16,000 cells before repair.
+     - medium
+     - Frame and multiframe starts from a read word counter, and one tie cell per macro's mask bus. The planned size
+       is corrected if the design is still off it.
+     - cell count at first synthesis
+   * - S1
+     - A slice that loses lock after the release leaves the arm and its flag high. When it locks again its words
+       resume at the old write address and are read as if nothing was missing, shifted against the other seven.
+     - high
+     - Arm falls on any synchronized ``wr_lock`` low, and the slices are released anew.
+     - ``+test=frame_loss``
+   * - S2
+     - An overflow only sets a status bit. The writer overwrites unread words while the reads go on, and the ODU gets
+       a broken slice with ``odu_valid`` high.
+     - high
+     - A write that would pass the read pointer is not made, the overflow drops the arm, and the release is made
+       anew once all flags and overflows are low.
+     - ``+test=ready_stall``
+   * - S3
+     - The plan limited bursts only in FUNC600. A FUNC800 decoder may present a word in each cycle, written at
+       1.125 words/ns against reads at 1 word/ns, and the leading buffer overflows after about 80 such cycles.
+     - high
+     - At most 3 valid words in any 4 cycles at both rates, which keeps the peak write rate at 0.844 words/ns.
+     - ``+test=cadence``
+   * - S4
+     - A slice out of lock loads the staged map at once. A map staged for a later change goes live early in that
+       slice, and a staged map caught in the middle of a ring write can be loaded with a mix of old and new bits.
+     - medium
+     - A committed copy in the lane domain, loaded only on ``map_apply``. Unlocked slices follow the committed copy.
+     - ``+test=map_change``, ``+test=frame_loss``
+   * - S5
+     - Dropping the words in flight when the AND of the flags falls also drops the word in the port register, so
+       ``odu_valid`` falls on a word that was offered and not taken, which breaks valid/ready.
+     - high
+     - The offered word and its flags stay until accepted, only the words behind the port register are dropped, and
+       only ``rst_core_n`` withdraws ``odu_valid``.
+     - ``+test=ready_stall``, ``+test=frame_loss``

@@ -1,0 +1,153 @@
+=========
+Test plan
+=========
+
+We verify the block against the specification and the interface document at three levels. A Python reference model
+(``model/``) implements the frame format, the slice pipeline and the release order, and generates the committed test
+cases in ``tests/cases/``. The self-checking top-level testbench ``tb/frm_tb.sv`` drives all four partitions through
+``frm_top`` and compares each ODU word with the model. Two unit tests drive cases that the top cannot set up
+directly, and our own scripts cover the targets that the ``signoff`` command does not measure.
+
+The partitions are tested where they stand in the top's bench. Sign-off runs ``signoff/frm_lane.toml`` first and then
+``signoff/frm_top.toml``. A target that is not met yet stands in ``signoff/pending`` with its figure, and the run
+records in ``runs/`` say what was run and what failed.
+
+
+Bench runs
+==========
+
+Each run is a plusarg of ``tb/frm_tb.sv``. All twelve together stay under 40 s in Verilator. Every run checks each ODU
+word once, in order, against the model, and ends with BENCH PASS only if nothing failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - run
+     - what it shows
+     - covers
+   * - ``+test=workload``
+     - FUNC800 with full maps and sustained traffic at the mean rate. Prints ``FIGURE odu_gbps`` (842 expected) and
+       gives the activity for power.
+     - throughput
+   * - ``+test=func600``
+     - FUNC600 with a 120-slot map written and applied before traffic. Every frame from the first locked one is
+       rebuilt with that map.
+     - R2
+   * - ``+test=unequipped800``
+     - FUNC800 with unequipped slots. Fill in their columns, and all other columns in place.
+     - R3
+   * - ``+test=frame_loss``
+     - One slice loses frame and recovers. Arm falls, the offered word stays until taken, and the slices are released
+       anew. A loss before the target frame also forces a new release.
+     - S1, S4, S5
+   * - ``+test=skew``
+     - Inter-slice skew up to 57 ns with the arm at every phase of the frame. One target for all slices, and the
+       slices aligned at the port.
+     - R4
+   * - ``+test=ready_stall``
+     - ``odu_ready`` random and in single-cycle drops, with stalls up to the 8-cycle limit. No word is lost
+       or repeated. Then one long stall that overflows: OVERFLOW set, arm falls, and a new common release follows.
+     - R1, S2, S5
+   * - ``+test=map_change``
+     - A live map change switches all eight slices at one MFAS 0. A map write while the apply is pending comes back
+       with error and changes nothing.
+     - R2, S4
+   * - ``+test=reset_lane``
+     - ``rst_lane_n`` alone at its minimum length in mid-traffic, with a line word in the first cycle after it ends.
+       Effects as specified, maps kept, new release.
+     - R2, R7
+   * - ``+test=reset_core``
+     - ``rst_core_n`` alone at its minimum length in mid-traffic. ``odu_valid`` withdrawn, new release, and
+       ``odu_ready`` toggled in the first cycle after the reset ends.
+     - R7
+   * - ``+test=reset_ring``
+     - ``rst_ring_n`` alone at its minimum length in mid-traffic, with a packet in the first cycle in which the ring
+       takes one. Traffic and lock go on, and the configuration is kept.
+     - R2, R6
+   * - ``+test=reset_all``
+     - All three resets together at the 45 ns minimum from a random start. Configuration back to its reset values,
+       bring-up and release again.
+     - R7
+   * - ``+test=cadence``
+     - Bursts of 3 valid words in 4 with 57 ns of skew in FUNC800, and the worst FUNC600 cadence. No overflow and no
+       error bit.
+     - S3
+
+The reset runs move the start of the reset over the cycles of a crossing in progress, such as the apply handshake
+and the release.
+
+
+Unit tests
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 58 18
+
+   * - test
+     - what it shows
+     - covers
+   * - ``tests/expander_tb.sv``
+     - Expander and FIFO at ``SRC_WINDOW`` 32, 48 and 64, with the worst FUNC600 map (slots 15 to 19 unequipped) at
+       all four phases of the 3-in-4 cadence. Output equal to the model's, no overflow, same throughput at each
+       window.
+     - R5
+   * - ``tests/latency_tb.sv``
+     - Worst cadence and byte offset. At most 12 lane edges from capture to buffer write, and at most 5 core edges
+       from macro read to port register.
+     - R10
+
+
+Own scripts
+===========
+
+These cover the targets that ``signoff`` does not measure. Each is run once on a bad input to see it fail, and a
+script that cannot run counts as a failure. None of them is written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - script
+     - what it checks
+     - status
+   * - scan shift simulation
+     - A pattern through every chain, 4 per partition and 20 at the top, in SCAN_SHIFT on the netlist.
+     - not yet written
+   * - four-state reset simulation
+     - Icarus from unknown state. No control output is unknown after reset, the lane clock muxes included.
+     - not yet written
+   * - rate-switch test
+     - Eight switches each way on the netlist with delays, traffic stopped. No mux output pulse under 444 ps, and
+       frame lock found again after each switch.
+     - not yet written
+   * - flat timing
+     - Both levels linked flat with their parasitics. Partition-to-macro setup at SS and hold at FF, in both modes.
+       Covers R9.
+     - not yet written
+   * - skew, insertion and pulse width
+     - Lane clock insertion below 600 ps, skew within 100 ps over all five mux outputs and 80 ps within a partition,
+       and minimum pulse width on both phases at the mux outputs at SS and FF. Covers R8.
+     - not yet written
+   * - utilization and channels
+     - Partition utilization 54 % and top channels no wider than 12 um.
+     - not yet written
+   * - SLVT share
+     - SLVT at most 28 % of the cells at each level.
+     - not yet written
+   * - IR split
+     - Static IR drop within 1 % in each partition and 2 % at the top.
+     - not yet written
+
+The cell count at the first synthesis, which covers R11, is taken from the synthesis report and kept in its run
+record.
+
+
+Sign-off
+========
+
+``signoff`` judges the rest for each level: the bench on RTL and netlists, coverage and mutants, equivalence,
+clock-domain crossings, setup and hold in every mode at the slow and fast corners with 5 % OCV, port budgets, skew at
+the port registers, slew, capacitance and fanout, the layout, the power grid and static IR drop, DRC and LVS. CI runs
+``signoff run --only lock,design,bench`` and ``signoff run --early`` on each level.
