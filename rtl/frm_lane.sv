@@ -1,6 +1,6 @@
 // Lane partition holding two slice pipelines, its ring node and its lane clock mux
 module frm_lane #(
-  parameter int SRC_WINDOW = 48
+  parameter int SRC_WINDOW = 32
 ) (
   input  logic         ck_lf,
   input  logic         ck_ls,
