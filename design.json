@@ -59,7 +59,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/frm_model.py",
+  "model": "model/*.py",
   "macros": ["fakeregfile_64x64", "frm_lane"],
   "platform": "asap7",
   "flow": {

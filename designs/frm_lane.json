@@ -84,7 +84,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/frm_model.py",
+  "model": "model/*.py",
   "macros": [],
   "platform": "asap7",
   "flow": {
