@@ -2,7 +2,10 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: ci test docs unit bench-lane bench-top mutants-lane mutants-top early-lane early-top signoff
+include flow/flow.mk
+
+.PHONY: ci test docs unit bench-lane bench-top mutants-lane mutants-top early-lane early-top synth-top floorplan-check \
+	floorplan-check-bad
 
 # CI
 ci:
@@ -27,3 +30,19 @@ mutants-lane:
 
 mutants-top:
 	$(SIGNOFF) run signoff/frm_top.toml --only mutants -j $(THREADS) --out build/signoff/ci_top_mutants
+
+# EARLY CHECKS ON THE PLACED LANE AND THE SYNTHESIZED TOP
+early-lane: build/frm_lane/3_place.odb
+	$(SIGNOFF) run signoff/frm_lane.toml --early build/frm_lane/3_place.odb -j $(THREADS) --out build/signoff/ci_lane_early
+
+synth-top: build/frm_top/1_synth.v
+
+early-top: build/frm_top/1_synth.v
+	$(SIGNOFF) run signoff/frm_top.toml --early build/frm_top/1_synth.v -j $(THREADS) --out build/signoff/ci_top_early
+
+# FLOORPLAN AND SCAN TARGETS
+floorplan-check: build/frm_lane/3_place.odb build/frm_top/3_place.odb
+	python3 scripts/floorplan_check.py --pending signoff/pending frm_lane build/frm_lane/3_place.odb
+	python3 scripts/floorplan_check.py --pending signoff/pending frm_top build/frm_top/3_place.odb
+
+floorplan-check-bad: flow-test-floorplan-check

@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+export THREADS=${THREADS:-4}
 logs=build/ci
 mkdir -p "$logs"
 rm -f "$logs"/*.result

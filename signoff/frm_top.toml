@@ -27,10 +27,42 @@ model = ["rtl/fakeregfile_64x64.sv"]
 name = "frm_lane"
 lef = "build/frm_lane/views/frm_lane.lef"
 gds = "build/frm_lane/6_final.gds"
-lib = { slow = "build/frm_lane/views/frm_lane_SS.lib", typical = "build/frm_lane/views/frm_lane_TT.lib", fast = "build/frm_lane/views/frm_lane_FF.lib" }
+lib = { slow = "build/frm_lane/views/frm_lane_slow.lib", typical = "build/frm_lane/views/frm_lane_typical.lib", fast = "build/frm_lane/views/frm_lane_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched by the flow after placement; the RTL declares the ports with outputs tied low"
+
+# SCAN_SHIFT LINE CLOCKS
+# The line clocks still clock the lane clock muxes' enable flops in shift mode.
+[[timing.clock]]
+name = "CK_LF"
+modes = ["SCAN_SHIFT"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.0267]
+
+[[timing.clock]]
+name = "CK_LS"
+modes = ["SCAN_SHIFT"]
+period_ns = 1.1111
+uncertainty_ns = [0.008, 0.0333]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "*"
+modes = ["SCAN_SHIFT"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["FUNC800", "FUNC600"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

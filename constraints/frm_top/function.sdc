@@ -1,0 +1,40 @@
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+source /opt/signoff/sdc.tcl
+
+# LINE BUS
+# The FEC decoder's last stage and the route across the die take 65% of the lane period.
+set line_ports [get_ports {line_data[*] line_valid[*] line_fs[*]}]
+set line_arrival [at_mean_arrival $lane_clock]
+set_input_delay {*}$line_arrival -max [expr {0.65 * $lane_period}] $line_ports
+set_input_delay {*}$line_arrival -min 0 $line_ports
+
+# ODU PORT
+set odu_outputs [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*]}]
+set odu_arrival [at_mean_arrival CK_CORE]
+set_output_delay {*}$odu_arrival -max 450 $odu_outputs
+set_output_delay {*}$odu_arrival -min 0 $odu_outputs
+set_input_delay {*}$odu_arrival -max 450 [get_ports odu_ready]
+set_input_delay {*}$odu_arrival -min 0 [get_ports odu_ready]
+
+# RING
+set ring_arrival [at_mean_arrival CK_RING]
+set_input_delay {*}$ring_arrival -max 2500 [get_ports {ring_in_data[*] ring_in_sop}]
+set_input_delay {*}$ring_arrival -min 0 [get_ports {ring_in_data[*] ring_in_sop}]
+set_output_delay {*}$ring_arrival -max 2500 [get_ports {ring_out_data[*] ring_out_sop}]
+set_output_delay {*}$ring_arrival -min 0 [get_ports {ring_out_data[*] ring_out_sop}]
+
+# SCAN PORTS
+# In function the chains stand still, yet the ports keep half a lane cycle outside like other control inputs.
+set scan_ports_arrival [at_mean_arrival $lane_clock]
+set_input_delay {*}$scan_ports_arrival -max [expr {0.5 * $lane_period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_ports_arrival -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_ports_arrival -max [expr {0.5 * $lane_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_ports_arrival -min 0 [get_ports {scan_out[*]}]
+
+# ASYNCHRONOUS INPUTS
+# The resets enter only reset synchronizers, here and in the partitions; their wire is bounded to one lane cycle.
+set async_ports [get_ports {rst_lane_n rst_core_n rst_ring_n}]
+set_max_delay -ignore_clock_latency $lane_period -from $async_ports ;# asynchronous pins, bounded for the synchronizers
+set_false_path -hold -from $async_ports ;# asynchronous pins have no hold relation

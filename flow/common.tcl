@@ -1,0 +1,117 @@
+set level $::env(LEVEL)
+set build build/$level
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/$level/setup.tcl
+
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# LIBRARIES
+# The slow corner is first, so units and the default corner are the SS ones.
+set vt_tags [lmap vt $vt_list {string map {VT ""} $vt}]
+
+proc liberty_files {corner} {
+  global platform vt_tags
+  set dir $platform/lib/NLDM
+  set files {}
+  foreach tag [lmap vt $vt_tags {expr {$vt eq "SL" ? "SLVT" : "${vt}VT"}}] {
+    lappend files {*}[glob $dir/asap7sc7p5t_AO_${tag}_${corner}_nldm_211120.lib.gz \
+      $dir/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz \
+      $dir/asap7sc7p5t_OA_${tag}_${corner}_nldm_211120.lib.gz \
+      $dir/asap7sc7p5t_SIMPLE_${tag}_${corner}_nldm_211120.lib.gz \
+      $dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib]
+  }
+  return $files
+}
+
+proc read_libraries {{corners {slow fast}}} {
+  global platform
+  set kit_corner [dict create slow SS fast FF typical TT]
+  source $platform/liberty_suppressions.tcl
+  # The FF SIMPLE library lacks a few arcs of the other corners; OpenSTA notes each one.
+  suppress_message STA 1111
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [liberty_files [dict get $kit_corner $corner]] {
+      read_liberty -corner $corner $file
+    }
+    foreach file [macro_liberty $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc read_physical {} {
+  global platform vt_tags
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach tag $vt_tags {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach file [macro_lefs] {
+    read_lef $file
+  }
+}
+
+proc set_parasitic_estimates {} {
+  global platform
+  source $platform/setRC.tcl
+  # Clock nets run on M5 and above, so estimate them with M5 rather than the platform's 51 ohm/um average.
+  set_wire_rc -clock -layer M5
+}
+
+# STAGES
+proc load_stage {name} {
+  global build
+  read_physical
+  read_libraries
+  read_db $build/$name.odb
+  set_parasitic_estimates
+  set_routing_limits
+  apply_dont_use
+}
+
+proc save_stage {name} {
+  global build
+  global_connect
+  write_db $build/$name.odb.tmp
+  file rename -force $build/$name.odb.tmp $build/$name.odb
+}
+
+proc apply_dont_use {} {
+  global dont_use_cells
+  set_dont_use [get_lib_cells $dont_use_cells]
+}
+
+# One SDC per session; the flow times every mode in turn.
+proc read_mode {mode} {
+  global level
+  read_sdc constraints/$level/$mode.sdc
+}
+
+# The stages read the main mode with scan_en and test_mode left free, so that repair buffers
+# their nets and sees the shift paths too.
+proc read_flow_constraints {} {
+  global main_mode
+  read_mode $main_mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+# Total area of the standard cells in the block, in square microns.
+proc cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc stage_log {text} {
+  puts "\[FLOW\] $text"
+}
+
+proc set_routing_limits {} {
+  global top_signal_layer place_layer_adjustment
+  set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+  set_global_routing_layer_adjustment M2-$top_signal_layer $place_layer_adjustment
+}

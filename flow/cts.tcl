@@ -1,0 +1,23 @@
+source flow/common.tcl
+load_stage 3_place
+read_flow_constraints
+
+# CLOCK TREE
+source flow/$level/clock.tcl
+estimate_parasitics -placement
+detailed_placement
+
+# TIMING REPAIR
+# Port budgets follow the built tree, so the constraints are read again with propagated clocks.
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+save_stage 4_cts

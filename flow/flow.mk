@@ -1,0 +1,174 @@
+FLOW_THREADS ?= 8
+OPENROAD ?= openroad
+YOSYS ?= yosys
+FLOW_MODES := FUNC800 FUNC600 SCAN_SHIFT
+LANE_VIEW_STAGE ?= 3_place
+
+.PHONY: flow-lane flow-top flow-ci flow-early-inputs flow-lane-views flow-lane-hier flow-images flow-reports-place \
+	flow-check-floorplan flow-test-floorplan-check flow-runs-place
+.SECONDEXPANSION:
+.SECONDARY:
+FORCE:
+
+# SOURCES
+# A level reads the RTL that its design file lists; before the lists existed every rtl/*.sv but the macro model served.
+flow_rtl = $(if $(wildcard $(1)),$(shell jq -r '.files[]' $(1)),$(filter-out rtl/fakeregfile_64x64.sv,$(wildcard rtl/*.sv)))
+FLOW_JSON_frm_lane := designs/frm_lane.json
+FLOW_JSON_frm_top := design.json
+FLOW_RTL_frm_lane = $(call flow_rtl,$(FLOW_JSON_frm_lane))
+FLOW_RTL_frm_top = $(call flow_rtl,$(FLOW_JSON_frm_top))
+FLOW_LIB := flow/common.tcl flow/pins.tcl flow/scan.tcl
+FLOW_SDC_frm_lane = $(wildcard constraints/frm_lane/*.sdc)
+FLOW_SDC_frm_top = $(wildcard constraints/frm_top/*.sdc)
+FLOW_VIEWS_frm_lane :=
+FLOW_VIEWS_frm_top = build/frm_lane/views/views.stamp
+
+# CONTENT STAMPS
+# A stamp lists the hashes of a stage's inputs and is rewritten only when they change, so a stage
+# reruns on a change of content and never on a date alone.
+define flow_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+define flow_run
+	@mkdir -p build/$*/logs
+	@echo "flow: $* $(1)"
+	@start=$$(date +%s); \
+	if ! LEVEL=$* FLOW_THREADS=$(FLOW_THREADS) $(2) > build/$*/logs/$(1).log 2>&1; then \
+		tail -n 30 build/$*/logs/$(1).log; echo "flow: $* $(1) failed, see build/$*/logs/$(1).log"; exit 1; fi; \
+	echo "flow: $* $(1) done in $$(( $$(date +%s) - start )) s" | tee -a build/$*/logs/times.txt
+endef
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# STAGES
+build/%/1_synth.stamp: $$(FLOW_RTL_$$*) $$(wildcard $$(FLOW_JSON_$$*)) flow/synth.tcl flow/%/setup.tcl FORCE
+	$(flow_stamp)
+build/%/1_synth.v: build/%/1_synth.stamp
+	$(call flow_run,1_synth,SYNTH_OUT=build/$*/1_synth $(YOSYS) -c flow/synth.tcl)
+
+build/%/2_floorplan.stamp: build/%/1_synth.v $(FLOW_LIB) flow/floorplan.tcl flow/%/setup.tcl flow/%/floorplan.tcl \
+		flow/%/pdn.tcl $$(FLOW_VIEWS_$$*) FORCE
+	$(flow_stamp)
+build/%/2_floorplan.odb: build/%/2_floorplan.stamp
+	$(call flow_run,2_floorplan,$(OPENROAD_RUN) flow/floorplan.tcl)
+
+build/%/3_1_global_place.stamp: build/%/2_floorplan.odb $(FLOW_LIB) flow/global_place.tcl flow/%/setup.tcl \
+		$$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE
+	$(flow_stamp)
+build/%/3_1_global_place.odb: build/%/3_1_global_place.stamp
+	$(call flow_run,3_1_global_place,$(OPENROAD_RUN) flow/global_place.tcl)
+
+build/%/3_place.stamp: build/%/3_1_global_place.odb $(FLOW_LIB) flow/place.tcl flow/%/setup.tcl \
+		$$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE
+	$(flow_stamp)
+build/%/3_place.odb: build/%/3_place.stamp
+	$(call flow_run,3_place,$(OPENROAD_RUN) flow/place.tcl)
+
+build/%/4_cts.stamp: build/%/3_place.odb $(FLOW_LIB) flow/cts.tcl flow/%/setup.tcl flow/%/clock.tcl \
+		$$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE
+	$(flow_stamp)
+build/%/4_cts.odb: build/%/4_cts.stamp
+	$(call flow_run,4_cts,$(OPENROAD_RUN) flow/cts.tcl)
+
+build/%/5_route.stamp: build/%/4_cts.odb $(FLOW_LIB) flow/route.tcl flow/%/setup.tcl $$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE
+	$(flow_stamp)
+build/%/5_route.odb: build/%/5_route.stamp
+	$(call flow_run,5_route,$(OPENROAD_RUN) flow/route.tcl)
+
+build/%/6_final.stamp: build/%/5_route.odb $(FLOW_LIB) flow/finish.tcl flow/%/setup.tcl FORCE
+	$(flow_stamp)
+build/%/6_final.odb: build/%/6_final.stamp
+	$(call flow_run,6_final,$(OPENROAD_RUN) flow/finish.tcl)
+
+# GDS
+# KLayout streams the final DEF with the kit's cell layouts. Its technology file lists the LEFs by
+# absolute path, since relative ones count from the DEF's folder and lose the vias unseen.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_GDS_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOW_GDS_LEFS_frm_top = $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef $(abspath build/frm_lane/views/frm_lane.lef)
+FLOW_GDS_FILES = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_GDS_FILES_frm_top = $(abspath build/frm_lane/6_final.gds)
+
+build/%/6_final.gds: build/%/6_final.odb
+	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(FLOW_GDS_LEFS) $(FLOW_GDS_LEFS_$*),<lef-files>$(lef)</lef-files>)|' \
+		$(FLOW_PLATFORM)/KLayout/asap7.lyt > build/$*/klayout.lyt
+	@echo "flow: $* gds"
+	@GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/6_final.def \
+		-rd in_files="$(FLOW_GDS_FILES) $(FLOW_GDS_FILES_$*)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+		-rd tech_file=build/$*/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > build/$*/logs/6_gds.log 2>&1 \
+		|| { tail -n 20 build/$*/logs/6_gds.log; exit 1; }
+
+# LANE VIEWS FOR THE TOP
+# One session per corner, so that each view keeps its own corner's clock-to-output.
+build/frm_lane/views/views.stamp: build/frm_lane/$(LANE_VIEW_STAGE).odb flow/abstract.tcl $(FLOW_LIB) $(FLOW_SDC_frm_lane)
+	@mkdir -p build/frm_lane/logs build/frm_lane/views
+	@for corner in slow fast typical; do echo "flow: frm_lane views $$corner"; \
+		LEVEL=frm_lane STAGE=$(LANE_VIEW_STAGE) CORNER=$$corner FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) flow/abstract.tcl \
+			> build/frm_lane/logs/views_$$corner.log 2>&1 || { tail -n 30 build/frm_lane/logs/views_$$corner.log; exit 1; }; done
+	@sha256sum build/frm_lane/views/frm_lane.lef build/frm_lane/views/frm_lane_*.lib > $@
+
+# REPORTS
+# One target stands for the three modes' reports, which one recipe writes.
+build/%/reports/3_place_FUNC800.txt: build/%/3_place.odb flow/timing.tcl $$(FLOW_SDC_$$*)
+	@mkdir -p build/$*/reports
+	@for mode in $(FLOW_MODES); do \
+		LEVEL=$* STAGE=3_place MODE=$$mode $(OPENROAD_RUN) flow/timing.tcl > build/$*/logs/timing_3_place_$$mode.log 2>&1 \
+			|| { tail -n 30 build/$*/logs/timing_3_place_$$mode.log; exit 1; }; done
+
+# Cell count per unit, from a synthesis that keeps the hierarchy (report only).
+flow-lane-hier: $(FLOW_RTL_frm_lane) flow/synth.tcl flow/frm_lane/setup.tcl
+	@mkdir -p build/frm_lane/hier build/frm_lane/logs
+	LEVEL=frm_lane SYNTH_HIERARCHICAL=1 SYNTH_OUT=build/frm_lane/hier/synth $(YOSYS) -c flow/synth.tcl \
+		> build/frm_lane/logs/synth_hier.log 2>&1 || { tail -n 30 build/frm_lane/logs/synth_hier.log; exit 1; }
+	@sed -n '/design hierarchy/,$$p' build/frm_lane/hier/synth.hierarchy.txt | head -n 60
+
+# TARGETS
+flow-lane: build/frm_lane/6_final.gds
+flow-top: build/frm_top/6_final.gds
+flow-lane-views: $(FLOW_VIEWS_frm_top)
+flow-reports-place: build/frm_lane/reports/3_place_FUNC800.txt build/frm_top/reports/3_place_FUNC800.txt
+
+# The early sign-off inputs: the placed lane and the top's netlist.
+flow-early-inputs: build/frm_lane/3_place.odb build/frm_top/1_synth.v
+
+# CI: the lane through global placement, which fails on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply in any mode.
+flow-ci: build/frm_lane/3_1_global_place.odb
+	@for mode in $(FLOW_MODES); do \
+		LEVEL=frm_lane STAGE=3_1_global_place MODE=$$mode $(OPENROAD_RUN) flow/checks.tcl \
+			> build/frm_lane/logs/checks_$$mode.log 2>&1; status=$$?; \
+		grep -h "FLOW CHECK" build/frm_lane/logs/checks_$$mode.log; \
+		[ $$status -eq 0 ] || exit 1; done
+
+# FLOORPLAN AND SCAN TARGETS
+# The check runs on each placed level; its own test feeds it a bad layout and wants every planted miss reported.
+flow-check-floorplan: build/frm_lane/3_place.odb build/frm_top/3_place.odb
+	python3 scripts/floorplan_check.py frm_lane build/frm_lane/3_place.odb
+	python3 scripts/floorplan_check.py frm_top build/frm_top/3_place.odb
+
+flow-test-floorplan-check:
+	@mkdir -p build/tests
+	@if python3 scripts/floorplan_check.py frm_lane tests/cases/floorplan/bad_lane.def > build/tests/floorplan_bad.log 2>&1; then \
+		cat build/tests/floorplan_bad.log; echo "floorplan check passed a bad layout"; exit 1; fi
+	@for item in utilization pin_sides bit_order/line_data clock_pins scan_chains signal_layers supply_pins; do \
+		grep -q "^FAIL $$item:" build/tests/floorplan_bad.log || { cat build/tests/floorplan_bad.log; echo "floorplan check missed $$item"; exit 1; }; done
+	@echo "floorplan check test: the bad layout failed on every planted item"
+
+# PLACEMENT RECORD
+# Pictures and short excerpts of the placed levels for runs/.
+runs/%_place.png: build/%/3_place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$* STAGE=3_place IMAGE=$@ $(OPENROAD_RUN) flow/image.tcl > build/$*/logs/image.log 2>&1
+
+runs/%_place_timing.txt: build/%/reports/3_place_FUNC800.txt flow/flow.mk
+	@{ echo "Generated by make flow-runs-place (flow/flow.mk) from build/$*/reports/3_place_<mode>_brief.txt."; \
+	for mode in $(FLOW_MODES); do echo; cat build/$*/reports/3_place_$${mode}_brief.txt; done; } > $@
+
+runs/%_place_floorplan.txt: build/%/3_place.odb scripts/floorplan_check.py flow/%/setup.tcl
+	@{ echo "Generated by make flow-runs-place (flow/flow.mk) with scripts/floorplan_check.py."; \
+	python3 scripts/floorplan_check.py $* build/$*/3_place.odb || true; } > $@
+
+flow-runs-place: $(foreach level,frm_lane frm_top,runs/$(level)_place.png runs/$(level)_place_timing.txt runs/$(level)_place_floorplan.txt)
+flow-images: runs/frm_lane_place.png runs/frm_top_place.png

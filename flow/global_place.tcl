@@ -1,0 +1,13 @@
+source flow/common.tcl
+load_stage 2_floorplan
+read_flow_constraints
+
+# PORT BUFFERS
+# Every port but the clocks gets a buffer of its own.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# GLOBAL PLACEMENT
+global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_design_area
+save_stage 3_1_global_place
