@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed before any design work by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
-Findings R1 to R11 came from that review. A second review of the fixed plan found S1 to S5. The fixes below are part of
-the specification, and each row names the bench run (``+test=...``), own test or run that covers it.
+Findings R1 to R11 came from that review, and a second review of the fixed plan found S1 to S5. Their fixes are part
+of the specification. Later design work found D1 to D3. D3 is fixed, and D1 and D2 are still open. Each row names the bench run
+(``+test=...``, run bench-rtl-1), unit test (run unit-1), script or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +22,8 @@ the specification, and each row names the bench run (``+test=...``), own test or
        the current one is refused and then offers that next word twice. One stall cycle loses a word and repeats
        another.
      - high
-     - The raw ``odu_ready`` holds the port register, its registered copy stops the read issue, and a skid buffer
-       takes the words in flight.
+     - The raw ``odu_ready`` holds the port register and its registered copy stops the read issue. The skid buffer
+       and the macro output register, which holds between reads, take the two words in flight.
      - ``+test=ready_stall``
    * - R2
      - A map loaded only at the next multiframe start reaches a slice up to 298 us after lock. The first frames
@@ -30,8 +31,8 @@ the specification, and each row names the bench run (``+test=...``), own test or
        a reset of one side can lose or clear the map.
      - high
      - Staged, committed and active copies. One ``map_apply`` while all locked slices are between MFAS 2 and 250, and
-       the switch at the next MFAS 0. Unlocked slices and slices in reset follow the committed copy, which only the
-       configuration reset clears.
+       the switch at the next MFAS 0. Idle slices and slices in reset follow the committed copy, and running slices
+       without lock load it at each frame start. Only the configuration reset clears it. D2 remains.
      - ``+test=func600``, ``+test=map_change``, ``+test=reset_lane``, ``+test=reset_ring``
    * - R3
      - In FUNC800 the line carries all columns. Fill inserted without consuming the unequipped slot's line byte
@@ -44,16 +45,15 @@ the specification, and each row names the bench run (``+test=...``), own test or
      - Writers that each synchronize the arm and pick their own target can see the arm either side of one slice's
        frame start and choose targets 42 and 43. The earlier slice then overflows.
      - medium
-     - One arm synchronizer and one target register in ``frm_align_ctrl``, two ahead of the most advanced
-       ``wr_mfas``.
+     - One arm synchronizer and one target register in ``frm_align_ctrl``, two ahead of the most advanced slice.
      - ``+test=skew``
    * - R5
      - In FUNC600 with slots 15 to 19 unequipped and the decoder at 3 valid words in 4, the window peaks above 32
        bytes every 20 cycles. A 32-byte window overflows, and throughput would depend on ``SRC_WINDOW``.
      - medium
-     - A line word FIFO of 32 bytes in front of the window absorbs the cadence. Any window from 32 to 64 bytes
-       then gives the same throughput.
-     - ``tests/expander_tb.sv``
+     - A line word FIFO of two words in front of the window, which takes a word only into a free slot. Every
+       window of 32, 48 or 64 bytes gives the same throughput, and 32 was chosen.
+     - ``tests/expander_tb.sv``, run lane-synth-w32
    * - R6
      - A ring reset alone returns ``rate_sel`` to its default. The five muxes switch one or two cycles apart under
        traffic, and the partition-to-buffer paths run between unrelated clocks.
@@ -66,16 +66,16 @@ the specification, and each row names the bench run (``+test=...``), own test or
        the slices are read 64 words apart. After a lane reset alone a write pointer jumps to 0 in one step, a
        multi-bit Gray change, and stale words are read.
      - high
-     - Arm is a core level cleared by ``rst_core_n``. Writers drop their flags while it is low, the release waits
-       until all flags have been seen low, and the words behind the port register are dropped when the AND falls.
-       The read pointer is cleared only at arm rise, and the writers hold theirs at 0 while the arm is low.
-     - ``+test=reset_core``, ``+test=reset_lane``, ``+test=reset_all``
+     - Arm is a core level cleared by ``rst_core_n`` and low for at least 16 core cycles after each fall. Writers are
+       cleared while it is low, it rises only with every flag low, and the words behind the port register are dropped
+       when the AND falls. The read pointer returns to 0 only at arm rise.
+     - ``+test=reset_core``, ``+test=reset_lane``, ``+test=reset_all``, ``tests/reset_xsim.sh`` (not run)
    * - R8
      - CK_LF's phases are 444.4 ps. An AND-OR mux output alone skews them by about 4 ps at SS, leaving a 440.4 ps
        low phase.
      - medium
      - Matched inverter pairs on both clock branches and a NAND-NAND output. The 444 ps limit is not eased.
-     - minimum pulse width at the mux outputs (STA, SS and FF), rate-switch test
+     - minimum pulse width at the mux outputs and ``tests/rate_switch.sh``, both not run (no clock tree yet)
    * - R9
      - At FF a partition flop reaches a macro data pin 56 ps after its clock, against 55 ps of macro hold, 8 ps of
        uncertainty and about 25 ps of OCV between two trees. Slack is about -32 ps with matched trees, and planned
@@ -83,21 +83,22 @@ the specification, and each row names the bench run (``+test=...``), own test or
      - high
      - Hold cells on the macro inputs in the channel, about 85 ps at FF on each write data bit, counted in the
        top's cells.
-     - FF hold at the top and flat timing
+     - run top-place-1 shows the miss before hold cells (-85.7 ps). FF hold after the clock tree and flat timing
+       are not run.
    * - R10
      - With a separate rotate stage and a gap of 3 idle cycles, a byte reaches the buffer 13 cycles after the line
        port.
      - medium
-     - Rotation folded into the expander's select, compare and hysteresis in one stage, and the largest decoder gap
-       stated in the cadence rule.
+     - Rotation folded into the expander, compare and hysteresis in consecutive stages, and the largest decoder gap
+       stated in the cadence rule. Measured at 12 cycles, the limit.
      - ``tests/latency_tb.sv``
    * - R11
      - A lean count of the plan's top (output stages, 64 x 2 flag arrays, port buffers, hold cells, one tie cell per
        mask pin) reaches about 16,000 cells before repair.
      - medium
-     - Frame and multiframe starts from a read word counter, and one tie cell per macro's mask bus. The planned size
-       is corrected if the design is still off it.
-     - cell count at first synthesis
+     - Frame and multiframe starts from a read word counter, and one tie cell per macro's mask bus. The top came to
+       10,716 cells before hold cells and clock tree.
+     - run top-synth-1
    * - S1
      - A slice that loses lock after the release leaves the arm and its flag high. When it locks again its words
        resume at the old write address and are read as if nothing was missing, shifted against the other seven.
@@ -130,3 +131,22 @@ the specification, and each row names the bench run (``+test=...``), own test or
      - The offered word and its flags stay until accepted, only the words behind the port register are dropped, and
        only ``rst_core_n`` withdraws ``odu_valid``.
      - ``+test=ready_stall``, ``+test=frame_loss``
+   * - D1
+     - In FUNC600 with 57 ns of skew and one write per lane cycle, the leading buffer has 3.4 ns left after the
+       pointer round trip. An ``odu_ready`` stall of 4 core cycles can overflow it and end the release.
+     - high
+     - Open. The demapper must keep to 3 + n/10 low cycles in FUNC600. More buffer depth or a tighter skew limit
+       would remove the limit, and neither is in the design.
+     - no run
+   * - D2
+     - A slice out of lock at ``map_apply`` that locks again before the others reach MFAS 0 runs the new map ahead of
+       them. A release in that interval gives mixed maps for the frames up to MFAS 0.
+     - medium
+     - Open. Software clears ``enable`` if a slice loses lock before the switch, as the integration notes describe.
+     - no run
+   * - D3
+     - An overflow that drops the arm stayed high for at least 4.7 ns in FUNC800, less than one ring period, so the
+       OVERFLOW register could miss it. The release itself ended correctly.
+     - low
+     - Fixed. The writer holds the flag for 16 lane cycles after it sees the arm low, at least 18.9 ns in all.
+     - ``+test=ready_stall`` (reads OVERFLOW after the stall)

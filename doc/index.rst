@@ -10,5 +10,5 @@ demapper. Its documents are:
   and budgets.
 - ``interface.rst``: ports, ring packets and registers, with the outcome wherever requests meet.
 - ``integration.rst``: clocks, resets, bring-up, rate switch, pins, views and what the chip must guarantee.
-- ``design_review.rst``: the review findings with their fixes and covering runs.
+- ``design_review.rst``: the review findings and the cases found open since, with their fixes and covering runs.
 - ``verification.rst``: the test plan.

@@ -44,10 +44,9 @@ Resets
 The three resets are low active and asynchronous. Each is synchronized inside into each domain and level that it
 reaches.
 
-- At power-up all three are held low together for at least 45 ns with ``test_mode`` at 0 and all four functional
-  clocks running. They may then rise in any order.
-- A reset of one domain alone has the effect and minimum length given in the specification (section Resets):
-  15 ns for ``rst_ring_n``, 3.3 ns for ``rst_lane_n`` and 3 ns for ``rst_core_n``.
+- At power-up all three are held low together for at least the minimum length of the configuration reset, with
+  ``test_mode`` at 0 and all four functional clocks running. They may then rise in any order.
+- A reset of one domain alone has the effect and minimum length given in the specification (section Resets).
 - ``rst_ring_n`` alone keeps the configuration and traffic. It is the way to clear a stuck ring.
 - ``rst_ring_n`` and ``rst_lane_n`` low together return the configuration to its reset values, including
   ``rate_sel`` = 0, so both line clocks must run.
@@ -72,6 +71,12 @@ follows:
 
 A live map change repeats steps 2 and 3 with all eight slices locked and ``enable`` kept at 1. The new maps take effect
 on all slices at one MFAS 0, at most 261 frames (303 us) after the request.
+
+A slice that loses lock in that time may take the new map early when it locks again, ahead of the others, and a
+release before the common MFAS 0 would then carry mixed maps (specification, section Slot maps). Software therefore
+polls STATUS at least every 0.5 us during those 303 us. If any of bits 7:0 reads 0, it writes ``enable`` = 0 and sets
+it again once the 303 us have passed. A slice stays without lock for at least one frame, so the write arrives before
+the slice locks again and no new arm can rise.
 
 
 Rate switch
@@ -151,7 +156,8 @@ What the integrator guarantees
 - Inter-slice skew of at most 57 ns at the line ports.
 - ``rate_sel`` static in traffic and changed only by the rate switch procedure.
 - ``test_mode`` and ``scan_en`` at 0 in function.
-- ``odu_ready`` low for at most 8 consecutive core cycles and at most 8 + n/10 of any n consecutive core cycles.
+- ``odu_ready`` low only within the per-mode rule of the specification (section Longest lossless stall), which is
+  much tighter in FUNC600 than in FUNC800.
 - Ring packets at least 5 bytes apart, and an apply requested only after the responses of the map writes.
 - 15 equipped slots in each map in FUNC600.
 - Resets at least as long as the specification's minimum, with their clocks running.

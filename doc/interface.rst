@@ -233,6 +233,7 @@ Ports of frm_lane
      - ``ck_lane``
      - east
      - Bit 0 slice a, bit 1 slice b. ``wr_lock`` is a level, valid in each cycle. The others go with ``wr_valid``.
+       ``frm_top`` does not use ``wr_mfs``.
    * - ``wr_mfas``
      - out
      - 16
@@ -275,8 +276,8 @@ ODU port
 - ``odu_data`` is undefined while ``odu_valid`` is low.
 - After a release the first word is word 0 of the target frame of all slices (``odu_fs`` all ones, and ``odu_mfs``
   all ones if the target is 0). Words then follow in order, 956 per frame, and MFAS counts on from the target.
-- ``odu_ready`` may stay low for at most 8 consecutive core cycles, and for at most 8 + n/10 of any n consecutive
-  core cycles (specification, section Output port). Within this rule no word is lost or repeated.
+- ``odu_ready`` may stay low only within the rule of the specification (section Longest lossless stall), which
+  differs between FUNC800 and FUNC600. Within it no word is lost or repeated. A longer stall ends the release.
 - A release ends on lock loss, overflow, a clear of ``enable`` or a reset. The words behind the port register are
   then dropped, the offered word stays until it is accepted, and ``odu_valid`` stays low until the next release.
 
@@ -331,9 +332,9 @@ Each node acts on a packet as follows:
 - done = 0 and hop not 0: hop is decremented. In addition, the top node sets done and error on a write to register 0
   or 1 with hop 1 to 4 while an apply is pending, and leaves hop as it is.
 - done = 0 and hop = 0: the node sets done. A read replaces bytes 2 to 4 with the register's value, zero-extended
-  and sampled in one ring cycle. A write takes bytes 2 to 4. Bits above a register's width are ignored on write.
-  A write to a read-only register and any access to an address that does not exist set error and change nothing.
-  Bytes 2 to 4 of such a packet come back as sent.
+  and sampled while byte 1 passes. A write takes bytes 2 to 4 and takes effect in the ring cycle after byte 4. Bits
+  above a register's width are ignored on write. A write to a read-only register and any access to an address that
+  does not exist set error and change nothing. Bytes 2 to 4 of such a packet come back as sent.
 
 Node addresses are 0 for the top and 1, 2, 3, 4 for ``u_lane3``, ``u_lane2``, ``u_lane1``, ``u_lane0``. A packet with
 hop 5 to 7 reaches no node and comes back with done 0 and hop reduced by 5. Each node adds one ring cycle, and byte 0
@@ -407,16 +408,19 @@ Top node registers
      - 7:0
      - W1C
      - 0
-     - Bit s is set while slice s's synchronized overflow is high. Writing 1 clears.
+     - Sticky. Bit s is set in each ring cycle in which slice s's synchronized overflow is high. Writing 1 clears.
+       In FUNC800 a short overflow can be missed (specification, section Target and writers).
    * - 3
      - TARGET
      - 7:0
      - RO
      - 0
-     - Target MFAS captured at the last arm. Valid while STATUS bit 8 is 1.
+     - Target MFAS captured at the last arm. Valid in a read that follows a STATUS read with bit 8 at 1.
 
-Addresses 4 to 7 do not exist. Reset values marked 0 are set by the configuration reset. The apply is pending from
-the write of CONTROL bit 2 until the top node has dropped its request and seen the done level fall again.
+Addresses 4 to 7 do not exist. TARGET reads 0 after a lane reset. The other reset values marked 0 are set by the
+configuration reset. The apply is pending from the ring cycle in which a CONTROL write with bit 2 set takes effect,
+until the top node has dropped its request and seen the done level fall again. A map write whose byte 0 reaches the
+top node in that first cycle is refused as well.
 
 Partition node registers
 ------------------------
@@ -460,7 +464,8 @@ Partition node registers
      - 17:4
      - RO
      - live
-     - FAS position: 16 x the word index since the last ``line_fs``, plus the byte offset. Held while in frame.
+     - FAS position: 16 x the word index since the last ``line_fs``, plus the byte offset. Captured once when the
+       slice goes in frame, and read as 0 while bit 0 is 0.
    * - 3
      - STATUS_B
      - 17:0
@@ -479,7 +484,7 @@ Partition node registers
      - 19:0
      - RO
      - 0xFFFFF
-     - Committed map of slice a.
+     - Committed map of slice a, as copied into the ring domain a few ring cycles after ``map_apply``.
    * - 6
      - COMMITTED_B
      - 19:0
@@ -532,8 +537,8 @@ Where requests can meet on one address or resource, the outcome is as follows.
 
    * - case
      - outcome
-   * - Write to MAP_A or MAP_B while an apply is pending
-     - Rejected by the top node with done and error. The staged map is unchanged.
+   * - Write to MAP_A or MAP_B while an apply is pending, or right behind the CONTROL write that requests it
+     - Rejected by the top node with done and error, hop unchanged. The staged map is unchanged.
    * - Apply requested before the response of an earlier staged map write has come back
      - Order free. The committed map may take the old value, the new value or a mix of their bits. Software waits
        for the response of each map write before it requests an apply.
@@ -542,12 +547,13 @@ Where requests can meet on one address or resource, the outcome is as follows.
    * - ``map_apply`` and MFAS 0 of a locked slice in one cycle
      - Cannot occur, since ``map_apply`` waits until all locked slices are between MFAS 2 and 250.
    * - Slice out of lock at ``map_apply`` that locks again before the others reach MFAS 0
-     - It runs the new map from its first locked frame, ahead of the others. For a change in one multiframe on all
-       eight slices, software applies while STATUS shows all eight locked.
+     - It runs the new map from its first locked frame, ahead of the others until MFAS 0. A release in that interval
+       gives mixed maps for those frames. Software applies only while STATUS shows all eight locked and follows the
+       procedure of the integration notes.
    * - ``map_apply`` while one partition's lane reset lasts a cycle longer than the top's
      - The committed maps load, since only the configuration reset clears them.
    * - Lane reset while an apply is pending
-     - The apply completes after the reset. ``map_apply`` may come twice with the same staged maps.
+     - The apply completes with one ``map_apply``, during or after the reset.
    * - Configuration reset while an apply is pending
      - The apply is cancelled and all maps return to 0xFFFFF.
    * - Ring reset alone while an apply is pending
@@ -555,13 +561,13 @@ Where requests can meet on one address or resource, the outcome is as follows.
    * - W1C write to OVERFLOW or ERRORS in the ring cycle of a new event
      - The bit stays set.
    * - W1C write to an OVERFLOW bit whose overflow is still high
-     - The bit is set again in the next ring cycle.
-   * - Read of a ring-domain register in the cycle of a write to it
-     - Order free. The read returns the whole value before or the whole value after the write.
+     - The bit stays set.
+   * - Read right behind a write to the same register
+     - Returns the written value, since a node handles packets in order.
    * - Read of STATUS, STATUS_A or STATUS_B while a level changes
-     - Each bit reads old or new. The FAS position may mix bits only in the cycles in which the slice goes in frame.
+     - Each bit reads old or new. The FAS position is a whole value and appears together with the in-frame bit.
    * - Read of COMMITTED_A or COMMITTED_B during an apply
-     - May mix bits in the cycle of ``map_apply``. Stable once the apply is no longer pending.
+     - Returns the whole old or the whole new map. The new map is shown before the apply stops being pending.
    * - Read of TARGET while STATUS bit 8 is 0
      - Returns the last target, or a mix while a new one is captured.
    * - ``odu_ready`` falls while a word is offered
@@ -579,4 +585,5 @@ Where requests can meet on one address or resource, the outcome is as follows.
      - Not allowed. The slices lose lock and arm falls. Buffer writes during the switch are undefined, and the block
        is restarted as for a rate switch.
    * - FUNC600 map with other than 15 equipped slots
-     - Not checked. The payload is wrong and FIFO or window overflows may be flagged.
+     - Not checked. The payload is wrong. With more than 15 slots the expander raises window overflows and drops
+       frames. With fewer it raises nothing.

@@ -120,7 +120,8 @@ The frame period is 1.1626 us in both modes, 105.26 Gb/s per slice.
      - 956 (82.2 %)
 
 Each buffer is therefore written and read at a mean of 956 words in 1,162.6 ns, 0.822 words/ns, in both modes. The ODU
-port carries 1,024 bits x 956 words per frame period, 842 Gb/s, in both modes. The workload run measures it in FUNC800.
+port carries 1,024 bits x 956 words per frame period, 842 Gb/s, in both modes. The workload run measured
+842.1 Gb/s in FUNC800 (run bench-rtl-1).
 
 Decoder cadence
 ---------------
@@ -157,44 +158,54 @@ A partition takes ``line_data[255:0]`` with slice a in bits 127:0 and slice b in
      - behaviour
    * - 1
      - ``frm_lane`` capture registers
-     - Take 256 data bits, valid and frame strobe at the west edge.
+     - Take 256 data bits, valid and frame strobe at the west edge. They have no reset, so the ports see buffers
+       only. The slices behind them are held in reset instead.
    * - 2
      - ``frm_framer``
-     - Compares the 6-byte FAS at all 16 byte offsets over the last two words and updates the hysteresis in the same
-       stage. The frame length is 956 or 720 words by rate. Reports the FAS position relative to the last
-       ``line_fs``.
+     - Compares the 6-byte FAS at all 16 byte offsets over the last two words. The frame length is 956 or 720
+       words by rate.
    * - 3
-     - ``frm_descrambler``
-     - Descrambles the unrotated 128-bit word with the keystream rotated by the locked offset.
+     - ``frm_framer``, ``frm_descrambler``
+     - Updates the in-frame hysteresis and descrambles the unrotated 128-bit word with the keystream rotated by the
+       locked offset.
    * - 4
      - ``frm_mfas``
-     - Tracks multiframe lock, sets the frame and multiframe start flags and writes the line word FIFO.
-   * - 5 to 7
-     - ``frm_expander`` with ``frm_line_fifo``
-     - Loads the source window from the FIFO, selects a source byte or fill for each of the 16 output columns and
-       drives the output register at the east edge.
+     - Tracks multiframe lock, marks the frame start and writes the line word FIFO.
+   * - 5
+     - ``frm_expander``
+     - Loads the window from the FIFO and decides whether the next output word can be emitted.
+   * - 6
+     - ``frm_expander``
+     - Reads the window word holding the first unconsumed byte and the word after it, and shifts the pair by that
+       byte's lane.
+   * - 7
+     - ``frm_expander``
+     - Selects a line byte or fill for each of the 16 output columns into the output register at the east edge.
    * - 8
      - ``frm_wr_ctrl`` and ``frm_rbuf`` (top)
      - Writes the word into the slice's buffer.
 
 The framer goes in frame after 2 good frames at one offset, that is, when the pattern found once is found again one
 frame later at the same offset. It goes out of frame after 5 consecutive errored frames, which is a frame loss event.
-The line strobe is not used for alignment. The FAS position (16 x the word index since the last ``line_fs``, plus the
-byte offset) is held while the slice is in frame.
+The line strobe is not used for alignment. The framer reports the FAS position as 16 x the word index since the last
+``line_fs``, plus the byte offset.
 
 Multiframe lock is reached after 2 MFAS values in order. From then on the count runs by itself, and 5 consecutive
 errored values lose the lock.
 
-Alignment is folded into the expander's per-byte select, and no separate rotate stage waits for the next word. The
-select of each output byte is the prefix count of consumed bytes plus the locked offset. For each output column the
-expander either inserts fill (unequipped slot) or takes the next line byte. In FUNC800 it also consumes the line byte
-of an unequipped slot. In FUNC600 it drops the 6 pad bytes at the end of each row.
+Alignment is folded into the expander, and no separate rotate stage waits for the next word. The expander keeps the
+window slot and byte lane of the first unconsumed byte, starting at the locked offset. For each output word its slot
+tables give, per column, the number of line bytes that the columns before it consume. Column j takes that aligned
+byte, or fill for an unequipped slot. In FUNC800 every payload column consumes its line byte, so the map only chooses
+between that byte and fill. In FUNC600 only equipped columns consume a byte, and the 6 pad bytes at the end of each
+line row are skipped.
 
 Each slice keeps these rules on its write port:
 
 - An expanded frame is 956 words. Word 0 carries FAS in bytes 0 to 5 and MFAS in byte 6, with ``wr_fs`` set. The
   payload is descrambled.
-- ``wr_mfs`` is set on word 0 of a frame whose MFAS is 0.
+- ``wr_mfs`` is set on word 0 of a frame whose MFAS is 0. ``frm_top`` does not use it, since its read side counts
+  multiframes itself.
 - ``wr_mfas`` carries the MFAS of the frame on every valid word.
 - ``wr_valid`` is high only while the slice is in frame.
 - ``wr_lock`` is high while the slice is in frame and in multiframe lock.
@@ -202,19 +213,27 @@ Each slice keeps these rules on its write port:
 Source window and FIFO
 ----------------------
 
-The expander is driven by its output. A line word FIFO of 32 bytes in front of the window absorbs the decoder's
-cadence. The window has only to cover the byte phase and the crossbar's reach. An output word takes at most 16 line
-bytes, starting at any of 16 byte phases, so the crossbar must reach 31 bytes, and 32 is the smallest window. Any
-``SRC_WINDOW`` from 32 to 64 bytes gives the same throughput. The window sets only the crossbar's size, 16 output
-bytes x 8 bits x ``SRC_WINDOW`` inputs (6,144 inputs per slice at 48 bytes).
+The expander is driven by its output. A line word FIFO of two words (32 bytes) in front of the window absorbs the
+decoder's cadence. The window holds ``SRC_WINDOW`` / 16 words, and a word is loaded into it only when a slot is free,
+so the window cannot overflow at any ``SRC_WINDOW``. An output word takes at most 16 line bytes starting at any byte
+lane, which the two words read in stage 6 always cover. 32 bytes is therefore the smallest window, and the window must
+be a whole number of 16-byte slots (32, 48 or 64). Throughput and latency are the same at each of these values
+(``tests/expander_tb.sv``, run unit-1).
 
-A FIFO or window overflow is a sticky error in the partition's ERRORS register. It is never expected at a cadence
-within the rule above, for any map and any window in the range.
+We set ``SRC_WINDOW`` to 32, the default of ``frm_lane``. It is the value nearest the planned size (section Size and
+cells).
 
-.. note::
+The expander reports two events, each a sticky bit in the partition's ERRORS register:
 
-   The value of ``SRC_WINDOW`` set after the first synthesis, and the cell count at that value, are recorded in the
-   run record of the first synthesis in ``runs/``.
+- FIFO overflow: a line word finds the FIFO full. The frame is dropped, and the expander starts again at the next FAS.
+- Window overflow: the expander reaches the end of a frame by its own byte count, and the next frame start has
+  already been seen at another place in the stream. This happens with a FUNC600 map that equips more than 15 slots.
+  The frame is dropped, and the expander starts again at the next FAS. With fewer than 15 slots the count ends
+  before the next FAS, and the expander waits for that FAS without an event.
+
+Neither event occurs at a cadence within the rule above, for any map with 15 equipped slots in FUNC600 or any map in
+FUNC800 (``tests/expander_tb.sv`` and ``+test=cadence``). In FUNC600 the byte count depends only on the number of equipped slots, so a far-end map that differs from
+ours in its slots but not in their number gives wrong payload and no event.
 
 Rest of the partition
 ---------------------
@@ -222,7 +241,8 @@ Rest of the partition
 Each partition also holds:
 
 - the two committed slot maps (lane domain), one per slice,
-- its ring node ``frm_lane_ring`` with the two staged maps, the slice status and the error bits,
+- its ring node ``frm_lane_ring`` with the two staged maps, a ring copy of the committed maps, the slice status and
+  the error bits,
 - its glitch-free lane clock mux ``u_lane_clk_mux`` and the scan clock select ``u_ring_clk_sel`` for CK_RING,
 - its reset synchronizers for the lane and ring domains and the configuration reset.
 
@@ -251,11 +271,11 @@ Top
        macro's write mask comes from one TIEHIx1 cell.
    * - ``frm_release``
      - core
-     - Keeps the arm level, releases all slices together with one common read pointer, stops and restarts the
-       reads, counts frames on the read side.
+     - Keeps the arm level, releases all slices together with one common read pointer, issues the reads, counts
+       frames on the read side.
    * - ``frm_odu_out``
      - core
-     - Read register, skid buffer and port register of the ODU port.
+     - Skid buffer and port register of the ODU port.
    * - ``frm_top_ring``
      - ring
      - Top ring node with CONTROL, STATUS, OVERFLOW and TARGET.
@@ -266,105 +286,140 @@ Top
 Target and writers
 ------------------
 
-``frm_align_ctrl`` passes the arm through one ``frm_sync2`` and hands the synchronized level to all eight writers,
-so they cannot see the arm in different cycles. On the rise of the synchronized arm it captures one target for all
-slices, two ahead of the most advanced of the eight ``wr_mfas``, modulo 256. The most advanced value is the one that no
-other value is ahead of by less than 128. The slices lie within 57 ns of each other, so the target frame starts at
-least one frame after the arm rises for all slices.
+``frm_align_ctrl`` passes the arm through one ``frm_sync2`` for all eight writers, so they cannot see it in different
+cycles. On the rise of the synchronized arm it takes slice 0's last MFAS and notes whether any slice is one MFAS ahead
+of it. One cycle later it sets the target two ahead of the most advanced slice (slice 0's MFAS + 2, or + 3 when a
+slice is ahead), the target minus one, and the writers' ``armed`` level. Locked slices lie within 57 ns of each other,
+far less than a frame, so no other case arises, also across the wrap. The target frame therefore starts at least one
+frame after ``armed`` rises, for every slice.
 
 Each writer behaves as follows:
 
-- After a lane reset it waits for the synchronized arm to be low, and then acts only on a rise. A stale arm that is
-  still high after a lane reset starts nothing.
-- At the first valid word with ``wr_fs`` set and ``wr_mfas`` equal to the target, it writes that word at address 0,
-  raises its align flag, and from then on writes each valid word at the next address modulo 64.
-- While the synchronized arm is low it holds its write pointer at 0, writes nothing and keeps the flag low.
-- A write that would pass the synchronized read pointer (write pointer - read pointer = 64) is not made, and the
-  writer raises its overflow. The overflow stays high until the writer has seen the synchronized arm low for 16
-  consecutive lane cycles, so that the ring domain samples it. After an overflow the writer makes no further write
-  until the next arm.
+- While ``armed`` is low it holds its write pointer at 0, writes nothing and keeps its flag and overflow low.
+- On each valid word it registers whether the word belongs to a frame whose MFAS equals the target minus one. The
+  next valid word with ``wr_fs`` starts the writer. In multiframe lock that frame is the target frame, so the start is
+  exact. The buffer's write enable is then two gates from the partition outputs (``wr_valid`` and either the open
+  register or ``wr_fs`` with that start register), because the path into the macro pins has little setup left.
+- It writes word 0 at address 0, raises its align flag with it, and then writes each valid word at the next address
+  modulo 64.
+- A write that would pass the synchronized read pointer, with 64 words unread, is not made. The test is made one
+  write early into the open register. The refused write raises the writer's overflow, and the writer makes no further
+  write until ``armed`` is low.
 - The write pointer (7 bits) crosses to the core in Gray code through ``frm_sync2``.
+
+The overflow stays high for 16 lane cycles after the writer sees ``armed`` low. When the overflow itself drops the
+arm, the arm's fall reaches the writer after at least 2 core cycles and 3 lane cycles, so the flag lasts at least
+4.7 + 14.2 = 18.9 ns in FUNC800 and more in FUNC600. That is more than three ring periods, so the top ring node's
+two-flop synchronizer always sees it and OVERFLOW records it. The core drops the arm on it and keeps the arm low
+until every overflow is low again.
+
+A lane reset clears the writers. If the arm is still high when a short lane reset ends, ``frm_align_ctrl`` captures a
+target again. No slice is in frame for at least two frames after a lane reset, so nothing is written, and the core
+drops the arm a few cycles later on the synchronized ``wr_lock``, which clears the writers again.
 
 Release
 -------
 
 ``frm_release`` keeps the arm, a core-domain level.
 
-- Arm rises when all eight synchronized ``wr_lock`` are high, the synchronized ``enable`` from the ring is set, and all
-  synchronized align flags and overflows are low. The read pointer is cleared in the same cycle.
+- Arm rises when all eight synchronized ``wr_lock`` are high, the synchronized ``enable`` from the ring is set, all
+  synchronized align flags and overflows are low, and the arm has been low for at least 16 core cycles.
 - Arm falls when any synchronized ``wr_lock`` is low, any synchronized overflow is high, ``enable`` is low, or the AND
-  of the synchronized flags falls after it has risen. ``rst_core_n`` clears it.
-- After a fall, arm stays low for at least 16 core cycles and until all synchronized flags and overflows are low,
-  and then rises again under the rule above. Every fall therefore leads to a new target and a new common release.
+  of the synchronized flags is low after the release. ``rst_core_n`` clears it and starts the 16 cycles again.
 
-The read pointer and its Gray copy are cleared only when arm rises, while every writer still holds its pointer at 0.
-``rst_core_n`` leaves them alone, because the writers may still be armed for a few lane cycles after a core reset and
-must not see the pointer step. They are the only core flops without a reset. After power-up they are unknown until the
+The 16 cycles let the lane side see the arm low, clear its writers and flags, and return the cleared flags to the
+core (at most 7 core cycles in FUNC600), so no flag of the old arm is taken for a new one. Every fall therefore leads to a new
+target and a new common release.
+
+The read pointer and its Gray copy return to 0 at the edge where arm rises, and not on ``rst_core_n``. At that edge
+every writer has been held at 0 for the 16 cycles, so the pointer's multi-bit Gray step is never used in a full test.
+A core reset alone leaves the pointer as it is, because the writers may still be armed for a few lane cycles after the
+reset is applied and would see the step. These two registers have no reset. After power-up they are unknown until the
 first arm, and nothing uses them before it.
 
 The eight align flags each pass a ``frm_sync2`` and are ANDed. The AND starts the common read pointer in one core
-cycle, and only after all flags have been seen low since the arm rose. Reads then go on while the AND holds and each
-slice's synchronized Gray write pointer is ahead of the read pointer. If a lock loss or an enable clear arrives in the
+cycle. Since arm rises only while every flag is low, every flag has been seen low since the arm. Reads then go on
+while the AND holds and each slice's synchronized Gray write pointer is ahead of the read pointer. The ahead test is
+registered one cycle early for both outcomes of the current read. If a lock loss or an enable clear arrives in the
 same core cycle as the AND, arm falls and the release does not happen.
 
 When the AND falls, the reads stop and the words behind the port register are dropped. The word in the port register
-stays there until the ODU side accepts it. A lane reset, or the fall of the arm at a writer, steps its write pointer
+stays there until the ODU side accepts it. A lane reset, or the fall of ``armed`` at a writer, steps its write pointer
 to 0 in the same cycle as its flag. The core can see that step at most one cycle before the flag, and a word read on
 it is still behind the port register when the AND falls and is dropped with them.
 
-Frame and multiframe starts on the read side come from a read word counter: 956 words per frame, the first frame's
-MFAS equal to the target, ``odu_fs`` on word 0 of each frame and ``odu_mfs`` on word 0 of the frame whose MFAS is 0.
-All eight slices are released together. All bits of ``odu_fs`` are therefore equal, and so are all bits of ``odu_mfs``.
+Frame and multiframe starts on the read side come from a read word counter of 956 words per frame, loaded at the
+release with the target. ``odu_fs`` is set on word 0 of each frame and ``odu_mfs`` on word 0 of the frame whose MFAS
+is 0. All eight slices are released together, so all bits of ``odu_fs`` are equal, and so are all bits of
+``odu_mfs``.
 
 Output port
 -----------
 
-``frm_odu_out`` brings read data to the ODU port through the macro read, a read register, a skid buffer and the port
-register.
+``frm_release`` issues a read in a core cycle in which the slices are released, every write pointer is ahead and the
+registered copy of ``odu_ready`` is high. The macros take the read at the end of that cycle. Their output register
+holds its word until the next read and feeds the skid buffer and the port register directly, with no register of its
+own in between. The port register takes the word at the next edge, so the port shows a word 3 core cycles after its
+read issue, 2 edges from the macro read to the port register.
 
-- A word is transferred at a rising edge of CK_CORE with ``odu_valid`` and ``odu_ready`` both high.
-- The raw ``odu_ready`` holds the port register. Its registered copy stops the read issue one cycle later. The skid
-  buffer holds the words read before the reads stop. A stall therefore loses no word and repeats none.
-- An offered word and its flags stay unchanged until they are accepted. Only ``rst_core_n`` withdraws ``odu_valid``.
+``frm_odu_out`` has two 1,024-bit stages:
 
-The buffers hold 64 words per slice and must absorb the inter-slice skew and the stall together. We count the free
-space of the leading slice as its writer sees it:
+- The port register. The ODU outputs leave from flops at the east edge, and the raw ``odu_ready``, with 520 ps left
+  after its input delay, can reach only the hold select of those flops. The offered word and its flags stay in this
+  register until accepted. Only ``rst_core_n`` withdraws ``odu_valid``.
+- The skid buffer. The read issue stops on the registered ``odu_ready``, one cycle after ``odu_ready`` falls, so one
+  more read reaches the macro output register. The word that was there moves into the skid buffer, and the new word
+  stays in the macro output register, since no further read is issued. The skid buffer copies the macro output in
+  every cycle in which it is empty, so its data select uses registered state only.
 
-.. list-table:: Longest lossless ``odu_ready`` stall
+A stall therefore loses no word and repeats none, with at most two words behind the offered one.
+
+Longest lossless stall
+~~~~~~~~~~~~~~~~~~~~~~
+
+The buffers hold 64 words per slice and must absorb the inter-slice skew and an ``odu_ready`` stall together. The
+leading slice may write an address only after the read of the word 64 before it has reached its writer. We take the
+time from a lagging slice's write of a word to the leading slice's write 64 words later, at the same address, and
+subtract what the read side needs.
+
+.. list-table:: Time left for a delayed read
    :header-rows: 1
-   :widths: 70 15 15
+   :widths: 56 22 22
 
    * - item
      - FUNC800
      - FUNC600
-   * - buffer
-     - 64 words
-     - 64 words
-   * - skew, 57 ns at 0.822 words/ns
-     - 47
-     - 47
-   * - pointer round trip, 4 lane and 5 core cycles (8.6 ns or 9.4 ns), written at the peak cadence
-     - 8
-     - 9
-   * - left for a stall
-     - 9
-     - 8
-   * - peak writes, 3 in 4 lane cycles (FUNC800) or one per lane cycle (FUNC600)
-     - 9 words in 11 cycles, 9.8 ns
-     - 8 words in 8 cycles, 8.9 ns
-   * - longest stall
-     - 9 core cycles
-     - 8 core cycles
+   * - 64 further writes of the leading slice, at the burst rate and the worst FAS offsets
+     - 84 lane cycles, 74.7 ns
+     - 62 lane cycles, 68.9 ns
+   * - inter-slice skew
+     - 57 ns
+     - 57 ns
+   * - pointer round trip, 4 core and 4 lane cycles
+     - 7.6 ns
+     - 8.4 ns
+   * - left
+     - 10.1 ns
+     - 3.4 ns
 
-The round trip is the Gray write pointer register (1 lane cycle), its synchronizer (up to 3 core cycles), the read
-issue (1 core cycle), the Gray read pointer register (1 core cycle) and its synchronizer (up to 3 lane cycles). The
-release itself takes at most 3 core cycles of flag synchronization and one cycle to load, 4 words at most, which is
-less than the round trip and so covered by the same line.
+- FUNC800 writes at most 3 words in 4 lane cycles, so 64 writes span 85 cycles. A slice whose FAS is at byte 0
+  writes each word one line word ahead of a slice at another offset, which takes one cycle off.
+- In FUNC600 the expander can write one word per lane cycle, so 64 writes span 64 cycles. A slice at another FAS
+  offset can need one more line word (16 bytes, 1.33 output words) before it writes, which takes two cycles off.
+- The round trip is the write pointer's synchronizer (2 core cycles, with the sampling phase), the ahead register (1)
+  and the read issue (1), then the read pointer's synchronizer (2 lane cycles), the writer's open register (1) and the
+  write edge (1).
 
-FUNC600 sets the limit. ``odu_ready`` may stay low for at most 8 consecutive core cycles, and for at most 8 + n/10
-cycles of any n consecutive core cycles. The second part keeps the read rate at 0.9 words/ns or more in the long run,
-above the highest sustained write rate of 0.896 words/ns (0.75 x 0.9 x 956/720 in FUNC600). A longer stall overflows
-the leading buffer and leads to a new release.
+A stall of S core cycles delays the reads by S ns. The demapper must therefore keep ``odu_ready`` low for at most
+K + n/10 of any n consecutive core cycles, with K = 9 in FUNC800 and K = 3 in FUNC600. That allows at most 10 and 3
+consecutive low cycles. The writes never exceed 0.9 words/ns, one word per lane cycle in FUNC600, and the n/10 part
+leaves the reads at least that rate, so separate stalls do not build up. A read is then delayed by at most K / 0.9
+core cycles (10.0 and 3.3 ns), within the time left. A longer stall overflows the leading buffer and leads to a new
+release.
+
+The FUNC600 figure is a weakness of the design. A demapper that cannot answer within 3 cycles loses the release in
+FUNC600, because 57 ns of skew takes 51 of the 64 words at one write per lane cycle. More buffer depth or a tighter
+skew limit in FUNC600 would remove it, and neither is in the design. The design review lists it as open.
 
 
 Register ring
@@ -397,20 +452,26 @@ Each slice has three copies of its map.
      - ``frm_lane``, lane domain
      - from staged on ``map_apply``, reset only by the configuration reset
    * - active
-     - ``frm_slice``, lane domain
+     - ``frm_expander``, lane domain
      - from committed, as below
 
-The active copy loads the committed copy at the output frame boundary of the next frame with MFAS 0 after a
-``map_apply``, while ``wr_lock`` is high. That whole frame is expanded with the new map. While ``wr_lock`` is low or the
-lane domain is in reset, the active copy follows the committed copy in each cycle.
+The expander builds its slot tables from the committed copy in two register stages and delays ``map_apply`` by two
+lane cycles to match, so an apply always switches to its own map. The active copy is loaded from those tables:
+
+- in every cycle while the expander is idle (out of frame, or waiting for the next FAS after a dropped frame) or the
+  lane domain is in reset,
+- while the expander runs, only at the first word of an output frame: for every frame whose multiframe lock is low,
+  and for the frame with MFAS 0 after a ``map_apply`` when it is in lock. That whole frame is expanded with the new
+  map.
 
 An apply runs as follows:
 
 1. Software writes the staged maps and waits for each write's response at ``ring_out``.
-2. Software writes 1 to CONTROL bit 2. The top ring node raises its apply request, and the apply is pending.
-3. ``frm_align_ctrl`` sees the request and waits until, for every slice, ``wr_lock`` is low or ``wr_mfas`` is between 2
-   and 250. It then drives ``map_apply`` for one lane cycle to all four partitions, which load their committed maps,
-   and raises its done level.
+2. Software writes 1 to CONTROL bit 2. The top ring node raises its apply request, and the apply is pending from that
+   ring cycle on.
+3. ``frm_align_ctrl`` sees the request and waits until, for every slice, ``wr_lock`` is low or the MFAS of its last
+   valid word is between 2 and 250. It then drives ``map_apply`` for one lane cycle to all four partitions, which load
+   their committed maps, and raises its done level.
 4. The ring node drops the request, ``frm_align_ctrl`` drops done, and the apply is no longer pending once the ring
    node sees done low.
 
@@ -421,6 +482,11 @@ are applied before the slices lock, and each slice runs its committed map from i
 While an apply is pending, the top ring node rejects writes to MAP_A or MAP_B of any partition. It marks such a
 packet done with error, and the partition passes it on unexecuted. The staged maps are thus stable while the lane
 domain copies them.
+
+A slice that is out of lock when ``map_apply`` arrives, and locks again before the other slices reach MFAS 0, runs
+the new map from its first locked frame, ahead of the others until MFAS 0. A release in that interval gives mixed
+maps on the ODU port for those frames. The apply window looks only at locked slices, so it cannot prevent this. The
+integration notes give the software procedure, and the design review lists the case as open.
 
 
 Clock-domain crossings
@@ -473,6 +539,11 @@ Every crossing goes through a synchronizer, or carries data that a synchronized 
      - core
      - write pointers, 8 x 7 bits
      - Gray code, ``frm_sync2``. One bit changes per write. Steps to 0 only with the flag's fall, see Release.
+   * - lane (top)
+     - core
+     - target, 8 bits
+     - Held from ``armed`` until long after the release, which the flag synchronizers qualify. Loaded into the read
+       word counter at the release.
    * - core
      - lane (top)
      - arm
@@ -480,8 +551,8 @@ Every crossing goes through a synchronizer, or carries data that a synchronized 
    * - core
      - lane (top)
      - read pointer, 7 bits
-     - Gray code, one ``frm_sync2`` for all eight writers. Cleared only at arm rise, while the writers hold their
-       pointers at 0, and not by ``rst_core_n``.
+     - Gray code, one ``frm_sync2`` for all eight writers. Returns to 0 only at arm rise, while the writers are held
+       at 0, and not on ``rst_core_n``.
    * - lane (top)
      - core
      - buffer data
@@ -490,7 +561,7 @@ Every crossing goes through a synchronizer, or carries data that a synchronized 
    * - lane (top)
      - ring (top)
      - ``wr_lock``, overflows
-     - ``frm_sync2``. An overflow lasts at least 16 lane cycles.
+     - ``frm_sync2``. A short overflow can be missed in FUNC800, see Target and writers.
    * - core
      - ring (top)
      - arm, released
@@ -498,8 +569,8 @@ Every crossing goes through a synchronizer, or carries data that a synchronized 
    * - lane (top)
      - ring (top)
      - target, 8 bits
-     - Quasi-static. Captured a few lane cycles after the core's arm rises, before the ring sees arm. Read as valid
-       while STATUS shows arm.
+     - ``frm_sync2`` per bit. Changes only a few lane cycles after the core's arm rises, so a read that follows a
+       STATUS read showing arm returns a whole value.
    * - lane (partition)
      - ring (partition)
      - in frame, multiframe lock
@@ -507,16 +578,19 @@ Every crossing goes through a synchronizer, or carries data that a synchronized 
    * - lane (partition)
      - ring (partition)
      - FAS position, 14 bits
-     - ``frm_sync2``. Held while in frame, so a read can mix bits only in the cycles in which it changes.
+     - Copied once into the ring domain, one ring cycle after the synchronized in-frame bit rises. Held by the slice
+       while in frame, so the copy is a whole value.
    * - lane (partition)
      - ring (partition)
      - error events, 6
-     - A lane flop toggles on each event and is reset only by the configuration reset. ``frm_sync2`` and an edge
-       detector set the sticky bit.
+     - Toggle handshake per event. The lane side flips a toggle once the ring has acknowledged the previous flip and
+       keeps later events pending meanwhile, so a clear in the ring cannot hide an event. Reset only by the
+       configuration reset.
    * - lane (partition)
      - ring (partition)
      - committed maps
-     - Quasi-static. Change only on ``map_apply``.
+     - ``map_apply`` flips a toggle. The ring copies both maps after the synchronized toggle has moved, when they
+       have been stable for at least one ring cycle.
    * - lane (top)
      - lane (partitions)
      - ``map_apply``, ``wr_*``
@@ -539,8 +613,9 @@ have no reset, and their cross-coupling settles within two cycles of each line c
 
 The configuration reset is asserted only while ``rst_ring_n`` and ``rst_lane_n`` are both low. In the ring domain it
 is the AND of the ring domain's synchronized ``rst_ring_n`` and a ring-domain synchronizer of ``rst_lane_n``. It resets
-``rate_sel``, ``enable``, the apply state, the staged maps, OVERFLOW, TARGET and ERRORS. In the lane domain a
-synchronizer of the same level resets the committed maps and the error toggle flops.
+``rate_sel``, ``enable``, the apply state, the staged maps, the ring copy of the committed maps, OVERFLOW and ERRORS.
+In the lane domain a synchronizer of the same level resets the committed maps, the apply window and ``map_apply``,
+and the error toggles.
 
 .. list-table:: Effect of each reset
    :header-rows: 1
@@ -552,13 +627,13 @@ synchronizer of the same level resets the committed maps and the error toggle fl
      - Ring transport only. Packets in flight are lost without response. ``rate_sel``, ``enable``, the maps, the
        apply state and the sticky bits are kept, and traffic goes on.
    * - ``rst_lane_n`` alone
-     - Framers, expanders, write controllers and ``frm_align_ctrl`` restart. The align flags drop and ``wr_lock`` falls,
-       so arm falls, the reads stop and the words behind the port register are dropped. Slices follow their
-       committed maps, which are kept. A pending apply completes after the reset. Its ``map_apply`` may come twice,
-       and both load the same staged maps.
+     - Framers, expanders, write controllers and the target in ``frm_align_ctrl`` restart. The align flags drop and
+       ``wr_lock`` falls, so arm falls, the reads stop and the words behind the port register are dropped. Slices
+       follow their committed maps, which are kept. A pending apply completes with one ``map_apply``, during or after
+       the reset.
    * - ``rst_core_n`` alone
      - Read side and ODU port restart, and ``odu_valid`` is withdrawn. Arm falls, the writers stop and drop their
-       flags, and the slices are released anew once the flags have been seen low.
+       flags, and the slices are released anew after the 16-cycle minimum, once the flags have been seen low.
    * - ``rst_ring_n`` with ``rst_lane_n``
      - Configuration returns to its reset values as well. If ``rate_sel`` was 1, the muxes switch to CK_LF while the
        lane domain is in reset, so both line clocks must be running.
@@ -684,12 +759,14 @@ Floorplan
 Partition
 ---------
 
-``frm_lane`` is 130 x 52 um (2.5:1), sized for 54 % utilization. Data flows from west to east. The capture registers
-sit at the west edge and the output registers at the east edge. Signals and supplies use layers up to M6, with the M6
-supply straps as the partition's supply pins.
+``frm_lane`` is sized from its synthesized cell area at 54 % utilization in 2.5:1, with the core height a whole
+number of four-row groups. As placed, the die is 137.16 x 56.16 um and the core 135.0 x 54.0 um, at 53.2 %
+utilization (run lane-place-1). Data flows from west to east. The capture registers sit at the west edge and the
+output registers at the east edge. Signals and supplies use layers up to M6, with the M6 supply straps as the
+partition's supply pins.
 
 - West edge: ``line_data`` in bit order, lowest bit south. Slice a (bits 127:0) is in the south half, then
-  ``line_valid`` and ``line_fs``, then slice b. The 258 pins at 0.192 um on M4 take 49.5 um of the 52 um.
+  ``line_valid`` and ``line_fs``, then slice b. The 258 pins at 0.192 um on M4 take 49.5 um of the 56.16 um.
 - East edge: slice a's write port and the control pins south of the centre, the four clock pins at the centre
   (pitch 0.384 um), the ring and slice b's write port north of it. The 312 signal pins at 0.144 um on M4 and the
   clocks take 46.5 um.
@@ -697,27 +774,32 @@ supply straps as the partition's supply pins.
 Top
 ---
 
-``frm_top`` is about 190 x 235 um.
+``frm_top`` is 198.18 x 241.92 um as placed (run top-place-1), larger than the first estimate of about 190 x 235 um
+because the partition came out larger. From west to east:
 
-- A 3 um strip of the top's rows along the west edge holds the line port buffers.
-- The partitions follow, ``u_lane0`` in the south, 5 um apart. They take 4 x 52 + 3 x 5 = 223 um of the 235 um
-  height.
-- East of them a channel of at most 12 um holds the write controllers, the hold cells and the lane clock spine.
-- The 16 macros (``fakeregfile_64x64``, 8.36 x 28 um, pins on the left edge on M4) stand in two columns east of the
-  channel, the four of each partition in the two rows beside it, 8 x 28 = 224 um per column. Column A is in R0 with
-  its pins facing the partition. Column B is mirrored with its pins facing east.
-- The core-domain read pipeline and the ODU stage lie east of the macros, about 28 um wide (190 - 3 - 130 - 12 -
-  2 x 8.36).
-- Line pins on the west edge in the decoder's bit order, ODU pins on the east edge in bit order, ring, scan, clock,
-  reset and test pins on the north edge.
-- Signals up to M7. Power on M8 and M9, fed from bumps on a 50 um grid, and the partitions joined from M7 to their M6
-  supply pins.
+- a 3 um strip of the top's rows along the west edge for the line port buffers,
+- the partitions, ``u_lane0`` in the south, 5 um apart, 4 x 56.16 + 3 x 5 = 239.6 um of the height,
+- a channel of 12.00 um (the limit is 12) for the write controllers, the hold cells and the lane clock spine,
+- two columns of macros (``fakeregfile_64x64``, 8.36 x 28 um, pins on one side on M4). Column A holds each slice's low
+  half in R0, with its pins facing the partition across the channel. Column B holds the high half in MY, with its
+  pins facing the read side. Slice 2k takes the lower row beside partition k and slice 2k + 1 the upper row, level
+  with the partition's top.
+- a 1 um macro halo and the core-domain read side with the ODU port, 26 um wide.
+
+Line pins are on the west edge in the decoder's bit order, each level with the partition pin that it feeds. ODU pins
+are on the east edge in bit order, with ``odu_valid`` and ``odu_ready`` at the centre. Clock, reset and test pins are
+on the north edge over the channel, followed by the ring and scan pins. Signals use layers up to M7. Power is on M8
+and M9, fed from bumps on a 50 um grid, and the partitions are joined from M7 to their M6 supply pins.
+
+The floorplan check passed every item at both levels except the scan chains, which are not stitched yet (runs
+lane-place-1 and top-place-1).
 
 Power
 -----
 
 The static IR-drop limit of 3 % per rail is split between the levels, since their drops add. A partition may drop
-1 % (6.3 mV at 0.63 V) and the top 2 % (12.6 mV). Each macro is taken at 3 mW.
+1 % (6.3 mV at 0.63 V) and the top 2 % (12.6 mV). Each macro is taken at 3 mW. Neither IR drop nor power has been
+analysed yet.
 
 
 Timing budgets
@@ -760,14 +842,14 @@ from the mean clock arrival at the registers.
      - 444 ps
      - 556 ps
      - half the lane period each side
-   * - macro read to read register
+   * - macro read to port register or skid buffer
      - 1000 - 240 - 30 = 730 ps
      - same
-     - 218 ps read + 10 %
+     - 218 ps read + 10 %, one AND-OR select
    * - ``odu_ready`` to port register
      - 1000 - 450 - 30 = 520 ps
      - same
-     - input delay 45 %, buffered fan-out to 1,041 flops
+     - input delay 45 %, buffered fan-out to the port register's select
    * - port register to ``odu_*``
      - 520 ps
      - same
@@ -786,20 +868,52 @@ At FF a partition output flop reaches a macro data pin about 56 ps after its clo
 closed with hold cells in the channel, about 85 ps at FF on each write data bit, sized against the measured skew
 between the partition and top lane trees. The trees are not skewed on purpose.
 
+After placement with ideal clocks, setup was met in every mode at both levels. The partition's worst path was
+``map_apply`` into the committed maps (+96.5 ps in FUNC800, run lane-place-1), and the top's was ``odu_ready`` into
+the port register (+37.6 ps, run top-place-1). The top's hold misses (-85.7 ps in function) are the macro write
+inputs, whose hold cells come with the clock tree. The clock tree, routing, extraction, sign-off timing on extracted
+parasitics and flat timing across the levels have not been run.
+
 Latency
 -------
 
 Lane latency is at most 12 lane clock edges, counted from the edge at which the capture register takes a byte
 (edge 1) to the edge at which the macro writes it. The pipeline has 8 stages, and a byte waits at most 4 cycles in the
-FIFO and window for the rest of its output word (3 idle cycles and the cycle of the next line word).
+FIFO and window for the rest of its output word (3 idle cycles and the cycle of the next line word). The latency test
+measured 12 at the worst cadence and offset in both modes, exactly the limit (run unit-1).
 
 Core latency is at most 5 core clock edges while ``odu_ready`` is high, counted from the edge at which the macro
-reads a word (edge 1) to the edge at which the port register takes it. The pipeline uses 4 (macro read, read
-register, skid, port register).
+reads a word (edge 1) to the edge at which the port register takes it. The pipeline uses 2 (macro read, port
+register), 3 core cycles from the read issue, and the latency test measured 2 (run unit-1).
 
 Size and cells
 --------------
 
-The planned size is 24,000 cells per partition, of which the two expanders are about half at 48 bytes, and 15,000
-cells at the top with 16 macros, plus the hold cells on the macro inputs. SLVT cells are at most 28 % of the cells at
-each level.
+The plan was 24,000 cells per partition and 15,000 for the top's own logic, with 16 macros and the hold cells on the
+macro inputs on top. SLVT cells are limited to 28 % of the cells at each level, which has not been measured yet.
+
+.. list-table:: Cell counts after synthesis
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - level and ``SRC_WINDOW``
+     - cells
+     - run
+   * - ``frm_lane``, 48 bytes, flat
+     - 28,750
+     - lane-synth-w48
+   * - ``frm_lane``, 32 bytes, flat
+     - 27,626
+     - lane-synth-w32
+   * - ``frm_lane``, 32, 48 and 64 bytes, hierarchy kept
+     - 29,393, 30,441, 32,312
+     - lane-synth-hier
+   * - ``frm_top`` own logic, before hold cells and clock tree
+     - 10,716
+     - top-synth-1
+
+With the hierarchy kept at 32 bytes, the expanders take 9,744 and 9,602 cells (slices a and b, each with a line word
+FIFO of 1,286), the descrambler 2,386, the framer 1,303 and ``frm_mfas`` 508 per slice. The ring node takes 867, the
+partition's own logic 740, its synchronizers and scan clock select 28, and the lane clock mux 18 (run
+lane-synth-hier). The window moves the partition by about 1,000 to 1,900 cells a step. We chose 32 bytes as the value
+nearest the plan. The partition stays about 15 % over its planned 24,000 cells, and nothing was padded or cut.

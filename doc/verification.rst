@@ -17,7 +17,8 @@ Bench runs
 ==========
 
 Each run is a plusarg of ``tb/frm_tb.sv``. All twelve together stay under 40 s in Verilator. Every run checks each ODU
-word once, in order, against the model, and ends with BENCH PASS only if nothing failed.
+word once, in order, against the model, and ends with BENCH PASS only if nothing failed. All twelve pass on the RTL at
+both levels, and the workload run measured 842.1 Gb/s (run bench-rtl-1).
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +28,8 @@ word once, in order, against the model, and ends with BENCH PASS only if nothing
      - what it shows
      - covers
    * - ``+test=workload``
-     - FUNC800 with full maps and sustained traffic at the mean rate. Prints ``FIGURE odu_gbps`` (842 expected) and
-       gives the activity for power.
+     - FUNC800 with full maps and sustained traffic at the mean rate. Prints ``FIGURE odu_gbps`` and gives the
+       activity for power.
      - throughput
    * - ``+test=func600``
      - FUNC600 with a 120-slot map written and applied before traffic. Every frame from the first locked one is
@@ -46,8 +47,9 @@ word once, in order, against the model, and ends with BENCH PASS only if nothing
        slices aligned at the port.
      - R4
    * - ``+test=ready_stall``
-     - ``odu_ready`` random and in single-cycle drops, with stalls up to the 8-cycle limit. No word is lost
-       or repeated. Then one long stall that overflows: OVERFLOW set, arm falls, and a new common release follows.
+     - FUNC800 with ``odu_ready`` dropped at random in runs of 1 to 3 cycles, at most 8 + n/10 of any n cycles. No
+       word is lost or repeated. Then one 300 ns stall overflows the buffers. OVERFLOW is set, arm falls, and a new
+       common release follows.
      - R1, S2, S5
    * - ``+test=map_change``
      - A live map change switches all eight slices at one MFAS 0. A map write while the apply is pending comes back
@@ -66,7 +68,7 @@ word once, in order, against the model, and ends with BENCH PASS only if nothing
        takes one. Traffic and lock go on, and the configuration is kept.
      - R2, R6
    * - ``+test=reset_all``
-     - All three resets together at the 45 ns minimum from a random start. Configuration back to its reset values,
+     - All three resets together at their minimum from a random start. Configuration back to its reset values,
        bring-up and release again.
      - R7
    * - ``+test=cadence``
@@ -77,25 +79,34 @@ word once, in order, against the model, and ends with BENCH PASS only if nothing
 The reset runs move the start of the reset over the cycles of a crossing in progress, such as the apply handshake
 and the release.
 
+No run holds ``odu_ready`` low for the full stall limit (10 cycles in FUNC800, 3 in FUNC600), and no run drops it
+after a release in FUNC600. No run covers the open cases D1 and D2 of the design review.
+
 
 Unit tests
 ==========
 
+``tests/run_unit.sh`` builds and runs both tests, and each is also run once on a bad input (a corrupted word, a limit
+one below the measured latency) to see it fail. All 11 checks passed (run unit-1).
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 58 18
+   :widths: 24 46 12 18
 
    * - test
      - what it shows
+     - result
      - covers
    * - ``tests/expander_tb.sv``
      - Expander and FIFO at ``SRC_WINDOW`` 32, 48 and 64, with the worst FUNC600 map (slots 15 to 19 unequipped) at
        all four phases of the 3-in-4 cadence. Output equal to the model's, no overflow, same throughput at each
        window.
+     - pass
      - R5
    * - ``tests/latency_tb.sv``
-     - Worst cadence and byte offset. At most 12 lane edges from capture to buffer write, and at most 5 core edges
-       from macro read to port register.
+     - Worst cadence and byte offset in both modes. At most 12 lane edges from capture to buffer write, and at most
+       5 core edges from macro read to port register.
+     - 12 lane, 2 core
      - R10
 
 
@@ -103,45 +114,47 @@ Own scripts
 ===========
 
 These cover the targets that ``signoff`` does not measure. Each is run once on a bad input to see it fail, and a
-script that cannot run counts as a failure. None of them is written yet.
+script that cannot run counts as a failure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 56 18
+   :widths: 26 52 22
 
    * - script
      - what it checks
      - status
-   * - scan shift simulation
-     - A pattern through every chain, 4 per partition and 20 at the top, in SCAN_SHIFT on the netlist.
-     - not yet written
-   * - four-state reset simulation
-     - Icarus from unknown state. No control output is unknown after reset, the lane clock muxes included.
-     - not yet written
-   * - rate-switch test
+   * - floorplan check (``scripts/floorplan_check.py``)
+     - Partition utilization 54 %, top channels no wider than 12 um, pin sides and bit order, clock pins, signal and
+       supply layers, macro columns and halos, scan chains.
+     - Fails on its bad layouts. At placement every item passed but the scan chains, which are not stitched
+       (runs lane-place-1, top-place-1).
+   * - rate-switch test (``tests/rate_switch.sh``)
      - Eight switches each way on the netlist with delays, traffic stopped. No mux output pulse under 444 ps, and
        frame lock found again after each switch.
-     - not yet written
+     - not run
+   * - four-state reset simulation (``tests/reset_xsim.sh``)
+     - Icarus from unknown state. No control output is unknown after reset, the lane clock muxes included.
+     - not run
+   * - scan shift simulation
+     - A pattern through every chain, 4 per partition and 20 at the top, in SCAN_SHIFT on the netlist.
+     - not run, chains not stitched
    * - flat timing
      - Both levels linked flat with their parasitics. Partition-to-macro setup at SS and hold at FF, in both modes.
        Covers R9.
-     - not yet written
+     - not run
    * - skew, insertion and pulse width
      - Lane clock insertion below 600 ps, skew within 100 ps over all five mux outputs and 80 ps within a partition,
        and minimum pulse width on both phases at the mux outputs at SS and FF. Covers R8.
-     - not yet written
-   * - utilization and channels
-     - Partition utilization 54 % and top channels no wider than 12 um.
-     - not yet written
+     - not run, no clock tree
    * - SLVT share
      - SLVT at most 28 % of the cells at each level.
-     - not yet written
+     - not run
    * - IR split
      - Static IR drop within 1 % in each partition and 2 % at the top.
-     - not yet written
+     - not run
 
-The cell count at the first synthesis, which covers R11, is taken from the synthesis report and kept in its run
-record.
+The cell counts that cover R11 come from the synthesis reports (runs lane-synth-w48, lane-synth-w32,
+lane-synth-hier and top-synth-1).
 
 
 Sign-off
@@ -150,4 +163,5 @@ Sign-off
 ``signoff`` judges the rest for each level: the bench on RTL and netlists, coverage and mutants, equivalence,
 clock-domain crossings, setup and hold in every mode at the slow and fast corners with 5 % OCV, port budgets, skew at
 the port registers, slew, capacitance and fanout, the layout, the power grid and static IR drop, DRC and LVS. CI runs
-``signoff run --only lock,design,bench`` and ``signoff run --early`` on each level.
+``signoff run --only lock,design,bench`` and ``signoff run --early`` on each level. No full sign-off run has been made
+yet, so timing on extracted parasitics, power, IR drop, DRC and LVS are all still open.

@@ -32,6 +32,7 @@ module frm_wr_ctrl (
   logic       writing;
   logic       start;
   logic       overflow_event;
+  logic [3:0] overflow_hold;               // lane cycles left before the flag drops
 
   // WRITE ENABLE
   // The partition outputs meet only registered state here, because the path
@@ -63,7 +64,6 @@ module frm_wr_ctrl (
       write_pointer <= 7'd0;
       write_gray    <= 7'd0;
       align_flag    <= 1'b0;
-      overflow      <= 1'b0;
     end else begin
       if (wr_valid) begin
         pending <= ~align_flag & (wr_mfas == target_before);
@@ -77,7 +77,23 @@ module frm_wr_ctrl (
       end
 
       align_flag <= align_flag | start;
-      overflow   <= overflow | overflow_event;
+    end
+  end
+
+  // OVERFLOW FLAG
+  // The flag outlives the arm by 16 lane cycles. The arm falls a few nanoseconds after an overflow,
+  // and without the hold the flag could be shorter than one ring cycle and be missed by OVERFLOW.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow      <= 1'b0;
+      overflow_hold <= 4'd0;
+    end else if (armed) begin
+      overflow      <= overflow | overflow_event;
+      overflow_hold <= 4'd15;
+    end else if (overflow_hold != 4'd0) begin
+      overflow_hold <= overflow_hold - 4'd1;
+    end else begin
+      overflow      <= 1'b0;
     end
   end
 
