@@ -46,3 +46,7 @@ floorplan-check: build/frm_lane/3_place.odb build/frm_top/3_place.odb
 	python3 scripts/floorplan_check.py --pending signoff/pending frm_top build/frm_top/3_place.odb
 
 floorplan-check-bad: flow-test-floorplan-check
+
+# README PICTURE
+runs/frm_top_place_small.png: runs/frm_top_place.png
+	convert $< -resize 360x $@
