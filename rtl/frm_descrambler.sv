@@ -161,10 +161,31 @@ module frm_descrambler (
     return states;
   endfunction
 
-  localparam logic [2047:0] START_KEY   = start_key_table();
-  localparam logic [255:0]  START_OWN   = start_own_table();
-  localparam logic [2047:0] AFTER_KEY   = after_key_table();
-  localparam logic [255:0]  AFTER_STATE = after_state_table();
+  // Tables turned to 16 lane bits per table bit.
+  function automatic logic [2047:0] key_by_bit(input logic [2047:0] by_lane);
+    logic [2047:0] by_bit;
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int b = 0; b < 128; b++) begin
+        by_bit[16 * b + lane] = by_lane[128 * lane + b];
+      end
+    end
+    return by_bit;
+  endfunction
+
+  function automatic logic [255:0] state_by_bit(input logic [255:0] by_lane);
+    logic [255:0] by_bit;
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int b = 0; b < 16; b++) begin
+        by_bit[16 * b + lane] = by_lane[16 * lane + b];
+      end
+    end
+    return by_bit;
+  endfunction
+
+  localparam logic [2047:0] START_KEY   = key_by_bit(start_key_table());
+  localparam logic [255:0]  START_OWN   = state_by_bit(start_own_table());
+  localparam logic [2047:0] AFTER_KEY   = key_by_bit(after_key_table());
+  localparam logic [255:0]  AFTER_STATE = state_by_bit(after_state_table());
 
   // KEY PIPELINE
   // The key of the next word is built one valid word ahead, so the data path is one XOR.
@@ -178,6 +199,8 @@ module frm_descrambler (
 
   // Tables are read by AND-OR on the decoded lane. An indexed constant array would be
   // taken for a ROM, and its address register moved behind it by synthesis.
+  // Every table bit ORs its own 16 lane bits. An OR of whole 128-bit lane rows is
+  // rewritten by Yosys into a chain that Verilator 5.046 simulates wrongly at lane 14.
   logic [15:0]  lane_hot;
   logic [127:0] start_key;
   logic [15:0]  start_own;
@@ -185,18 +208,16 @@ module frm_descrambler (
   logic [15:0]  after_state;
 
   always_comb begin
-    start_key   = '0;
-    start_own   = '0;
-    after_key   = '0;
-    after_state = '0;
     for (int lane = 0; lane < 16; lane++) begin
       lane_hot[lane] = offset == 4'(lane);
-      start_key   = start_key | START_KEY[128 * lane +: 128] & {128{lane_hot[lane]}};
-      start_own   = start_own | START_OWN[16 * lane +: 16] & {16{lane_hot[lane]}};
-      after_key   = after_key | AFTER_KEY[128 * lane +: 128] & {128{lane_hot[lane]}};
-      after_state = after_state | AFTER_STATE[16 * lane +: 16] & {16{lane_hot[lane]}};
+    end
+    for (int b = 0; b < 128; b++) begin
+      start_key[b] = |(START_KEY[16 * b +: 16] & lane_hot);
+      after_key[b] = |(AFTER_KEY[16 * b +: 16] & lane_hot);
     end
     for (int b = 0; b < 16; b++) begin
+      start_own[b]          = |(START_OWN[16 * b +: 16] & lane_hot);
+      after_state[b]        = |(AFTER_STATE[16 * b +: 16] & lane_hot);
       own_bytes[8 * b +: 8] = {8{start_own[b]}};
     end
   end

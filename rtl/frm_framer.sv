@@ -38,6 +38,8 @@ module frm_framer (
   logic [15:11] span_match;
   logic [15:11] last_first;                      // lanes 11..15 of the last valid word
   logic [15:11] last_second;
+  logic [9:0]   span_first;                      // last word's lanes 11..15, then lanes 0..4
+  logic [9:0]   span_second;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -49,16 +51,12 @@ module frm_framer (
     end
   end
 
+  assign span_first  = {is_first[4:0], last_first};
+  assign span_second = {is_second[4:0], last_second};
+
   always_comb begin
     for (int k = 11; k < 16; k++) begin
-      span_match[k] = 1'b1;
-      for (int i = 0; i < 6; i++) begin
-        if (k + i < 16) begin
-          span_match[k] = span_match[k] & (i < 3 ? last_first[k + i] : last_second[k + i]);
-        end else begin
-          span_match[k] = span_match[k] & (i < 3 ? is_first[k + i - 16] : is_second[k + i - 16]);
-        end
-      end
+      span_match[k] = &{span_first[k - 11 +: 3], span_second[k - 8 +: 3]};
     end
   end
 
