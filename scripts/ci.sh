@@ -37,9 +37,9 @@ flow_group() {
   step place_lane make flow-ci
   step early_lane make early-lane
   step synth_top make synth-top
-  step early_top make early-top
-  step floorplan_lane make floorplan-check
+  step floorplan make floorplan-check
   step floorplan_bad make floorplan-check-bad
+  step early_top make early-top
 }
 
 function_group &

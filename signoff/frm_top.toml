@@ -49,6 +49,23 @@ modes = ["SCAN_SHIFT"]
 period_ns = 1.1111
 uncertainty_ns = [0.008, 0.0333]
 
+# CLOCKS OUTSIDE THEIR LOCKED MODES
+# Every clock port carries its clock in every mode, so the constraints create all of them. In the function
+# modes CK_SCAN clocks nothing, and in shift mode CK_RING clocks nothing past the ring's scan select.
+[[timing.clock]]
+name = "CK_SCAN"
+modes = ["FUNC800", "FUNC600"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+optional = true
+
+[[timing.clock]]
+name = "CK_RING"
+modes = ["SCAN_SHIFT"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.15]
+optional = true
+
 # PORT BUDGETS
 [[timing.port]]
 name = "*"
