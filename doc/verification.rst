@@ -129,12 +129,17 @@ script that cannot run counts as a failure.
      - Fails on its bad layouts. At placement every item passed but the scan chains, which are not stitched
        (runs lane-place-1, top-place-1).
    * - rate-switch test (``tests/rate_switch.sh``)
-     - Eight switches each way on the netlist with delays, traffic stopped. No mux output pulse under 444 ps, and
-       frame lock found again after each switch.
-     - not run
+     - Eight switches each way, traffic stopped, by the procedure of the integration notes. No pulse at any of the
+       five mux outputs under 444 ps, and lock, release and the first frame of words checked after each switch.
+     - Passes on the RTL with the kit cells at zero delay (run own-1): 16 switches, shortest pulse 444 ps at every
+       mux output, relock within 3.5 us. Pulse widths come from Icarus with the line idle, and relock and release
+       from Verilator, which merges the muxes' two synchronizer stages into one. Fails on a raised pulse limit and
+       on a switch under traffic. Not run on the netlist with delays.
    * - four-state reset simulation (``tests/reset_xsim.sh``)
-     - Icarus from unknown state. No control output is unknown after reset, the lane clock muxes included.
-     - not run
+     - Icarus from unknown state. No control output is unknown after reset, the lane clock muxes included, and data
+       outputs are known whenever their valid is high.
+     - Passes at both levels on the RTL (run own-1), with every reset alone at its minimum and the ring and lane
+       resets together. Fails with ``rst_ring_n`` or ``rst_lane_n`` left out. Not run on the netlists.
    * - scan shift simulation
      - A pattern through every chain, 4 per partition and 20 at the top, in SCAN_SHIFT on the netlist.
      - not run, chains not stitched

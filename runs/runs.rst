@@ -98,6 +98,17 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      -
      -
      - 11 passed, 0 failed, lane latency 12 cycles, core latency 2 edges
+   * - own-1
+     - cb3f4ed
+     - frm_top, frm_lane
+     - RTL simulation, Icarus and Verilator
+     -
+     -
+     -
+     -
+     -
+     - tests/own_checks.sh 13 passed, 0 failed: no control output unknown after reset at either level, 16 rate
+       switches with the shortest mux output pulse 444 ps and lock found again after each
 
 Records
 -------

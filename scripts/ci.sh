@@ -26,6 +26,7 @@ function_group() {
   step docs make docs
   step model python3 -m unittest discover -s tests -p 'test_*.py'
   step unit tests/run_unit.sh
+  step own_checks tests/own_checks.sh
   step bench_lane make bench-lane
   step bench_top make bench-top
   step mutants_lane make mutants-lane

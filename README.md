@@ -31,9 +31,9 @@ trees, routing of the top, extraction and a full `signoff` run at each level are
 | cells | 24,000 per partition, 15,000 top | 27,626 lane at SRC_WINDOW 32, 10,716 top before hold cells | lane-synth-w32 (1ed0c43), top-synth-1 (b3e82fa) |
 | lane insertion delay | under 600 ps | not measured | |
 | lane skew | 100 ps across mux outputs, 80 ps in a partition | not measured | |
-| mux output pulse | at least 444 ps | not measured | |
+| mux output pulse | at least 444 ps | not measured by STA; 444 ps in the RTL rate-switch test | own-1 (cb3f4ed) |
 | static IR drop | 3% (1% partition, 2% top) | not run | |
-| rate switch | 8 switches each way, lock found again | not run | |
+| rate switch | 8 switches each way, lock found again, pulses of at least 444 ps | 16 switches, lock found again each time, shortest pulse 444 ps, on RTL with zero-delay cells | own-1 (cb3f4ed) |
 | sign-off | SIGNOFF PASS at each level | not run | |
 
 The runs are listed in `runs/runs.rst` with a short record of each run that decided something.
@@ -45,7 +45,8 @@ bash .ci/run
 ```
 
 It installs what it needs and runs `make ci` (`scripts/ci.sh`), which prints `ci: N passed, N failed`:
-the document check, the model self-tests, the unit tests (`tests/run_unit.sh`), `signoff run --only
+the document check, the model self-tests, the unit tests (`tests/run_unit.sh`), the four-state reset
+simulation and the rate-switch test on the RTL (`tests/own_checks.sh`), `signoff run --only
 lock,design,bench` and the mutants at both levels, the lane flow through global placement with its
 constraint checks, `signoff run --early` on the placed lane and on the synthesized top, and the floorplan
 check on both placed levels together with its bad-input test.
