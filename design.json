@@ -30,7 +30,7 @@
     {"port": "ck_ls", "period_ns": 1.1111, "target_ns": 1.1111},
     {"port": "ck_core", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "ck_ring", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "ck_scan", "period_ns": null, "target_ns": 10.0}
+    {"port": "ck_scan", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_lane_n", "active": "low", "sync": false},
   "more_resets": [

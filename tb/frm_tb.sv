@@ -167,6 +167,19 @@ module frm_tb;
     end
   endtask
 
+  // CK_SCAN runs only in test mode. Its edges fall between those of CK_RING.
+  real scan_period = 10.0;
+  bit  scan_clock_on = 1'b0;
+
+  initial begin
+    #(1.7);
+    forever begin
+      #(scan_period / 2.0);
+      if (scan_clock_on || ck_scan)
+        ck_scan = ~ck_scan;
+    end
+  end
+
   // SCRAMBLER KEYSTREAM
   logic [7:0] keystream [FRAME_BYTES];
 
@@ -185,7 +198,8 @@ module frm_tb;
   endfunction
 
   // FRAME CONTENT
-  bit          fas_bad [SLICES][256];          // FAS corrupted in this slice's frame of this MFAS
+  logic [5:0]  fas_bad [SLICES][256];          // FAS bytes corrupted in this slice's frame of this MFAS
+  int          lookalike_at [SLICES][256];     // frame byte that starts a FAS pattern after MFAS, or -1
   logic [19:0] line_map [SLICES];              // slots carried on a FUNC600 line
   int          sub_column [SLICES][SUB_EQUIPPED_BYTES];
   logic [19:0] map_before [SLICES];
@@ -206,11 +220,17 @@ module frm_tb;
     return x[7:0];
   endfunction
 
+  // Some frames carry bytes chosen so that the scrambled FUNC800 line shows
+  // F6 F6 F6 28 28 28 after MFAS, which the framer must not take for FAS.
   function automatic logic [7:0] content_byte(int slice, int mfas, int row, int column);
+    int lookalike;
     if (row == 0 && column < 6)
-      return ((column < 3) ? 8'hF6 : 8'h28) ^ (fas_bad[slice][mfas] ? 8'h5A : 8'h00);
+      return ((column < 3) ? 8'hF6 : 8'h28) ^ (fas_bad[slice][mfas][column] ? 8'h5A : 8'h00);
     if (row == 0 && column == 6)
       return 8'(mfas);
+    lookalike = row * ROW_BYTES + column - lookalike_at[slice][mfas];
+    if (!rate_sub && lookalike_at[slice][mfas] > 6 && lookalike >= 0 && lookalike < 6)
+      return ((lookalike < 3) ? 8'hF6 : 8'h28) ^ keystream[row * ROW_BYTES + column - 7];
     return pattern_byte(slice, mfas, row * ROW_BYTES + column);
   endfunction
 
@@ -694,6 +714,7 @@ module frm_tb;
     endcase
   endfunction
 
+  bit           scan_ring = 1'b0;              // ring driven on ck_scan in test mode
   ring_packet_t ring_queue [$];
   ring_packet_t ring_flight [$];
   ring_packet_t ring_tx_packet;
@@ -723,7 +744,12 @@ module frm_tb;
   endfunction
 
   always @(negedge ck_ring)
-    ring_cycle();
+    if (!scan_ring)
+      ring_cycle();
+
+  always @(negedge ck_scan)
+    if (scan_ring)
+      ring_cycle();
 
   always @(negedge rst_ring_n)
     ring_reset_drop();
@@ -1213,14 +1239,15 @@ module frm_tb;
       fs_phase[k] = pick(0, (rate_sub ? SUB_FRAME_WORDS : FRAME_WORDS) - 1);
   endfunction
 
-  // FUNC600 maps: five slots out per slice, the worst case (slots 15 to 19 out) in slice 7
+  // FUNC600 maps: five slots out per slice, the worst case (slots 15 to 19 out) in
+  // slice 7. A step of 7 slots gives odd and even counts in each group of slots.
   function automatic logic [19:0] sub_map(int slice, int variant);
     logic [19:0] slot_map;
     slot_map = MAP_ALL;
     if (slice == 7 - variant % 8)
       return 20'h07FFF;
     for (int i = 0; i < 5; i++)
-      slot_map[(3 * slice + 4 * i + variant) % 20] = 1'b0;
+      slot_map[(3 * slice + 7 * i + variant) % 20] = 1'b0;
     return slot_map;
   endfunction
 
@@ -1246,6 +1273,28 @@ module frm_tb;
   task automatic wait_sop(int ticket);
     while (!ring_sop_time.exists(ticket))
       #(0.5);
+  endtask
+
+  // With test_mode high and scan_en low every flop runs on ck_scan as in function,
+  // and the resets are held off. A packet then crosses the five ring nodes in 5
+  // ck_scan cycles, while ck_ring and the line clocks keep running.
+  task automatic scan_capture_check();
+    int data;
+    ring_idle();
+    note("test_mode set with scan_en low, the ring on ck_scan");
+    test_mode = 1'b1;
+    scan_ring = 1'b1;
+    scan_clock_on = 1'b1;
+    ring_write(lane_hop(2), MAP_A + 1, 32'h2A5C3);
+    ring_read(lane_hop(2), MAP_A + 1, data);
+    if (data != 32'h2A5C3)
+      fail($sformatf("MAP_B of lane 2 reads %05h in test mode, 2A5C3 expected", data));
+    check_control(1'b0, 1'b0);
+    ring_idle();
+    scan_clock_on = 1'b0;
+    #(scan_period);
+    scan_ring = 1'b0;
+    test_mode = 1'b0;
   endtask
 
   // Rate and maps go in before traffic, and enable once every slice is locked.
@@ -1279,7 +1328,11 @@ module frm_tb;
     ring_idle();
     check_committed();
 
+    // The frame after the target carries a FAS pattern in every slice's payload,
+    // inside one line word in some slices and across two in others.
     wait_release(1, 4000);
+    for (int s = 0; s < SLICES; s++)
+      lookalike_at[s][(sb_release_mfas[$] + 1) & 255] = ROW_BYTES + 200 + 29 * s;
     check_target();
     wait_words(2 * FRAME_WORDS + 1, 4000);
     span = sb_frame_time[2] - sb_frame_time[0];
@@ -1287,18 +1340,69 @@ module frm_tb;
     finish_checks(no_errors, 2 * FRAME_WORDS);
   endtask
 
+  // FUNC600 starts with 16 slots in every map, one more than the line carries,
+  // so each expander drops its frames with window overflows. The 120-slot map,
+  // applied after MFAS 0, is taken up while the expanders wait for the next FAS,
+  // long before the next MFAS 0. Every frame from the release on is rebuilt with it.
   task automatic test_func600();
     logic [19:0] maps [SLICES];
+    logic [19:0] wide_maps [SLICES];
+    logic [19:0] missing;
+    int tickets [SLICES];
+    int data;
+    bit answered;
+    bit locked;
+    realtime start;
     for (int s = 0; s < SLICES; s++) begin
       maps[s] = sub_map(s, 0);
       line_map[s] = maps[s];
       map_before[s] = maps[s];
+      missing = ~maps[s];
+      wide_maps[s] = maps[s] | (missing & (~missing + 20'd1));
     end
     rate_sub = 1'b1;
     set_nominal_cadence();
     set_leads(2, 12, 0);
-    bring_up(1'b1, 1'b1, maps, 252);
+    power_on();
+    write_control(1'b0, 1'b1, 1'b0);
+    write_maps(wide_maps);
+    apply_maps(1'b1);
+    start_traffic(1'b1, 250);
+
+    // framer and multiframe lock do not depend on the map
+    start = $realtime;
+    locked = 1'b0;
+    while (!locked) begin
+      #(200);
+      for (int s = 0; s < SLICES; s++)
+        ring_post(1'b0, lane_hop(s / 2), STATUS_A + s % 2, 0, EXPECT_OK, tickets[s]);
+      locked = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        ring_wait(tickets[s], data, answered);
+        locked &= answered && data[1:0] == 2'b11;
+      end
+      if (!locked && $realtime - start > 6000.0) begin
+        fail("slices not in frame and multiframe lock with 16-slot maps");
+        finish_run();
+      end
+    end
     check_slice_status(1'b1);
+    for (int k = 0; k < LANES; k++) begin
+      ring_read(lane_hop(k), ERRORS, data);
+      if (data[5:0] != 6'h0C)
+        fail($sformatf("ERRORS of lane %0d reads %02h with 16-slot maps, window overflows 0C expected", k, data));
+    end
+
+    while (frame_number(fas_mfas[0]) < frame_number(3))
+      #(20);
+    note("120-slot map applied");
+    write_maps(maps);
+    apply_maps(1'b1);
+    #(3 * FRAME_NS);
+    for (int k = 0; k < LANES; k++)
+      ring_write(lane_hop(k), ERRORS, 32'h3F);
+    wait_all_locked(4000);
+    enable_and_predict(1'b1);
     wait_release(1, 4000);
     check_target();
     wait_words(FRAME_WORDS + 400, 3000);
@@ -1329,20 +1433,33 @@ module frm_tb;
 
   // Slice 5 sends five errored FAS. Enable is set during the fourth, so the slice
   // leaves frame after the arm and before the target frame, and the release must
-  // wait until it has found frame and multiframe again.
+  // wait until it has found frame and multiframe again. After that release seven
+  // slices lose frame to five FAS with one wrong byte each, while slice 6 has four
+  // errored frames and stays in frame. Offsets 11 to 15 put the FAS of slices 0 to
+  // 6 across two line words. Slice 7 is at offset 2, and its errored frames carry
+  // the FAS pattern again at lane 10 of the FAS word, which must not count.
   task automatic test_frame_loss();
     int victim;
+    int keeper;
     int status;
     int first_errored;
+    int late_errored;
+    int expected;
+    int tickets [SLICES];
+    bit answered;
     victim = 5;
+    keeper = 6;
     first_errored = 103;
     set_nominal_cadence();
     set_leads(2, 12);
+    for (int s = 0; s < SLICES; s++)
+      fas_offset[s] = 11 + s % 5;
+    fas_offset[7] = 2;
     power_on();
     write_control(1'b0, 1'b0, 1'b0);
     start_traffic(1'b0, 100);
     for (int f = 0; f < 5; f++)
-      fas_bad[victim][(first_errored + f) & 255] = 1'b1;
+      fas_bad[victim][(first_errored + f) & 255] = 6'h3F;
     wait_all_locked(4000);
 
     while (fas_count[victim] < 7)
@@ -1369,6 +1486,39 @@ module frm_tb;
       fail($sformatf("ERRORS of lane %0d reads %02h, only the frame loss of slice %0d expected",
                      victim / 2, status, victim));
     ring_write(lane_hop(victim / 2), ERRORS, 32'h3F);
+
+    // loss after the release, one wrong FAS byte per frame
+    late_errored = (fas_mfas[0] + 3) & 255;
+    for (int s = 0; s < SLICES; s++)
+      for (int f = 0; f < ((s == keeper) ? 4 : 5); f++)
+        fas_bad[s][(late_errored + f) & 255] = 6'(1 << ((s + f) % 6));
+    for (int f = 0; f < 5; f++)
+      lookalike_at[7][(late_errored + f) & 255] = 10 - fas_offset[7];
+    note($sformatf("errored FAS from MFAS %0d in every slice, five in all but slice %0d", late_errored, keeper));
+    while (fas_mfas[0] != ((late_errored + 4) & 255))
+      #(20);
+    expect_restart("frame loss after the release", 128);
+
+    #(460);
+    for (int s = 0; s < SLICES; s++)
+      ring_post(1'b0, lane_hop(s / 2), STATUS_A + s % 2, 0, EXPECT_OK, tickets[s]);
+    for (int s = 0; s < SLICES; s++) begin
+      ring_wait(tickets[s], status, answered);
+      if (answered && status[0] != (s == keeper))
+        fail($sformatf("STATUS of slice %0d reads %05h after %0d errored frames", s, status, (s == keeper) ? 4 : 5));
+    end
+
+    wait_release(2, 16000);
+    check_target();
+    wait_words(300, 3000);
+    for (int k = 0; k < LANES; k++) begin
+      expected = (k == keeper / 2) ? 32'h20 : 32'h30;
+      ring_read(lane_hop(k), ERRORS, status);
+      if (status[5:0] != 6'(expected))
+        fail($sformatf("ERRORS of lane %0d reads %02h, %02h expected after the late frame losses", k, status,
+                       expected));
+      ring_write(lane_hop(k), ERRORS, 32'h3F);
+    end
     finish_checks(no_errors, 300);
   endtask
 
@@ -1418,11 +1568,16 @@ module frm_tb;
   endtask
 
   // odu_ready random within the demapper's rule, then one stall long enough to
-  // overflow the buffers.
+  // overflow the buffers. The slices run without skew, so every writer reaches
+  // its refused write before the arm falls and all eight OVERFLOW bits are set.
   task automatic test_ready_stall();
     int data;
+    int ticket;
     set_nominal_cadence();
-    set_leads(2, 8);
+    for (int s = 0; s < SLICES; s++) begin
+      lead_words[s] = 5;
+      fas_offset[s] = 9;
+    end
     ready_drop_percent = 12;
     bring_up(1'b0, 1'b0, maps_all, 200);
     wait_release(1, 4000);
@@ -1435,8 +1590,16 @@ module frm_tb;
     #(300);
     ready_stall = 1'b0;
     ring_read(TOP, OVERFLOW, data);
-    if (data[7:0] == 8'h00)
-      fail("OVERFLOW reads 00 after a 300 ns stall");
+    if (data[7:0] != 8'hFF)
+      fail($sformatf("OVERFLOW reads %02h after a 300 ns stall, FF expected", data[7:0]));
+
+    // Packets with ones in their data bytes and register address 2 pass the top
+    // node, and only a write to OVERFLOW itself may clear it.
+    ring_post(1'b0, TOP, OVERFLOW, 32'hFFFFFF, EXPECT_OK, ticket);
+    ring_post(1'b1, lane_hop(1), STATUS_A, 32'hFFFFFF, EXPECT_ERROR, ticket);
+    ring_post(1'b0, lane_hop(2), STATUS_A, 32'hFFFFFF, EXPECT_OK, ticket);
+    ring_idle();
+    check_overflow(8'hFF);
     ring_write(TOP, OVERFLOW, 32'hFF);
     check_overflow(8'h00);
 
@@ -1465,11 +1628,16 @@ module frm_tb;
     write_control(1'b0, 1'b0, 1'b0);
     write_maps(old_maps);
     apply_maps(1'b0);
-    start_traffic(1'b0, 248);
+    start_traffic(1'b0, 246);
     write_maps(new_maps);
     check_committed();
 
-    wait_all_locked(4000);
+    // From an unknown start state a slice may lock a frame later, so traffic
+    // starts early and the request waits for MFAS 250.
+    wait_all_locked(5000);
+    for (int s = 0; s < SLICES; s++)
+      while (frame_number(fas_mfas[s]) < frame_number(250))
+        #(20);
     for (int s = 0; s < SLICES; s++)
       if (fas_mfas[s] != 250)
         fail($sformatf("bench: slice %0d at MFAS %0d when the apply is requested", s, fas_mfas[s]));
@@ -1547,11 +1715,32 @@ module frm_tb;
     #(gap * lf_period + 0.29);
     note($sformatf("rst_lane_n asserted %0d lane cycles after the first reset", gap));
     pulse_lane_reset();
+    check_target_restarted();
     wait_release(2, 7000);
+    check_target();
+    wait_words(300, 2000);
+
+    note("rst_lane_n asserted once more in mid-traffic");
+    expect_restart("lane reset", 16);
+    pulse_lane_reset();
+    check_target_restarted();
+    wait_release(3, 7000);
     check_target();
     wait_words(300, 2000);
     check_committed();
     finish_checks(no_errors, 300);
+  endtask
+
+  // The target restarts with the lane domain, so until the next arm TARGET reads
+  // its reset value, or 2 if the arm was still high as the reset ended and the
+  // target was taken again with no MFAS seen since.
+  task automatic check_target_restarted();
+    int data;
+    #(100);
+    ring_read(TOP, TARGET, data);
+    note($sformatf("TARGET reads %0d after the lane reset", data));
+    if (data != 0 && data != 2)
+      fail($sformatf("TARGET reads %0d after the lane reset, 0 or 2 expected", data));
   endtask
 
   // One core reset in mid-traffic, then more at growing gaps while the new arm and
@@ -1634,9 +1823,9 @@ module frm_tb;
     finish_checks(no_errors, 300);
   endtask
 
-  // From a random state in FUNC600, all three resets go low together for the
-  // minimum length of the configuration reset. Defaults are read back and traffic
-  // starts again in FUNC800.
+  // A short test-mode check of the ring comes first. Then, from a random state in
+  // FUNC600, all three resets go low together for the minimum length of the
+  // configuration reset. Defaults are read back and traffic starts again in FUNC800.
   task automatic test_reset_all();
     logic [19:0] maps [SLICES];
     int ticket;
@@ -1645,6 +1834,8 @@ module frm_tb;
       maps[s] = sub_map(s, pick(0, 7));
       line_map[s] = maps[s];
     end
+    power_on();
+    scan_capture_check();
     power_on();
     write_control(1'b0, 1'b1, 1'b0);
     write_maps(maps);
@@ -1785,8 +1976,10 @@ module frm_tb;
       map_before[s] = MAP_ALL;
       map_after[s] = MAP_ALL;
       line_map[s] = MAP_ALL;
-      for (int m = 0; m < 256; m++)
-        fas_bad[s][m] = 1'b0;
+      for (int m = 0; m < 256; m++) begin
+        fas_bad[s][m] = 6'd0;
+        lookalike_at[s][m] = -1;
+      end
     end
     for (int k = 0; k < LANES; k++) begin
       no_errors[k] = '0;
@@ -1803,13 +1996,13 @@ module frm_tb;
 
     case (test)
       "workload":      limit_ns = 10000.0;
-      "func600":       limit_ns = 10000.0;
+      "func600":       limit_ns = 24000.0;
       "unequipped800": limit_ns = 10000.0;
-      "frame_loss":    limit_ns = 20000.0;
+      "frame_loss":    limit_ns = 36000.0;
       "skew":          limit_ns = 22000.0;
       "ready_stall":   limit_ns = 13000.0;
       "map_change":    limit_ns = 15000.0;
-      "reset_lane":    limit_ns = 20000.0;
+      "reset_lane":    limit_ns = 28000.0;
       "reset_core":    limit_ns = 12000.0;
       "reset_ring":    limit_ns = 14000.0;
       "reset_all":     limit_ns = 10000.0;
