@@ -417,7 +417,8 @@ Top node registers
      - 0
      - Target MFAS captured at the last arm. Valid in a read that follows a STATUS read with bit 8 at 1.
 
-Addresses 4 to 7 do not exist. TARGET reads 0 after a lane reset. The other reset values marked 0 are set by the
+Addresses 4 to 7 do not exist. TARGET reads 0 after a lane reset, or 2 if the arm is still high when the lane reset
+ends, because the target is then captured again from the cleared MFAS history. The other reset values marked 0 are set by the
 configuration reset. The apply is pending from the ring cycle in which a CONTROL write with bit 2 set takes effect,
 until the top node has dropped its request and seen the done level fall again. A map write whose byte 0 reaches the
 top node in that first cycle is refused as well.

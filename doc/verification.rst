@@ -28,19 +28,23 @@ both levels, and the workload run measured 842.1 Gb/s (run bench-rtl-1).
      - what it shows
      - covers
    * - ``+test=workload``
-     - FUNC800 with full maps and sustained traffic at the mean rate. Prints ``FIGURE odu_gbps`` and gives the
-       activity for power.
+     - FUNC800 with full maps and sustained traffic at the mean rate. The frame after the target carries the
+       alignment pattern inside its payload, which a locked framer must ignore. Prints ``FIGURE odu_gbps`` and gives
+       the activity for power.
      - throughput
    * - ``+test=func600``
-     - FUNC600 with a 120-slot map written and applied before traffic. Every frame from the first locked one is
-       rebuilt with that map.
+     - FUNC600 that starts with 16-slot maps, one slot more than the line carries, so the expanders report window
+       overflows. The 120-slot map is then applied, taken at once by the waiting expanders, and every frame from the
+       release on is rebuilt with it. The maps step by 7 slots, so slot groups hold odd and even counts.
      - R2
    * - ``+test=unequipped800``
      - FUNC800 with unequipped slots. Fill in their columns, and all other columns in place.
      - R3
    * - ``+test=frame_loss``
-     - One slice loses frame and recovers. Arm falls, the offered word stays until taken, and the slices are released
-       anew. A loss before the target frame also forces a new release.
+     - One slice loses frame before the target frame, which forces a new release. After that release seven slices
+       get five errored frames each (one wrong alignment byte that moves across frames, at offsets 11 to 15 and with
+       the pattern repeated at lane 10) and must leave frame, while a slice with four stays in frame. Arm falls, the
+       offered word stays until taken, the slices are released anew, and ERRORS shows exactly the frame losses.
      - S1, S4, S5
    * - ``+test=skew``
      - Inter-slice skew up to 57 ns with the arm at every phase of the frame. One target for all slices, and the
@@ -48,16 +52,18 @@ both levels, and the workload run measured 842.1 Gb/s (run bench-rtl-1).
      - R4
    * - ``+test=ready_stall``
      - FUNC800 with ``odu_ready`` dropped at random in runs of 1 to 3 cycles, at most 8 + n/10 of any n cycles. No
-       word is lost or repeated. Then one 300 ns stall overflows the buffers. OVERFLOW is set, arm falls, and a new
-       common release follows.
+       word is lost or repeated. Then one 300 ns stall overflows every buffer. OVERFLOW reads exactly FF, also after
+       packets for other registers that carry address 2 and all-ones data, arm falls, and a new common release
+       follows.
      - R1, S2, S5
    * - ``+test=map_change``
      - A live map change switches all eight slices at one MFAS 0. A map write while the apply is pending comes back
        with error and changes nothing.
      - R2, S4
    * - ``+test=reset_lane``
-     - ``rst_lane_n`` alone at its minimum length in mid-traffic, with a line word in the first cycle after it ends.
-       Effects as specified, maps kept, new release.
+     - ``rst_lane_n`` alone at its minimum length, swept across the apply handshake and three times in mid-traffic,
+       with a line word in the first cycle after it ends. Effects as specified, maps kept, TARGET as the interface
+       gives it, new release.
      - R2, R7
    * - ``+test=reset_core``
      - ``rst_core_n`` alone at its minimum length in mid-traffic. ``odu_valid`` withdrawn, new release, and
@@ -69,7 +75,8 @@ both levels, and the workload run measured 842.1 Gb/s (run bench-rtl-1).
      - R2, R6
    * - ``+test=reset_all``
      - All three resets together at their minimum from a random start. Configuration back to its reset values,
-       bring-up and release again.
+       bring-up and release again. A short phase with ``test_mode`` high and ``scan_en`` low then runs the ring on
+       ``ck_scan`` and checks the responses after exactly five ``ck_scan`` cycles.
      - R7
    * - ``+test=cadence``
      - Bursts of 3 valid words in 4 with 57 ns of skew in FUNC800, and the worst FUNC600 cadence. No overflow and no
