@@ -109,6 +109,17 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      -
      - tests/own_checks.sh 13 passed, 0 failed: no control output unknown after reset at either level, 16 rate
        switches with the shortest mux output pulse 444 ps and lock found again after each
+   * - mutants-1
+     - 2d48bce
+     - frm_top, frm_lane
+     - mutants on the RTL
+     -
+     -
+     -
+     -
+     -
+     - frm_top 27 of 30 and 17 of 20 caught, frm_lane 28 of 30 and 16 of 20 (bars 26 and 14); all twelve runs
+       pass in 5.1 s at frm_top
 
 Records
 -------

@@ -22,7 +22,8 @@ trees, routing of the top, extraction and a full `signoff` run at each level are
 | FUNC800 lane clock, SS setup | met at 1,125 MHz | lane +96.5 ps, top +37.6 ps, placed, ideal clocks | lane-place-1, top-place-1 (b3e82fa) |
 | FUNC600 lane clock, SS setup | met at 900 MHz | lane +200.9 ps, top +37.6 ps, placed | lane-place-1, top-place-1 (b3e82fa) |
 | hold at FF | met | lane +4.1 ps, top -85.7 ps before hold cells | lane-place-1, top-place-1 (b3e82fa) |
-| ODU throughput | at least 800 Gb/s | 842.1 Gb/s | bench-rtl-1 (eb672ca) |
+| ODU throughput | at least 800 Gb/s | 842.1 Gb/s | bench-rtl-1 (eb672ca), mutants-1 (2d48bce) |
+| mutants caught | 26 of 30, 14 of 20 in control | top 27 and 17, lane 28 and 16 | mutants-1 (2d48bce) |
 | latency, line port to buffer write | at most 12 lane cycles | 12 | unit-1 |
 | latency, buffer read to ODU port | at most 5 core cycles | 2 edges (3 cycles from read issue) | unit-1 |
 | partition utilization | 54% | 53.2% | lane-place-1 (b3e82fa) |
