@@ -18,10 +18,56 @@ foreach line [split $sdc_log "\n"] {
     fail "$mode: $line"
   }
 }
+
+# OpenSTA passes no clock edge through an integrated clock gate whose test enable is held at 1, so in
+# shift mode the flops behind the ring's clock gates read as unconstrained there. Sign-off times them;
+# this check counts them apart and fails on any other unconstrained endpoint.
+proc behind_held_gate {inst} {
+  global mode
+  if {$mode ne "SCAN_SHIFT"} {
+    return 0
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return 0
+  }
+  set net [$clock_pin getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|CKINV|INV)} $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# An endpoint on such a flop, or a scan input that such a flop launches through buffers.
+proc gated_path {iterm} {
+  if {[behind_held_gate [$iterm getInst]]} {
+    return 1
+  }
+  if {[[$iterm getMTerm] getName] ne "SI"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return [behind_held_gate $inst]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
 estimate_parasitics -placement
 tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
 set kind ""
 set unstitched 0
+set gated 0
 foreach line [split $setup_log "\n"] {
   if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count kind]} {
     if {![string match "unconstrained endpoint*" $kind]} {
@@ -38,12 +84,17 @@ foreach line [split $setup_log "\n"] {
     if {[string match */SI $name] && ($net eq "" || $net eq "NULL")} {
       # The scan chains are stitched after global placement; an open SI is not yet a fault.
       incr unstitched
+    } elseif {[llength $pin] && [get_property $pin is_port] ne "1" && [gated_path [sta::sta_to_db_pin $pin]]} {
+      incr gated
     } elseif {$slack eq "" || $slack eq "INF" || abs($slack) > 1e20} {
       fail "$mode: unconstrained endpoint $name"
     }
   } elseif {$kind ne "" && [set name [string trim $line]] ne ""} {
     puts "  $name"
   }
+}
+if {$gated} {
+  puts "FLOW CHECK NOTE: $gated endpoints behind clock gates held open by scan_en are left to sign-off"
 }
 if {$unstitched} {
   puts "FLOW CHECK NOTE: $unstitched scan inputs are not stitched yet"

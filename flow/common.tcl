@@ -87,12 +87,26 @@ proc read_mode {mode} {
   read_sdc constraints/$level/$mode.sdc
 }
 
-# The stages read the main mode with scan_en and test_mode left free, so that repair buffers
-# their nets and sees the shift paths too.
+# The stages read the main mode with scan_en left free, so that repair buffers its net and sees the
+# paths from each scan flop to the next. test_mode keeps its functional value: left free, it would put
+# the scan clock on every flop beside the functional clock, and the bounds between the two would stop
+# hold repair on paths that no mode has. Shift mode gets a hold repair of its own after the tree.
 proc read_flow_constraints {} {
   global main_mode
   read_mode $main_mode
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Hold repair with the level's hold buffers only: their delay grows less from FF to SS than that of
+# the other buffers, so a hold fix at FF costs setup at SS as little as possible.
+proc repair_hold {} {
+  global hold_margin hold_buffers
+  set others [get_lib_cells -quiet {BUF* HB*}]
+  set_dont_use $others
+  unset_dont_use [get_lib_cells $hold_buffers]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  unset_dont_use $others
+  apply_dont_use
 }
 
 # Total area of the standard cells in the block, in square microns.

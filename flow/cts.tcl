@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

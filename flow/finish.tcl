@@ -1,5 +1,6 @@
 source flow/common.tcl
-load_stage 5_route
+load_stage 5_1_eco
+report_design_area
 
 # FILL
 # Each threshold voltage has its own implant, so gaps take fillers of every one of them.

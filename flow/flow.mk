@@ -2,10 +2,10 @@ FLOW_THREADS ?= 8
 OPENROAD ?= openroad
 YOSYS ?= yosys
 FLOW_MODES := FUNC800 FUNC600 SCAN_SHIFT
-LANE_VIEW_STAGE ?= 3_place
+LANE_VIEW_STAGE ?= 6_final
 
-.PHONY: flow-lane flow-top flow-ci flow-early-inputs flow-lane-views flow-lane-hier flow-images flow-reports-place \
-	flow-check-floorplan flow-test-floorplan-check flow-runs-place
+.PHONY: flow-lane flow-top flow-handoff flow-handoff-lane flow-handoff-top flow-ci flow-early-inputs flow-lane-views flow-lane-hier flow-images flow-reports-place \
+	flow-check-floorplan flow-test-floorplan-check flow-runs-place flow-runs-route
 .SECONDEXPANSION:
 .SECONDARY:
 FORCE:
@@ -22,6 +22,8 @@ FLOW_SDC_frm_lane = $(wildcard constraints/frm_lane/*.sdc)
 FLOW_SDC_frm_top = $(wildcard constraints/frm_top/*.sdc)
 FLOW_VIEWS_frm_lane :=
 FLOW_VIEWS_frm_top = build/frm_lane/views/views.stamp
+FLOW_CLOCK_LIB_frm_lane := flow/clocks.tcl
+FLOW_CLOCK_LIB_frm_top := flow/clocks.tcl
 
 # CONTENT STAMPS
 # A stamp lists the hashes of a stage's inputs and is rewritten only when they change, so a stage
@@ -67,18 +69,25 @@ build/%/3_place.stamp: build/%/3_1_global_place.odb $(FLOW_LIB) flow/place.tcl f
 build/%/3_place.odb: build/%/3_place.stamp
 	$(call flow_run,3_place,$(OPENROAD_RUN) flow/place.tcl)
 
-build/%/4_cts.stamp: build/%/3_place.odb $(FLOW_LIB) flow/cts.tcl flow/%/setup.tcl flow/%/clock.tcl \
-		$$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE
+build/%/4_cts.stamp: build/%/3_place.odb $(FLOW_LIB) flow/cts.tcl flow/mode_hold.tcl flow/%/setup.tcl flow/%/clock.tcl \
+		$$(FLOW_CLOCK_LIB_$$*) $$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE
 	$(flow_stamp)
 build/%/4_cts.odb: build/%/4_cts.stamp
 	$(call flow_run,4_cts,$(OPENROAD_RUN) flow/cts.tcl)
+	$(call flow_run,4_cts_shift_hold,STAGE=4_cts MODE=SCAN_SHIFT $(OPENROAD_RUN) flow/mode_hold.tcl)
 
 build/%/5_route.stamp: build/%/4_cts.odb $(FLOW_LIB) flow/route.tcl flow/%/setup.tcl $$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE
 	$(flow_stamp)
 build/%/5_route.odb: build/%/5_route.stamp
 	$(call flow_run,5_route,$(OPENROAD_RUN) flow/route.tcl)
 
-build/%/6_final.stamp: build/%/5_route.odb $(FLOW_LIB) flow/finish.tcl flow/%/setup.tcl FORCE
+build/%/5_1_eco.stamp: build/%/5_route.odb $(FLOW_LIB) flow/eco.tcl flow/%/eco.tcl flow/%/setup.tcl \
+		$$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE
+	$(flow_stamp)
+build/%/5_1_eco.odb: build/%/5_1_eco.stamp
+	$(call flow_run,5_1_eco,$(OPENROAD_RUN) flow/eco.tcl)
+
+build/%/6_final.stamp: build/%/5_1_eco.odb $(FLOW_LIB) flow/finish.tcl flow/%/setup.tcl FORCE
 	$(flow_stamp)
 build/%/6_final.odb: build/%/6_final.stamp
 	$(call flow_run,6_final,$(OPENROAD_RUN) flow/finish.tcl)
@@ -92,7 +101,9 @@ FLOW_GDS_LEFS_frm_top = $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef $(abspath bui
 FLOW_GDS_FILES = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 FLOW_GDS_FILES_frm_top = $(abspath build/frm_lane/6_final.gds)
 
-build/%/6_final.gds: build/%/6_final.odb
+FLOW_GDS_DEPS_frm_top = build/frm_lane/6_final.gds
+
+build/%/6_final.gds: build/%/6_final.odb $$(FLOW_GDS_DEPS_$$*)
 	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(FLOW_GDS_LEFS) $(FLOW_GDS_LEFS_$*),<lef-files>$(lef)</lef-files>)|' \
 		$(FLOW_PLATFORM)/KLayout/asap7.lyt > build/$*/klayout.lyt
 	@echo "flow: $* gds"
@@ -102,13 +113,32 @@ build/%/6_final.gds: build/%/6_final.odb
 		|| { tail -n 20 build/$*/logs/6_gds.log; exit 1; }
 
 # LANE VIEWS FOR THE TOP
-# One session per corner, so that each view keeps its own corner's clock-to-output.
-build/frm_lane/views/views.stamp: build/frm_lane/$(LANE_VIEW_STAGE).odb flow/abstract.tcl $(FLOW_LIB) $(FLOW_SDC_frm_lane)
+# One session per corner, so that each view keeps its own corner's clock-to-output. The views come from
+# the routed and extracted lane, with the insertion delay that the top's lane tree is balanced to.
+build/frm_lane/views/views.stamp: build/frm_lane/$(LANE_VIEW_STAGE).odb flow/abstract.tcl flow/clocks.tcl $(FLOW_LIB) \
+		$(FLOW_SDC_frm_lane)
 	@mkdir -p build/frm_lane/logs build/frm_lane/views
 	@for corner in slow fast typical; do echo "flow: frm_lane views $$corner"; \
 		LEVEL=frm_lane STAGE=$(LANE_VIEW_STAGE) CORNER=$$corner FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) flow/abstract.tcl \
 			> build/frm_lane/logs/views_$$corner.log 2>&1 || { tail -n 30 build/frm_lane/logs/views_$$corner.log; exit 1; }; done
-	@sha256sum build/frm_lane/views/frm_lane.lef build/frm_lane/views/frm_lane_*.lib > $@
+	@sha256sum build/frm_lane/views/frm_lane.lef build/frm_lane/views/frm_lane_*.lib build/frm_lane/views/frm_lane_*_latency.txt > $@
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, a Liberty view and the extracted SPEF per corner (one session each, as for the
+# lane's views), the final netlist and each mode's SDC as the final layout resolves it.
+build/%/handoff/handoff.stamp: build/%/6_final.gds build/%/6_final.odb flow/abstract.tcl flow/clocks.tcl \
+		flow/handoff_sdc.tcl $(FLOW_LIB) $$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*)
+	@mkdir -p build/$*/handoff build/$*/logs
+	@for corner in slow fast typical; do echo "flow: $* hand-off views $$corner"; \
+		LEVEL=$* STAGE=6_final CORNER=$$corner VIEWS_DIR=build/$*/handoff FLOW_THREADS=$(FLOW_THREADS) \
+			$(OPENROAD_RUN) flow/abstract.tcl > build/$*/logs/handoff_$$corner.log 2>&1 \
+			|| { tail -n 30 build/$*/logs/handoff_$$corner.log; exit 1; }; done
+	@for mode in $(FLOW_MODES); do echo "flow: $* hand-off constraints $$mode"; \
+		LEVEL=$* MODE=$$mode FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) flow/handoff_sdc.tcl \
+			> build/$*/logs/handoff_$$mode.log 2>&1 || { tail -n 30 build/$*/logs/handoff_$$mode.log; exit 1; }; done
+	@cp build/$*/6_final.gds build/$*/handoff/$*.gds
+	@cp build/$*/6_final.v build/$*/handoff/$*.v
+	@cd build/$*/handoff && sha256sum $*.gds $*.lef $*.v $*_*.lib $*_*.spef $*_*.sdc > handoff.stamp
 
 # REPORTS
 # One target stands for the three modes' reports, which one recipe writes.
@@ -117,6 +147,13 @@ build/%/reports/3_place_FUNC800.txt: build/%/3_place.odb flow/timing.tcl $$(FLOW
 	@for mode in $(FLOW_MODES); do \
 		LEVEL=$* STAGE=3_place MODE=$$mode $(OPENROAD_RUN) flow/timing.tcl > build/$*/logs/timing_3_place_$$mode.log 2>&1 \
 			|| { tail -n 30 build/$*/logs/timing_3_place_$$mode.log; exit 1; }; done
+
+# The routed reports, one target for the three modes as above.
+build/%/reports/6_final_FUNC800.txt: build/%/6_final.odb flow/timing.tcl flow/clocks.tcl $$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*)
+	@mkdir -p build/$*/reports
+	@for mode in $(FLOW_MODES); do \
+		LEVEL=$* STAGE=6_final MODE=$$mode $(OPENROAD_RUN) flow/timing.tcl > build/$*/logs/timing_6_final_$$mode.log 2>&1 \
+			|| { tail -n 30 build/$*/logs/timing_6_final_$$mode.log; exit 1; }; done
 
 # Cell count per unit, from a synthesis that keeps the hierarchy (report only).
 flow-lane-hier: $(FLOW_RTL_frm_lane) flow/synth.tcl flow/frm_lane/setup.tcl
@@ -128,6 +165,9 @@ flow-lane-hier: $(FLOW_RTL_frm_lane) flow/synth.tcl flow/frm_lane/setup.tcl
 # TARGETS
 flow-lane: build/frm_lane/6_final.gds
 flow-top: build/frm_top/6_final.gds
+flow-handoff-lane: build/frm_lane/handoff/handoff.stamp
+flow-handoff-top: build/frm_top/handoff/handoff.stamp
+flow-handoff: flow-handoff-lane flow-handoff-top
 flow-lane-views: $(FLOW_VIEWS_frm_top)
 flow-reports-place: build/frm_lane/reports/3_place_FUNC800.txt build/frm_top/reports/3_place_FUNC800.txt
 
@@ -144,7 +184,7 @@ flow-ci: build/frm_lane/3_1_global_place.odb
 		[ $$status -eq 0 ] || exit 1; done
 
 # FLOORPLAN AND SCAN TARGETS
-# The check runs on each placed level; its own test feeds it a bad layout and wants every planted miss reported.
+# The check runs on each placed level; its own test feeds it bad layouts and wants every planted miss reported.
 flow-check-floorplan: build/frm_lane/3_place.odb build/frm_top/3_place.odb
 	python3 scripts/floorplan_check.py frm_lane build/frm_lane/3_place.odb
 	python3 scripts/floorplan_check.py frm_top build/frm_top/3_place.odb
@@ -155,7 +195,11 @@ flow-test-floorplan-check:
 		cat build/tests/floorplan_bad.log; echo "floorplan check passed a bad layout"; exit 1; fi
 	@for item in utilization pin_sides bit_order/line_data clock_pins scan_chains signal_layers supply_pins; do \
 		grep -q "^FAIL $$item:" build/tests/floorplan_bad.log || { cat build/tests/floorplan_bad.log; echo "floorplan check missed $$item"; exit 1; }; done
-	@echo "floorplan check test: the bad layout failed on every planted item"
+	@if python3 scripts/floorplan_check.py frm_lane tests/cases/floorplan/bad_chains_lane.def > build/tests/floorplan_bad_chains.log 2>&1; then \
+		cat build/tests/floorplan_bad_chains.log; echo "floorplan check passed bad scan chains"; exit 1; fi
+	@for fault in "mixes 2 clock trees" "ends on the synchronizer first stage" "chain 3 is not complete" "lane clock mux flops are scanned"; do \
+		grep -q "$$fault" build/tests/floorplan_bad_chains.log || { cat build/tests/floorplan_bad_chains.log; echo "floorplan check missed: $$fault"; exit 1; }; done
+	@echo "floorplan check test: the bad layouts failed on every planted item"
 
 # PLACEMENT RECORD
 # Pictures and short excerpts of the placed levels for runs/.
@@ -171,4 +215,24 @@ runs/%_place_floorplan.txt: build/%/3_place.odb scripts/floorplan_check.py flow/
 	python3 scripts/floorplan_check.py $* build/$*/3_place.odb || true; } > $@
 
 flow-runs-place: $(foreach level,frm_lane frm_top,runs/$(level)_place.png runs/$(level)_place_timing.txt runs/$(level)_place_floorplan.txt)
+
+# ROUTED RECORD
+# Pictures of the final layouts, and the summary lines of the routed reports and the router's log.
+runs/%_route.png: build/%/6_final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$* STAGE=6_final IMAGE=$@ $(OPENROAD_RUN) flow/image.tcl > build/$*/logs/image_route.log 2>&1
+
+runs/%_route_timing.txt: build/%/reports/6_final_FUNC800.txt flow/flow.mk
+	@{ echo "Generated by make flow-runs-route (flow/flow.mk) from build/$*/reports/6_final_<mode>_brief.txt."; \
+	for mode in $(FLOW_MODES); do echo; sed -n '/^max_delay\|^Worst/q;p' build/$*/reports/6_final_$${mode}_brief.txt; done; } > $@
+
+runs/%_route_layout.txt: build/%/6_final.odb flow/layout_report.tcl flow/flow.mk
+	@{ echo "Generated by make flow-runs-route (flow/flow.mk) with flow/layout_report.tcl and the route and final logs."; \
+	LEVEL=$* STAGE=6_final $(OPENROAD_RUN) flow/layout_report.tcl 2>&1 | grep -v '^\[INFO\|^$$'; \
+	echo "detailed route: $$(grep -o 'Completing 100% with [0-9]* violations' build/$*/logs/5_route.log | tail -n 1 | sed 's/Completing 100% with //'),\
+	 $$(grep -c 'violation type' build/$*/reports/5_route_drc.rpt) markers in the router's report"; \
+	if [ -s build/$*/reports/5_congestion.rpt ]; then echo "global route: $$(grep -c 'violation type' build/$*/reports/5_congestion.rpt) overflowed edges in its congestion report"; \
+	else echo "global route: no overflow (no congestion report written)"; fi; \
+	echo "stage times (s), last run of each: $$(awk '/ done in /{time[$$3]=$$6} END{n=split("1_synth 2_floorplan 3_1_global_place 3_place 4_cts 4_cts_shift_hold 5_route 5_1_eco 6_final",order," "); for(i=1;i<=n;i++) if(order[i] in time) printf "%s=%s ", order[i], time[order[i]]}' build/$*/logs/times.txt)"; } > $@
+
+flow-runs-route: $(foreach level,frm_lane frm_top,runs/$(level)_route.png runs/$(level)_route_timing.txt runs/$(level)_route_layout.txt)
 flow-images: runs/frm_lane_place.png runs/frm_top_place.png

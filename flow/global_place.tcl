@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/scan.tcl
 load_stage 2_floorplan
 read_flow_constraints
 
@@ -8,6 +9,10 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+stitch_scan_chains $scan_chains $scan_strip $build/scan_chains.txt
+
 estimate_parasitics -placement
 report_design_area
 save_stage 3_1_global_place

@@ -48,3 +48,24 @@ proc place_edge_row {names side layer x_start pitch} {
   }
   return $x
 }
+
+# Keeps an instance's cells together in a region of width x height um centred at x y, so that the
+# nets between them stay short. Other cells may share the region.
+proc cluster_instance {name x y width height} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block ${name}_region]
+  odb::dbBox_create $region [ord::microns_to_dbu [expr {$x - $width / 2.0}]] [ord::microns_to_dbu [expr {$y - $height / 2.0}]] \
+    [ord::microns_to_dbu [expr {$x + $width / 2.0}]] [ord::microns_to_dbu [expr {$y + $height / 2.0}]]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${name}_group]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match "$name/*" [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no cells of $name to cluster"
+  }
+}

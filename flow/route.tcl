@@ -8,9 +8,12 @@ file mkdir $build/reports
 global_route -congestion_report_file $build/reports/5_congestion.rpt
 estimate_parasitics -global_routing
 
-# HOLD REPAIR ON ROUTED ESTIMATES
+# REPAIR ON ROUTED ESTIMATES
+# The extracted top read 20 to 30 ps worse than its global-route estimate on the odu_ready fan-out, and
+# a repair after detailed routing lost port pins in the router, so setup is repaired here with margin.
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin 30 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_hold
 detailed_placement
 global_route -end_incremental
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clocks.tcl
 set stage $::env(STAGE)
 set mode $::env(MODE)
 set report $build/reports/${stage}_$mode.txt
@@ -6,22 +7,66 @@ set brief $build/reports/${stage}_${mode}_brief.txt
 file mkdir $build/reports
 load_stage $stage
 set placed [expr {$stage in {2_floorplan 3_1_global_place 3_place}}]
+set routed [expr {$stage in {5_route 5_1_eco 6_final}}]
 set ::clock_tree_built [expr {!$placed}]
 read_mode $mode
-if {$placed || $stage eq "4_cts"} {
-  estimate_parasitics -placement
+
+# PARASITICS
+# A routed stage is extracted once, by the first mode's session, and each corner reads the file.
+if {$routed} {
+  set spef $build/reports/$stage.spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $build/$stage.odb]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef.tmp
+    file rename -force $spef.tmp $spef
+  }
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 } else {
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
 }
 
 # SUMMARY
 set channel [open $brief w]
 puts $channel "$level $stage $mode"
-foreach corner {slow fast} side {max min} {
+foreach {corner side} {slow max fast min slow min fast max} {
   set worst [sta::worst_slack_scene [sta::find_scene $corner] $side]
   set total [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]
   puts $channel [format "%s %s wns %.1f ps tns %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
     [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
+}
+
+# CLOCK LATENCY
+# Minimum, mean and maximum latency of each clock at the registers and register file clock pins, with
+# the latency behind the partitions' pins added from the lane's views for the lane clocks.
+if {!$placed} {
+  set sinks [concat [sta::all_registers -clock_pins] [get_pins -quiet {*/wclk */rclk}]]
+  set sinks [lmap pin $sinks {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    expr {[string match u_lane_clk_mux/* [get_full_name $pin]] || [[$inst getMaster] isBlock] ? [continue] : $pin}
+  }]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    foreach corner {slow fast} {
+      if {[catch {latency_spread $sinks $clock $corner} spread]} continue
+      lassign $spread low mean high count
+      set partitions [get_pins -quiet "u_lane*/[string tolower [string map {CK_ ck_} $clock]]"]
+      if {[llength $partitions] && $clock in {CK_LF CK_LS CK_RING CK_SCAN}} {
+        lassign [read_lane_latency $corner $clock] inside_low inside_mean inside_high
+        foreach pin $partitions {
+          set arrival [clock_latency_ps $pin $clock $corner]
+          if {$arrival eq ""} continue
+          set low [expr {min($low, $arrival + $inside_low)}]
+          set high [expr {max($high, $arrival + $inside_high)}]
+        }
+        puts $channel [format "%s %s latency %.1f to %.1f ps over the top's %d sinks and the partitions' flops, skew %.1f ps" \
+          $clock $corner $low $high $count [expr {$high - $low}]]
+      } else {
+        puts $channel [format "%s %s latency %.1f to %.1f ps (mean %.1f) over %d sinks, skew %.1f ps" \
+          $clock $corner $low $high $mean $count [expr {$high - $low}]]
+      }
+    }
+  }
 }
 close $channel
 report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 -format end >> $brief

@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export THREADS=${THREADS:-4}
+# The top's placement in CI reads lane views from the placed lane, so CI routes no lane.
+export LANE_VIEW_STAGE=3_place
 logs=build/ci
 mkdir -p "$logs"
 rm -f "$logs"/*.result

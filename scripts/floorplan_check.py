@@ -34,14 +34,32 @@ proc um {value} { return [ord::dbu_to_microns $value] }
 proc box {b} { return "[um [$b xMin]]\t[um [$b yMin]]\t[um [$b xMax]]\t[um [$b yMax]]" }
 puts $out "DIE\t[box [$block getDieArea]]"
 puts $out "CORE\t[box [$block getCoreArea]]"
+proc plain {name} { return [string map {\\ {}} $name] }
+proc net_name {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "-" }
+  return [plain [[$iterm getNet] getName]]
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  puts $out "INST\t[$inst getName]\t[$master getName]\t[$master isBlock]\t[box [$inst getBBox]]\t[$inst getOrient]\t[$inst getPlacementStatus]"
-  foreach pin {SI QN} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [string match SDF* [$master getName]]} {
-      set net [$iterm getNet]
-      puts $out "SCANPIN\t[$inst getName]\t$pin\t[expr {$net eq "NULL" ? "-" : [$net getName]}]"
+  set name [plain [$inst getName]]
+  puts $out "INST\t$name\t[$master getName]\t[$master isBlock]\t[box [$inst getBBox]]\t[$inst getOrient]\t[$inst getPlacementStatus]"
+  if {[string match SDF* [$master getName]]} {
+    foreach pin {SI QN CLK} {
+      puts $out "SCANPIN\t$name\t$pin\t[net_name [$inst findITerm $pin]]"
+    }
+  }
+  # Cells that pass a signal or clock on unchanged: buffers, inverters and clock gates
+  if {[regexp {^(BUF|HB|INV|ICG)} [$master getName]]} {
+    set input [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]
+    set output [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]
+    puts $out "PASS\t$name\t[net_name [$inst findITerm $input]]\t[net_name [$inst findITerm $output]]"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      puts $out "DRIVER\t[net_name $iterm]\t$name"
+    }
+    if {[$master isBlock] && [string match scan_* [[$iterm getMTerm] getName]]} {
+      puts $out "BLOCKPIN\t$name\t[[$iterm getMTerm] getName]\t[net_name $iterm]"
     }
   }
 }
@@ -62,7 +80,7 @@ foreach net [$block getNets] {
     if {[$shape isVia]} continue
     set top [expr {max($top, [[$shape getTechLayer] getRoutingLevel])}]
   }
-  puts $out "WIRE\t[$net getName]\t$top"
+  puts $out "WIRE\t[plain [$net getName]]\t$top"
 }
 close $out
 """
@@ -97,7 +115,7 @@ def gather(level, source):
             print(result.stdout[-3000:], result.stderr[-3000:])
             raise SystemExit("FLOORPLAN CHECK FAIL: OpenROAD could not read the layout")
         rows = [line.split("\t") for line in facts.read_text().splitlines()]
-    layout = {"insts": [], "pins": [], "scan": {}, "wires": {}}
+    layout = {"insts": [], "pins": [], "scan": {}, "wires": {}, "passes": {}, "drivers": {}, "block_pins": {}}
     for row in rows:
         kind, *fields = row
         if kind in ("DIE", "CORE"):
@@ -113,6 +131,13 @@ def gather(level, source):
             layout["pins"].append({"name": name, "type": kind_of, "layer": layer, "box": [float(value) for value in box], "net": net})
         elif kind == "WIRE":
             layout["wires"][fields[0]] = int(fields[1])
+        elif kind == "PASS":
+            name, source, sink = fields
+            layout["passes"][sink] = (name, source)
+        elif kind == "DRIVER":
+            layout["drivers"][fields[0]] = fields[1]
+        elif kind == "BLOCKPIN":
+            layout["block_pins"][(fields[0], fields[1])] = fields[2]
     return layout
 
 
@@ -248,33 +273,74 @@ def check_layers(report, layout, settings):
     report.item("supply_pins", supply == {top_supply}, f"supply pins on {', '.join(sorted(supply)) or 'no layer'} (wanted {top_supply})")
 
 
-def check_chains(report, layout, wanted):
-    """Follows each scan_in port through SI and QN to a scan_out port."""
+def source_net(layout, net):
+    """The net that drives this one through buffers, inverters and clock gates."""
+    seen = set()
+    while net in layout["passes"] and net not in seen:
+        seen.add(net)
+        net = layout["passes"][net][1]
+    return net
+
+
+def first_stage(name):
+    """Every synchronizer (frm_sync2, frm_rst_sync) names its first stage meta."""
+    return re.search(r"/meta(\[\d+\])?\$", name) is not None
+
+
+def check_chains(report, layout, own_bits, partitions):
+    """Follows each own chain from its scan_in port through SI and QN to its scan_out port, and each
+    partition chain through the partition's own ports."""
     scan = layout["scan"]
     if not scan:
         report.item("scan_chains", False, "no scan flops")
         return
-    by_si = {pins["SI"]: name for name, pins in scan.items() if pins.get("SI", "-") != "-"}
-    if not by_si:
-        report.item("scan_chains", False, f"not stitched ({len(scan)} scan flops, no SI connected)")
-        return
     port_net = {pin["name"]: pin["net"] for pin in layout["pins"]}
-    outputs = {net: name for name, net in port_net.items() if name.startswith("scan_out")}
-    complete, lengths = 0, []
-    for name, net in sorted(port_net.items()):
-        if not name.startswith("scan_in"):
+    by_si = {}
+    for name, pins in scan.items():
+        if pins.get("SI", "-") != "-":
+            by_si.setdefault(source_net(layout, pins["SI"]), []).append(name)
+    problems, lengths, chained = [], [], set()
+    shared = [flops for flops in by_si.values() if len(flops) > 1]
+    if shared:
+        problems.append(f"{len(shared)} nets drive more than one SI, e.g. {shared[0][0]}")
+    for bit in own_bits:
+        net, end = port_net.get(f"scan_in[{bit}]", "-"), source_net(layout, port_net.get(f"scan_out[{bit}]", "-"))
+        order = []
+        while net in by_si and by_si[net][0] not in chained:
+            flop = by_si[net][0]
+            chained.add(flop)
+            order.append(flop)
+            net = scan[flop].get("QN", "-")
+        if not order or net != end or end == "-":
+            problems.append(f"chain {bit} is not complete ({len(order)} flops from scan_in[{bit}])")
             continue
-        length, seen = 0, set()
-        while net in by_si and net not in seen:
-            seen.add(net)
-            length += 1
-            net = scan[by_si[net]].get("QN", "-")
-        if net in outputs and length:
-            complete += 1
-            lengths.append(length)
-    open_flops = sum(1 for pins in scan.values() if pins.get("SI", "-") == "-")
-    report.item("scan_chains", complete == wanted and not open_flops,
-                f"{complete} complete chains of {wanted} (lengths {lengths}), {open_flops} scan flops with SI open")
+        lengths.append(len(order))
+        roots = {source_net(layout, scan[flop].get("CLK", "-")) for flop in order}
+        trees = {layout["drivers"].get(root, root) for root in roots}
+        if len(trees) != 1:
+            problems.append(f"chain {bit} mixes {len(trees)} clock trees ({', '.join(sorted(trees))}) without a lockup latch")
+        if first_stage(order[-1]):
+            problems.append(f"chain {bit} ends on the synchronizer first stage {order[-1]}")
+    for partition in partitions:
+        for bit in range(4):
+            top_bit = 4 * int(partition[-1]) + bit
+            inside = layout["block_pins"].get((partition, f"scan_in[{bit}]"), "-")
+            outside = layout["block_pins"].get((partition, f"scan_out[{bit}]"), "-")
+            if source_net(layout, inside) != port_net.get(f"scan_in[{top_bit}]") or \
+                    source_net(layout, port_net.get(f"scan_out[{top_bit}]", "-")) != outside:
+                problems.append(f"{partition} chain {bit} does not run from scan_in[{top_bit}] to scan_out[{top_bit}]")
+    mux_flops = [name for name in scan if name.startswith("u_lane_clk_mux/")]
+    if mux_flops:
+        problems.append(f"{len(mux_flops)} lane clock mux flops are scanned, e.g. {mux_flops[0]}")
+    off_chain = len(scan) - len(chained)
+    if off_chain:
+        problems.append(f"{off_chain} scan flops on no chain")
+    passing = f", {4 * len(partitions)} partition chains passed through" if partitions else ""
+    report.item("scan_chains", not problems,
+                f"{len(lengths)} of {len(own_bits)} own chains complete (lengths {lengths}){passing}"
+                + (f"; {len(problems)} faults, e.g. {problems[0]}" if problems else ", each on one clock tree"))
+    for problem in problems[1:6]:
+        print(f"  {problem}")
 
 
 def main():
@@ -301,7 +367,7 @@ def main():
         check_bit_order(report, layout, "line_data", 1)
         check_bit_order(report, layout, "wr_data", 1)
         check_clock_centre(report, layout)
-        check_chains(report, layout, 4)
+        check_chains(report, layout, range(4), [])
     else:
         check_keepouts(report, layout, settings)
         check_pin_sides(report, layout, [(r"line_", "west"), (r"odu_", "east"),
@@ -310,7 +376,7 @@ def main():
         check_bit_order(report, layout, "odu_data", 1)
         check_macro_columns(report, layout)
         check_channel(report, layout, settings)
-        check_chains(report, layout, 4)
+        check_chains(report, layout, range(16, 20), [f"u_lane{k}" for k in range(4)])
     check_layers(report, layout, settings)
 
     verdict = "FAIL" if report.failures else "OPEN" if report.open else "PASS"

@@ -39,12 +39,21 @@ set_output_delay {*}$ring_arrival -max 2500 [get_ports {ring_out_data[*] ring_ou
 set_output_delay {*}$ring_arrival -min 0 [get_ports {ring_out_data[*] ring_out_sop}]
 
 # SCAN PORTS
-# In function the chains stand still, yet the ports keep half a lane cycle outside like other control inputs.
-set scan_ports_arrival [at_mean_arrival $lane_clock]
-set_input_delay {*}$scan_ports_arrival -max [expr {0.5 * $lane_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$scan_ports_arrival -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_ports_arrival -max [expr {0.5 * $lane_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_ports_arrival -min 0 [get_ports {scan_out[*]}]
+# In function the chains stand still, yet each chain's ports keep half a cycle outside on the clock
+# of the tree that the chain runs on: chains 0 to 2 on the lane tree, chain 3 on the ring tree.
+set lane_chain_arrival [at_mean_arrival $lane_clock]
+set lane_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set lane_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$lane_chain_arrival -max [expr {0.5 * $lane_period}] $lane_chain_inputs
+set_input_delay {*}$lane_chain_arrival -min 0 $lane_chain_inputs
+set_output_delay {*}$lane_chain_arrival -max [expr {0.5 * $lane_period}] $lane_chain_outputs
+set_output_delay {*}$lane_chain_arrival -min 0 $lane_chain_outputs
+
+set ring_chain_arrival [at_mean_arrival CK_RING]
+set_input_delay {*}$ring_chain_arrival -max 2500 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring_chain_arrival -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$ring_chain_arrival -max 2500 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring_chain_arrival -min 0 [get_ports {scan_out[3]}]
 
 # ASYNCHRONOUS INPUTS
 # rate_sel and the resets enter only synchronizers; their wire is bounded to one lane cycle.

@@ -20,7 +20,9 @@ set_sense -type clock -stop_propagation -clocks [get_clocks {CK_LF CK_LS CK_RING
 source constraints/frm_top/clocks.sdc
 
 # PORT ENVIRONMENT
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 

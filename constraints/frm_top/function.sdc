@@ -1,5 +1,8 @@
 # PORT ENVIRONMENT
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views of the top are written without driving cells, which write_timing_model would add to every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
@@ -26,12 +29,22 @@ set_output_delay {*}$ring_arrival -max 2500 [get_ports {ring_out_data[*] ring_ou
 set_output_delay {*}$ring_arrival -min 0 [get_ports {ring_out_data[*] ring_out_sop}]
 
 # SCAN PORTS
-# In function the chains stand still, yet the ports keep half a lane cycle outside like other control inputs.
-set scan_ports_arrival [at_mean_arrival $lane_clock]
-set_input_delay {*}$scan_ports_arrival -max [expr {0.5 * $lane_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$scan_ports_arrival -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_ports_arrival -max [expr {0.5 * $lane_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_ports_arrival -min 0 [get_ports {scan_out[*]}]
+# In function the chains stand still, yet each chain's ports keep half a cycle outside on the clock
+# of the tree that the chain runs on. In each partition chains 0 to 2 run on its lane tree and chain 3
+# on its ring tree; of the top's own chains, 16 and 17 run on the core tree, 18 on the lane tree and
+# 19 on the ring tree.
+set lane_chains {0 1 2 4 5 6 8 9 10 12 13 14 18}
+set ring_chains {3 7 11 15 19}
+set core_chains {16 17}
+foreach {clock period chains} [list $lane_clock $lane_period $lane_chains CK_RING 5000 $ring_chains CK_CORE 1000 $core_chains] {
+  set chain_arrival [at_mean_arrival $clock]
+  set chain_inputs [get_ports [lmap bit $chains {string cat scan_in\[$bit\]}]]
+  set chain_outputs [get_ports [lmap bit $chains {string cat scan_out\[$bit\]}]]
+  set_input_delay {*}$chain_arrival -max [expr {0.5 * $period}] $chain_inputs
+  set_input_delay {*}$chain_arrival -min 0 $chain_inputs
+  set_output_delay {*}$chain_arrival -max [expr {0.5 * $period}] $chain_outputs
+  set_output_delay {*}$chain_arrival -min 0 $chain_outputs
+}
 
 # ASYNCHRONOUS INPUTS
 # The resets enter only reset synchronizers, here and in the partitions; their wire is bounded to one lane cycle.

@@ -43,6 +43,13 @@ place_edge_column $south east M4 [expr {$clock_start - $clock_pitch - $east_pitc
 place_edge_column $clocks east M4 $clock_start $clock_pitch
 place_edge_column [concat $ring $slice_b] east M4 [expr {$clock_start + 4 * $clock_pitch}] $east_pitch
 
+# CLOCK SELECTS
+# The lane clock mux and the ring clock select sit together beside the clock pins, so the mux's
+# inner nets stay short and the tree starts at the pins.
+set select_x [expr {$die_width - $core_margin - 3.0}]
+cluster_instance u_lane_clk_mux $select_x $centre 4.32 1.08
+cluster_instance u_ring_clk_sel $select_x [expr {$centre + 1.35}] 2.16 0.54
+
 # WELL TAPS
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_[lindex $vt_tags 0] \

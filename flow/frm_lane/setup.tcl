@@ -25,9 +25,15 @@ set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.65
 set place_layer_adjustment 0.25
 
+# SCAN
+# Each chain stays on one clock tree: three on the lane clock mux's tree, one on the ring select's.
+set scan_chains {0 u_lane_clk_mux 1 u_lane_clk_mux 2 u_lane_clk_mux 3 u_ring_clk_sel}
+set scan_strip 2.16
+
 # CLOCK TREE AND REPAIR
-# Flat timing reads hold inside a block a few ps worse than the block alone, so the flow keeps a margin.
-set hold_margin 10
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so the flow keeps a margin.
+set hold_margin 6
+set hold_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 
 # MACROS
 proc macro_lefs {} { return {} }

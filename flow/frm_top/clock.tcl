@@ -1,8 +1,156 @@
-# CLOCK TREE
-# The tree builder sees the partitions' clock pins and the register files' clocks as plain sinks;
-# their own insertion delay is not balanced here yet.
+source flow/clocks.tcl
+set block [ord::get_db_block]
+
+# REGISTER FILE CLOCK PINS
+# The tree builder would give the register files a macro tree of their own, clocked apart from the
+# flops, so their clock pins leave their nets now and are joined to the trees afterwards.
+set write_clock_pins {}
+set read_clock_pins {}
+set column_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+  lappend column_x [ord::dbu_to_microns [[$inst getBBox] xMin]]
+  set iterm [$inst findITerm wclk]
+  lappend write_clock_pins $iterm
+  $iterm disconnect
+  set iterm [$inst findITerm rclk]
+  lappend read_clock_pins [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+
+# TRUNKS
+# Each clock port feeds the partitions' pins and the top's own selects through buffers in the
+# channel, side by side along its west edge.
+set channel_x [expr {[ord::dbu_to_microns [[[$block findInst u_lane0] getBBox] xMax]] + 0.5}]
+set trunks {}
+foreach port {ck_lf ck_ls ck_ring ck_scan} {
+  dict set trunks $port [build_trunk $port $channel_x $trunk_buffer]
+  set channel_x [expr {$channel_x + 0.6}]
+}
+
+# TREES BELOW THE SELECTS
+# Only the nets behind the lane clock mux, the clock selects and the ring domain's clock gates get a
+# tree; the trunks above stay as built.
+set tree_nets [clock_tree_nets {u_lane_clk_mux lane_clock u_core_clk_sel core_clock u_ring_clk_sel ring_clock}]
+set lane_root [lindex $tree_nets 0]
+set clock_nets [lmap net $tree_nets {$net getName}]
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+clock_tree_synthesis -clk_nets $clock_nets -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none
+set flop_root_buffer [[lindex [lmap iterm [$lane_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+
+# WRITE CLOCKS
+# The sixteen write clock pins face the channel (column A) or the read side (column B), far from the
+# lane flops in the middle of the channel. They get a small binary tree of their own from the lane
+# root, along the channel's east edge, with one leaf for the four pins of each partition's two slices.
+set spine_x [expr {[tcl::mathfunc::min {*}$column_x] - 2.0}]
+set write_root_buffer [binary_clock_tree write_clock $lane_root $write_clock_pins $spine_x $write_clock_buffer 4]
+
+# READ CLOCKS
+hang_on_leaves $read_clock_pins
+
+# LANE TREE BALANCE
+# First the write clock tree and the flops' tree are brought level with each other by a buffer ahead
+# of the earlier one. Then, since each partition's tree serves about 4,400 flops and is longer than the
+# top's, buffers between the top's mux and both trees make up the difference at the slow corner: the
+# mean latency of the top's flops and write clocks becomes that of the partitions' flops, which is the
+# arrival at a partition's pin plus the mean latency that the lane's view run measured behind it.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set flop_sinks [lmap iterm [tree_sinks [[$flop_root_buffer findITerm Y] getNet]] {iterm_pin $iterm}]
+set write_sinks [lmap iterm $write_clock_pins {iterm_pin $iterm}]
+set gain 35.0 ;# one balance buffer at SS, until measured
+for {set added 0} {$added < 4} {incr added} {
+  set flop_mean [lindex [latency_spread $flop_sinks CK_LF slow] 1]
+  set write_mean [lindex [latency_spread $write_sinks CK_LF slow] 1]
+  if {abs($flop_mean - $write_mean) <= $gain / 2} break
+  set early [expr {$flop_mean < $write_mean ? $flop_root_buffer : $write_root_buffer}]
+  insert_buffer -buffer_cell $balance_buffer -load_pins [list [iterm_pin [$early findITerm A]]] \
+    -location [iterm_centre [$early findITerm A]] -buffer_name lane_level_buffer$added -net_name lane_level$added
+  estimate_parasitics -placement
+}
+stage_log [format "lane tree: %d buffers level the flops (mean %.1f ps) and the write clocks (mean %.1f ps) at SS" \
+  $added $flop_mean $write_mean]
+
+set lane_latency [read_lane_latency slow CK_LF]
+set pin_arrivals [lmap k {0 1 2 3} {clock_latency_ps [sta::find_pin u_lane$k/ck_lf] CK_LF slow}]
+set target [expr {[tcl::mathop::+ {*}$pin_arrivals] / 4.0 + [lindex $lane_latency 1]}]
+set top_sinks [concat $flop_sinks $write_sinks]
+lassign [iterm_centre [$lane_root getFirstOutput]] mux_x mux_y
+for {set added 0} {$added < 20} {incr added} {
+  set mean [lindex [latency_spread $top_sinks CK_LF slow] 1]
+  if {$mean + $gain / 2 >= $target} break
+  insert_buffer -buffer_cell $balance_buffer -net [$lane_root getName] -location [list $mux_x $mux_y] \
+    -buffer_name lane_balance_buffer$added -net_name lane_balance$added
+  estimate_parasitics -placement
+  set gain [expr {[lindex [latency_spread $top_sinks CK_LF slow] 1] - $mean}]
+}
+stage_log [format "lane tree: %d balance buffers, mean latency %.1f ps against %.1f ps at the partitions' flops (SS)" \
+  $added $mean $target]
+
+# WRITE PORT HOLD CELLS
+# At FF a partition's output flop reaches a register file's write pin before the macro's hold time is
+# over, and the trees are kept level rather than skewed to cover it. So each write input gets hold
+# cells beside it, as many as its hold slack at FF needs with the flow's margin: in the channel for
+# column A, on the read side for column B, whose pins face east. The cells are weak, so they sit at the
+# pin and the long wire from the channel keeps its stronger driver.
+set hold_count 0
+set write_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(wdata_in|waddr_in|wen_in)} [[$iterm getMTerm] getName]]} continue
+    set pin [iterm_pin $iterm]
+    lappend write_pins $pin
+    set slack [get_property $pin slack_min]
+    if {$slack >= $hold_margin} continue
+    lassign [iterm_centre $iterm] x y
+    for {set count [expr {int(ceil(($hold_margin - $slack) / $hold_cell_delay))}]} {$count > 0} {incr count -1} {
+      insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name write_hold_buffer$hold_count -net_name write_hold$hold_count
+      incr hold_count
+    }
+  }
+}
+estimate_parasitics -placement
+stage_log [format "write ports: %d hold cells on %d pins, worst hold slack there now %.1f ps" $hold_count \
+  [llength $write_pins] [tcl::mathfunc::min {*}[lmap pin $write_pins {get_property $pin slack_min}]]]
+
+# SHIFT MODE LEVELS
+# In shift the scan clock reaches every tree, and the trees meet on paths that only cross clock domains
+# in function. The scan trunk's branches are therefore delayed until the partitions' flops and each of
+# the top's trees see the scan clock at the same mean latency at the slow corner, that of the latest.
+unset_case_analysis [get_ports test_mode]
+set scan_branches [dict get $trunks ck_scan]
+set scan_sinks [dict create]
+foreach {select root} [list u_lane_clk_mux lane_clock u_core_clk_sel core_clock u_ring_clk_sel ring_clock] {
+  dict set scan_sinks $select [lmap iterm [tree_sinks [$block findNet $root]] {iterm_pin $iterm}]
+}
+set scan_lane_latency [lindex [read_lane_latency slow CK_SCAN] 1]
+proc scan_branch_mean {branch} {
+  global scan_sinks scan_lane_latency
+  if {$branch eq "partitions"} {
+    set arrivals [lmap k {0 1 2 3} {clock_latency_ps [sta::find_pin u_lane$k/ck_scan] CK_SCAN slow}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + $scan_lane_latency}]
+  }
+  lindex [latency_spread [dict get $scan_sinks $branch] CK_SCAN slow] 1
+}
+set added 0
+for {set round 0} {$round < 12} {incr round} {
+  set means [dict map {branch buffer} $scan_branches {scan_branch_mean $branch}]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set late 0
+  dict for {branch mean} $means {
+    if {$mean + $gain / 2 >= $target} continue
+    set buffer [dict get $scan_branches $branch]
+    insert_buffer -buffer_cell $balance_buffer -load_pins [list [iterm_pin [$buffer findITerm A]]] \
+      -location [iterm_centre [$buffer findITerm A]] -buffer_name scan_level_buffer$added -net_name scan_level$added
+    incr added
+    incr late
+  }
+  if {!$late} break
+  estimate_parasitics -placement
+}
+stage_log "shift mode: $added buffers on the scan trunk, mean latencies (SS) [dict map {branch mean} $means {format %.1f $mean}]"

@@ -94,6 +94,18 @@ set north_pins [concat ck_lf ck_ls ck_core ck_ring ck_scan rst_lane_n rst_core_n
   [bus_ports ring_in_data] ring_in_sop [bus_ports ring_out_data] ring_out_sop [bus_ports scan_in] [bus_ports scan_out]]
 place_edge_row $north_pins north M5 [expr {$channel_x + 1.0}] 0.48
 
+# CLOCK SELECTS
+# The lane clock mux sits in the middle of the channel, where the clock trunks branch to the
+# partitions, so it sees the same trunk as their pins. The core and ring selects sit below their
+# ports. Each is kept together so its inner nets stay short.
+set clock_pin_y [[$lane_master findMTerm ck_lf] getBBox]
+set clock_pin_y [ord::dbu_to_microns [expr {([$clock_pin_y yMin] + [$clock_pin_y yMax]) / 2}]]
+set mux_y [expr {([lindex $lane_y 1] + [lindex $lane_y 2]) / 2 + $clock_pin_y}]
+cluster_instance u_lane_clk_mux [expr {$channel_x + $channel_width / 2}] $mux_y 4.32 1.08
+set north_y [expr {$die_height - $core_margin - 1.5}]
+cluster_instance u_core_clk_sel [expr {$channel_x + 3.0}] $north_y 2.16 0.54
+cluster_instance u_ring_clk_sel [expr {$channel_x + 6.0}] $north_y 2.16 0.54
+
 # WELL TAPS
 # Rows are cut around the partitions and macros with a halo, and every row piece gets taps.
 tapcell -distance $tap_distance \

@@ -28,9 +28,22 @@ set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.60
 set place_layer_adjustment 0.25
 
+# SCAN
+# Each chain stays on one clock tree: two on the core select's, one on the lane clock mux's and one on
+# the ring select's. Chains 0 to 15 are the partitions' own.
+set scan_chains {16 u_core_clk_sel 17 u_core_clk_sel 18 u_lane_clk_mux 19 u_ring_clk_sel}
+set scan_strip 2.16
+
 # CLOCK TREE AND REPAIR
-# Flat timing reads hold inside a block a few ps worse than the block alone, so the flow keeps a margin.
+set trunk_buffer BUFx12_ASAP7_75t_L
+set balance_buffer BUFx4_ASAP7_75t_L
+set write_clock_buffer BUFx12_ASAP7_75t_L
+# Hold cells for the register files' write inputs and their delay at FF, light load.
+set hold_cell HB4xp67_ASAP7_75t_SL
+set hold_cell_delay 30.0
+# The top's hold is read against the partitions' views, which flat timing may read a few ps apart.
 set hold_margin 10
+set hold_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 
 # MACROS
 # The partitions come from the lane's own run; the register files from the platform.

@@ -1,0 +1,254 @@
+# CLOCK TREE PROCEDURES
+
+# The nets that get a tree: each select's output and the outputs of the clock gates on it. The tree
+# builder finds nets only by plain names, so a net named with a hierarchy (or after one of its loads)
+# takes a plain name first: the select's own name for its output, the gate's output otherwise.
+proc clock_tree_nets {selects} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {select name} $selects {
+    set root [[[$block findInst "$select\\/u_out_nand"] findITerm Y] getNet]
+    if {[$root getName] ne $name} {
+      $root rename $name
+    }
+    lappend nets $root
+    foreach iterm [$root getITerms] {
+      set inst [$iterm getInst]
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      set gated [[$inst findITerm GCLK] getNet]
+      set plain [string map {\\ {} / _ . _ [ _ ] _} [$gated getName]]
+      if {[$gated getName] ne $plain} {
+        $gated rename $plain
+      }
+      lappend nets $gated
+    }
+  }
+  return $nets
+}
+
+proc new_clock_buffer {name master x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  set core [$block getCoreArea]
+  set x [expr {min(max([ord::microns_to_dbu $x], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([ord::microns_to_dbu $y], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A port's trunk to the four partitions and the top's own selects: a buffer at the port, which drives
+# one buffer midway between the four partition pins, whose wires fan out as an H to them, and one
+# buffer beside each select. Every branch has two buffers, and each can be delayed on its own later.
+# Returns the branches: "partitions" and each select's name, with the buffer that starts the branch.
+proc build_trunk {port x master} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  set partition_pins {}
+  set local_pins {}
+  foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend partition_pins [list $iterm [lindex [iterm_centre $iterm] 1]]
+    } else {
+      dict lappend local_pins [lindex [split [string map {\\ {}} [[$iterm getInst] getName]] /] 0] $iterm
+    }
+  }
+  if {[llength $partition_pins] != 4} {
+    error "$port reaches [llength $partition_pins] partition pins"
+  }
+  set ys [lmap pair [lsort -real -index 1 $partition_pins] {lindex $pair 1}]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set port_y [ord::dbu_to_microns [$box yMin]]
+
+  set root_net [odb::dbNet_create $block ${port}_trunk_root]
+  set centre_net [odb::dbNet_create $block ${port}_trunk]
+  new_clock_buffer ${port}_trunk_root_buffer $master $x [expr {$port_y - 2.0}] $port_net $root_net
+  set centre_y [expr {([lindex $ys 1] + [lindex $ys 2]) / 2}]
+  set branches [dict create partitions [new_clock_buffer ${port}_trunk_buffer $master $x $centre_y $root_net $centre_net]]
+  foreach pair $partition_pins {
+    [lindex $pair 0] disconnect
+    [lindex $pair 0] connect $centre_net
+  }
+
+  dict for {select pins} $local_pins {
+    set local_net [odb::dbNet_create $block ${port}_trunk_$select]
+    lassign [iterm_centre [lindex $pins 0]] local_x local_y
+    dict set branches $select [new_clock_buffer ${port}_trunk_${select}_buffer $master $local_x $local_y $root_net $local_net]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $local_net
+    }
+  }
+  stage_log [format "%s trunk: partition pins at y %s, centre buffer at y %.1f, branches to %s" $port \
+    [join [lmap y $ys {format %.1f $y}] " "] $centre_y [join [lrange [dict keys $branches] 1 end] ", "]]
+  return $branches
+}
+
+# Loads at the end of a clock net, past buffers and clock gates. The tree builder's dummy loads, which
+# drive nothing, are left out.
+proc tree_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|CKINV|INV)} $master]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Clock nets below a net that drive sinks directly: the tree's leaves.
+proc tree_leaf_nets {net} {
+  set leaves {}
+  set direct 0
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+      lappend leaves {*}[tree_leaf_nets [[$inst findITerm Y] getNet]]
+    } else {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# A balanced binary tree of buffers at x over pins ordered by y: each buffer sits at the middle of its
+# pins and drives two halves, down to groups of at most leaf_size pins. Returns the root buffer.
+proc binary_clock_tree {name source pins x master leaf_size} {
+  set pins [lsort -real -index 1 [lmap iterm $pins {list $iterm [lindex [iterm_centre $iterm] 1]}]]
+  set ys [lmap pair $pins {lindex $pair 1}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set buffer [new_clock_buffer ${name}_buffer $master $x $y $source $net]
+  if {[llength $pins] <= $leaf_size} {
+    foreach pair $pins {
+      [lindex $pair 0] connect $net
+    }
+    return $buffer
+  }
+  set half [expr {[llength $pins] / 2}]
+  binary_clock_tree ${name}_0 $net [lmap pair [lrange $pins 0 [expr {$half - 1}]] {lindex $pair 0}] $x $master $leaf_size
+  binary_clock_tree ${name}_1 $net [lmap pair [lrange $pins $half end] {lindex $pair 0}] $x $master $leaf_size
+  return $buffer
+}
+
+# Each clock pin gets a buffer of its own beside it, driven from the parent of the nearest leaf buffer
+# of its old tree, so the pin sits as deep in the tree as the flops. A root that drives its sinks
+# directly takes the pin as one more sink.
+proc hang_on_leaves {pins} {
+  set block [ord::get_db_block]
+  foreach pair $pins {
+    lassign $pair iterm root
+    lassign [iterm_centre $iterm] x y
+    set best ""
+    foreach leaf [tree_leaf_nets $root] {
+      set driver [$leaf getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [iterm_centre $driver] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $driver $distance]
+      }
+    }
+    set leaf_buffer [[lindex $best 0] getInst]
+    set label [string map {\\ {} / _ . _ [ _ ] _} "[$leaf_buffer getName]"]
+    set name [string map {\\ {} / _ . _ [ _ ] _} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+    if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      $iterm connect [[lindex $best 0] getNet]
+      stage_log "$name on the root net [[[lindex $best 0] getNet] getName]"
+      continue
+    }
+    set net [odb::dbNet_create $block ${name}_clock]
+    new_clock_buffer ${name}_buffer [[$leaf_buffer getMaster] getName] $x $y [[$leaf_buffer findITerm A] getNet] $net
+    $iterm connect $net
+    stage_log [format "%s beside the pin, in parallel with %s (%.1f um away)" $name $label [lindex $best 1]]
+  }
+}
+
+proc iterm_pin {iterm} {
+  sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Latency of a clock's rising edge at a pin, in ps, midway between its early and late arrival at one corner.
+# Where a clock stops at the pin (a partition's clock pin whose clock that mode does not use), the arrival
+# is kept as data, so that one counts when the clock itself does not reach the pin.
+proc clock_latency_ps {pin clock corner} {
+  # Path iterators read stored arrivals; asking for the pin's arrival brings them up to date first.
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
+  set times {clock {} data {}}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^( \(clock prop\))?} [$path tag] -> path_corner path_clock propagated] \
+          && $path_corner eq $corner && $path_clock eq $clock} {
+        dict lappend times [expr {$propagated eq "" ? "data" : "clock"}] [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  set values [dict get $times clock]
+  if {![llength $values]} {
+    set values [dict get $times data]
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  expr {1e12 * ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
+}
+
+# Minimum, mean and maximum latency in ps of a clock at a list of pins.
+proc latency_spread {pins clock corner} {
+  set values {}
+  foreach pin $pins {
+    set latency [clock_latency_ps $pin $clock $corner]
+    if {$latency ne ""} {
+      lappend values $latency
+    }
+  }
+  if {![llength $values]} {
+    error "$clock reaches none of [llength $pins] pins at $corner"
+  }
+  list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::max {*}$values] [llength $values]
+}
+
+# Minimum, mean and maximum latency in ps of a lane clock behind the partition's pin, from the lane's view run.
+proc read_lane_latency {corner clock} {
+  set file [open build/frm_lane/views/frm_lane_${corner}_latency.txt]
+  set found ""
+  foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] eq $clock} {
+      set found [lrange $line 1 3]
+    }
+  }
+  close $file
+  if {$found eq ""} {
+    error "no $clock latency in the lane's $corner view"
+  }
+  return $found
+}
