@@ -83,3 +83,54 @@ output_pct = [0, 50]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["apply_done", "apply_request", "arm", "enable", "released", "read_gray", "g_slice[*].u_wr_ctrl.align_flag", "g_slice[*].u_wr_ctrl.overflow", "g_slice[*].u_wr_ctrl.write_gray"]
+reason = "single-bit levels and Gray-coded buffer pointers between the lane, core and ring domains, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.wr_lock"]
+to = ["u_release.u_lock_sync.meta", "u_top_ring.u_lock_sync.meta"]
+reason = "each slice's lock level, taken into the core and ring domains by two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["target"]
+to = ["u_top_ring.u_target_sync.meta"]
+reason = "the target MFAS changes only when the arm rises, long before the ring can read it, so a per-bit synchronizer returns a whole value"
+
+[[crossing]]
+scheme = "qualified"
+from = ["target"]
+to = ["u_release.mfas_count"]
+reason = "the target is held from the arm to the release; the core domain loads it when the synchronized align flags start the release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel"]
+to = ["u_lane_clk_mux.u_lf_sync0", "u_lane_clk_mux.u_ls_sync0"]
+gated_by = ["u_lane_clk_mux.u_lf_sync1", "u_lane_clk_mux.u_ls_sync1"]
+reason = "rate_sel is static in traffic; each side of the top's lane clock mux samples it in two flops, gated by the other side's enable"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_lane_n", "rst_ring_n"]
+to = ["u_core_rst_sync.meta", "u_lane_rst_sync.meta", "u_ring_lane_rst_sync.meta", "u_lane_ring_rst_sync.meta", "u_ring_rst_sync.meta"]
+reason = "asynchronous reset pins, each taken into every top domain by its own two-flop reset synchronizer"
+
+# The partitions' timing views carry arcs from all three of their clock pins, since the lane clock mux
+# and the ring select inside are live in a view, so every path to or from a partition reads as a crossing.
+# In each mode one clock passes each mux by case analysis, and these paths are timed as synchronous.
+[[crossing]]
+scheme = "other"
+from = ["u_lane*.wr_data", "u_lane*.wr_valid", "u_lane*.wr_fs", "u_lane*.wr_mfas", "u_lane*.wr_lock", "map_apply", "chain_data", "u_top_ring.ring_out_sop"]
+reason = "partition write ports, map_apply and the ring into u_lane3 are synchronous to the lane clock or the ring clock on both sides; the setup and hold checks and flat timing cover them"
+
+[[crossing]]
+scheme = "other"
+from = ["rate_sel", "rst_lane_n", "rst_ring_n"]
+to = ["u_lane*.rate_sel", "u_lane*.rst_lane_n", "u_lane*.rst_ring_n"]
+reason = "asynchronous pins passed to the partitions, which synchronize them inside; the partition's own sign-off run checks those synchronizers"
