@@ -1,6 +1,12 @@
 source flow/clocks.tcl
 set block [ord::get_db_block]
 
+# LONG NETS
+# The odu_ready selects fan out over the port registers, and global routing reads their wires about
+# 50 ps short of extraction, so long nets get repeaters before the tree and its repair.
+estimate_parasitics -placement
+repair_design -max_wire_length 60
+
 # REGISTER FILE CLOCK PINS
 # The tree builder would give the register files a macro tree of their own, clocked apart from the
 # flops, so their clock pins leave their nets now and are joined to the trees afterwards.
