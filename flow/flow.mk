@@ -24,6 +24,7 @@ FLOW_VIEWS_frm_lane :=
 FLOW_VIEWS_frm_top = build/frm_lane/views/views.stamp
 FLOW_CLOCK_LIB_frm_lane := flow/clocks.tcl
 FLOW_CLOCK_LIB_frm_top := flow/clocks.tcl
+FLOW_ECO_LIB_frm_top := flow/extract.tcl
 
 # CONTENT STAMPS
 # A stamp lists the hashes of a stage's inputs and is rewritten only when they change, so a stage
@@ -81,7 +82,7 @@ build/%/5_route.stamp: build/%/4_cts.odb $(FLOW_LIB) flow/route.tcl flow/%/setup
 build/%/5_route.odb: build/%/5_route.stamp
 	$(call flow_run,5_route,$(OPENROAD_RUN) flow/route.tcl)
 
-build/%/5_1_eco.stamp: build/%/5_route.odb $(FLOW_LIB) flow/eco.tcl flow/%/eco.tcl flow/%/setup.tcl \
+build/%/5_1_eco.stamp: build/%/5_route.odb $(FLOW_LIB) flow/eco.tcl $$(FLOW_ECO_LIB_$$*) flow/%/eco.tcl flow/%/setup.tcl \
 		$$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE
 	$(flow_stamp)
 build/%/5_1_eco.odb: build/%/5_1_eco.stamp

@@ -2,10 +2,13 @@ source flow/clocks.tcl
 set block [ord::get_db_block]
 
 # LONG NETS
-# The odu_ready selects fan out over the port registers, and global routing reads their wires about
-# 50 ps short of extraction, so long nets get repeaters before the tree and its repair.
+# The odu_ready selects fan out over the port registers, and placement and global routing read their
+# wires well short of extraction (50 ps of delay, slews up to 0.7 ns against 0.32), so long nets get
+# repeaters and a slew margin before the tree. test_mode is freed for this repair alone: held by case
+# analysis, its net to the clock selects and reset synchronizers was left unbuffered.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
-repair_design -max_wire_length 60
+repair_design -max_wire_length 60 -slew_margin 40 -cap_margin 20
 
 # REGISTER FILE CLOCK PINS
 # The tree builder would give the register files a macro tree of their own, clocked apart from the

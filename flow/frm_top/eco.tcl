@@ -1,9 +1,10 @@
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/5_1_eco.spef
-read_spef -corner slow $build/reports/5_1_eco.spef
-read_spef -corner fast $build/reports/5_1_eco.spef
+# Extraction runs in a session of its own, since it drops the router's patches from its database.
+file mkdir $build/reports
+exec -ignorestderr env LEVEL=$level STAGE=5_route openroad -no_init -no_splash -threads $::env(FLOW_THREADS) \
+  -exit flow/extract.tcl > $build/logs/5_1_eco_extract.log
+read_spef -corner slow $build/reports/5_route.spef
+read_spef -corner fast $build/reports/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 
