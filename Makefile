@@ -48,5 +48,41 @@ floorplan-check: build/frm_lane/3_place.odb build/frm_top/3_place.odb
 floorplan-check-bad: flow-test-floorplan-check
 
 # README PICTURE
-runs/frm_top_place_small.png: runs/frm_top_place.png
+runs/frm_top_route_small.png: runs/frm_top_route.png
 	convert $< -resize 360x $@
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the command at each level (partition first), then the
+# project's own checks on the final layouts. A failure stops the target; signoff/pending lists what is open.
+.PHONY: signoff signoff-lane signoff-top own-final
+
+signoff-lane: flow-lane flow-handoff-lane
+	$(SIGNOFF) run signoff/frm_lane.toml -j $(THREADS) --out build/signoff/frm_lane
+
+signoff-top: signoff-lane flow-top flow-handoff-top
+	$(SIGNOFF) run signoff/frm_top.toml -j $(THREADS) --out build/signoff/frm_top
+
+own-final: flow-lane flow-top flow-handoff
+	python3 scripts/vt_share.py frm_lane build/frm_lane/6_final.v
+	python3 scripts/vt_share.py frm_top build/frm_top/6_final.v
+	scripts/scan_shift_sim.sh frm_lane
+	scripts/scan_shift_sim.sh frm_top
+	scripts/scan_shift_sim.sh --self-test
+	scripts/flat_timing.sh
+	scripts/clock_metrics.sh
+	tests/rate_switch_netlist.sh
+	python3 scripts/ir_split.py build/signoff/frm_lane/report.json build/signoff/frm_top/report.json
+
+signoff: signoff-top own-final
+
+# SCAN SHIFT SIMULATION
+.PHONY: scan-shift-lane scan-shift-top scan-shift-self-test
+
+scan-shift-lane: build/frm_lane/6_final.odb
+	scripts/scan_shift_sim.sh frm_lane
+
+scan-shift-top: build/frm_top/6_final.odb build/frm_lane/6_final.odb
+	scripts/scan_shift_sim.sh frm_top
+
+scan-shift-self-test: build/frm_lane/6_final.odb
+	scripts/scan_shift_sim.sh --self-test

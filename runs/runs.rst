@@ -120,9 +120,111 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      -
      - frm_top 27 of 30 and 17 of 20 caught, frm_lane 28 of 30 and 16 of 20 (bars 26 and 14); all twelve runs
        pass in 5.1 s at frm_top
+   * - lane-route-1
+     - 771ab9e
+     - frm_lane
+     - GDS, flow's report on the extracted layout
+     - +14.9 (FUNC800), +84.7 (FUNC600), +322.9 (SCAN_SHIFT)
+     - 0
+     - +3.9
+     - none
+     - 0 router markers
+     - 28,236 placed, SLVT 11.7%
+   * - lane-signoff-1
+     - 771ab9e
+     - frm_lane
+     - signoff run, all checks
+     - +12.8 (FUNC800), +82.5 (FUNC600), +322.9 (SCAN_SHIFT)
+     - 0
+     - +3.9
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF PASS, 26 checks; IR drop 0.43%, 17.3 mW, utilization 55.7%
+   * - top-route-1
+     - 6955c57
+     - frm_top
+     - GDS, flow's report on the extracted layout
+     - -43.3 (FUNC800 and FUNC600), +310.5 (SCAN_SHIFT)
+     - -653.3
+     - +7.6
+     - none
+     - 0 router markers
+     - 15,739 placed, SLVT 28.1%
+   * - top-route-2
+     - 771ab9e
+     - frm_top
+     - GDS, with the threshold ECO
+     - -9.3 before the ECO, +6.4 after
+     -
+     - +7.7
+     - none
+     - 0 router markers
+     - SLVT 7.5% after the ECO
+   * - top-signoff-1
+     - 771ab9e
+     - frm_top
+     - signoff run, all checks
+     - met
+     -
+     - -8.3 (SCAN_SHIFT at FF)
+     - none
+     - Min_Area and Corner_Spacing markers on M2 to M6 (patches lost in the ECO session)
+     - SIGNOFF FAIL: routing, lvs, electrical (slew up to 0.70 ns), slack (shift hold), ir (3.70%)
+   * - scan-1
+     - f3e4bca
+     - frm_lane, frm_top
+     - scan shift simulation on the final netlists of lane-route-1 and top-route-1
+     -
+     -
+     -
+     -
+     -
+     - 24 of 24 chains shift with their listed length and polarity, no unknown at scan_out; self-test 6 of 6
+   * - top-route-3
+     - e6d9359
+     - frm_top
+     - GDS, with the threshold ECO
+     - +39.8 (FUNC800), +47.1 (FUNC600), +306.4 (SCAN_SHIFT)
+     - 0
+     - +15.2 (function), -1.4 (shift, flow's report)
+     - none
+     - 0 router markers
+     - 17,969 placed, SLVT 6.3%
+   * - top-signoff-2
+     - e6d9359
+     - frm_top
+     - signoff run, all checks
+     - met in every mode
+     - 0
+     - -6.9 (SCAN_SHIFT at FF, 8 endpoints)
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF FAIL on ir (3.70%) and slack; 27 checks pass, levels included; both listed in signoff/pending
+   * - flat-1
+     - e6d9359
+     - frm_top with four frm_lane
+     - flat timing in OpenSTA, both netlists and SPEF, every mode and corner
+     - +3.8 (FUNC800), +41.2 (FUNC600), +306.4 (SCAN_SHIFT)
+     - 0
+     - +3.9 (function), +1.6 (shift)
+     -
+     -
+     - all pass; the top with lane views reads FUNC800 setup 36.0 ps and FF hold 11.3 ps better than flat
+   * - clock-1
+     - e6d9359
+     - frm_top with four frm_lane
+     - clock metrics in OpenSTA, flat
+     -
+     -
+     -
+     -
+     -
+     - insertion 548.0 ps (FUNC800) and 553.5 ps (FUNC600) at most, skew 64.0 ps over five trees and
+       15.4 ps inside a partition, all pass; FUNC800 pulse width 432.8 ps at least, against 444 ps (fail)
 
 Records
 -------
 
 - `First synthesis and the window size <first_synthesis.rst>`_
 - `First placement of both levels <first_placement.rst>`_
+- `First full pass to GDS and sign-off <first_full_pass.rst>`_
