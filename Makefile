@@ -20,10 +20,10 @@ docs:
 
 # SIGN-OFF GROUPS USED BY CI
 bench-lane:
-	$(SIGNOFF) run signoff/frm_lane.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_lane_bench
+	$(SIGNOFF) run signoff/frm_lane.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/ci_lane_bench
 
 bench-top:
-	$(SIGNOFF) run signoff/frm_top.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_top_bench
+	$(SIGNOFF) run signoff/frm_top.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/ci_top_bench
 
 mutants-lane:
 	$(SIGNOFF) run signoff/frm_lane.toml --only mutants -j $(THREADS) --out build/signoff/ci_lane_mutants

@@ -6,8 +6,11 @@ set block [ord::get_db_block]
 # wires well short of extraction (50 ps of delay, slews up to 0.7 ns against 0.32), so long nets get
 # repeaters and a slew margin before the tree. test_mode is freed for this repair alone: held by case
 # analysis, its net to the clock selects and reset synchronizers was left unbuffered.
+# The read side's select nets reached 86 loads on one buffer, whose routed wires broke the slew limit
+# at FF (0.357 ns against 0.32, top-signoff-3), so fan-out is bounded for this repair too.
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
+set_max_fanout 32 [current_design]
 repair_design -max_wire_length 60 -slew_margin 40 -cap_margin 20
 
 # REGISTER FILE CLOCK PINS
@@ -48,6 +51,22 @@ clock_tree_synthesis -clk_nets $clock_nets -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none
+
+# The tree builder leaves each select's output gate at its root buffer until the cells are legalized
+# again, which hid the wire from the select to the root (120 um for the core tree) from every latency
+# measured below. So the cells are legalized first.
+detailed_placement
+
+# SELECT DRIVERS
+# The tree builder puts each root buffer at its sinks' centre, and the select's NAND2x1 drove that wire
+# at 0.34 ns of slew (core tree, top-signoff-3). A buffer beside each select drives it instead.
+foreach {select root} {u_core_clk_sel core_clock u_ring_clk_sel ring_clock} {
+  set output [[$block findInst "$select\\/u_out_nand"] findITerm Y]
+  insert_buffer -buffer_cell $trunk_buffer -net [[$output getNet] getName] \
+    -buffer_name ${root}_select_buffer -net_name ${root}_select
+  set buffer [[lindex [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+  stage_log [format "%s drives its tree from %s at (%s)" $select [$buffer getName] [join [iterm_centre [$buffer findITerm Y]] ", "]]
+}
 set flop_root_buffer [[lindex [lmap iterm [$lane_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
 
 # WRITE CLOCKS
@@ -130,29 +149,34 @@ stage_log [format "write ports: %d hold cells on %d pins, worst hold slack there
 # SHIFT MODE LEVELS
 # In shift the scan clock reaches every tree, and the trees meet on paths that only cross clock domains
 # in function. The scan trunk's branches are therefore delayed until the partitions' flops and each of
-# the top's trees see the scan clock at the same mean latency at the slow corner, that of the latest.
+# the top's trees see the scan clock at the same mean latency, that of the latest. Shift has 300 ps of
+# setup to spare and binds on hold, so the trees are levelled at FF. Levelled at SS, the partitions' flops
+# came about 60 ps after the core tree's at FF, and the line inputs into them missed hold (top-signoff-4).
 unset_case_analysis [get_ports test_mode]
 set scan_branches [dict get $trunks ck_scan]
 set scan_sinks [dict create]
 foreach {select root} [list u_lane_clk_mux lane_clock u_core_clk_sel core_clock u_ring_clk_sel ring_clock] {
   dict set scan_sinks $select [lmap iterm [tree_sinks [$block findNet $root]] {iterm_pin $iterm}]
 }
-set scan_lane_latency [lindex [read_lane_latency slow CK_SCAN] 1]
+set scan_lane_latency [lindex [read_lane_latency fast CK_SCAN] 1]
+set scan_gain 10.0 ;# one balance buffer at FF
 proc scan_branch_mean {branch} {
   global scan_sinks scan_lane_latency
   if {$branch eq "partitions"} {
-    set arrivals [lmap k {0 1 2 3} {clock_latency_ps [sta::find_pin u_lane$k/ck_scan] CK_SCAN slow}]
+    set arrivals [lmap k {0 1 2 3} {clock_latency_ps [sta::find_pin u_lane$k/ck_scan] CK_SCAN fast}]
     return [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + $scan_lane_latency}]
   }
-  lindex [latency_spread [dict get $scan_sinks $branch] CK_SCAN slow] 1
+  lindex [latency_spread [dict get $scan_sinks $branch] CK_SCAN fast] 1
 }
+# The target is fixed before the first buffer: chased from round to round, it rose with each overshoot.
 set added 0
-for {set round 0} {$round < 12} {incr round} {
+set means [dict map {branch buffer} $scan_branches {scan_branch_mean $branch}]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+for {set round 0} {$round < 40} {incr round} {
   set means [dict map {branch buffer} $scan_branches {scan_branch_mean $branch}]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
   set late 0
   dict for {branch mean} $means {
-    if {$mean + $gain / 2 >= $target} continue
+    if {$mean + $scan_gain / 2 >= $target} continue
     set buffer [dict get $scan_branches $branch]
     insert_buffer -buffer_cell $balance_buffer -load_pins [list [iterm_pin [$buffer findITerm A]]] \
       -location [iterm_centre [$buffer findITerm A]] -buffer_name scan_level_buffer$added -net_name scan_level$added
@@ -162,4 +186,22 @@ for {set round 0} {$round < 12} {incr round} {
   if {!$late} break
   estimate_parasitics -placement
 }
-stage_log "shift mode: $added buffers on the scan trunk, mean latencies (SS) [dict map {branch mean} $means {format %.1f $mean}]"
+stage_log "shift mode: $added buffers on the scan trunk, mean latencies (FF) [dict map {branch mean} $means {format %.1f $mean}]"
+
+# RING INPUTS IN SHIFT
+# In shift the ring inputs are timed against the scan clock's mean arrival, which the core tree sets,
+# and they feed the ring node's registers on the ring tree, the latest of the trees at FF. The repair in
+# shift after the tree left them 20 ps of hold, and the routed layout read -6.9 ps (top-signoff-2): the
+# ring tree's arrival grew by more than the data path's. So each ring input gets one hold cell (30 ps at
+# FF) ahead of its loads, before that repair; the ring inputs have half the ring period to spare in setup.
+set ring_hold_count 0
+foreach port [concat [lmap bit {0 1 2 3 4 5 6 7} {string cat "ring_in_data\[" $bit "\]"}] ring_in_sop] {
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads]} { error "ring input $port drives no cell" }
+  insert_buffer -buffer_cell $hold_cell -net [$net getName] -location [iterm_centre [lindex $loads 0]] \
+    -buffer_name ring_hold_buffer$ring_hold_count -net_name ring_hold$ring_hold_count
+  incr ring_hold_count
+}
+estimate_parasitics -placement
+stage_log "ring inputs: $ring_hold_count hold cells"

@@ -41,8 +41,7 @@ set write_clock_buffer BUFx12_ASAP7_75t_L
 # Hold cells for the register files' write inputs and their delay at FF, light load.
 set hold_cell HB4xp67_ASAP7_75t_SL
 set hold_cell_delay 30.0
-# The top's hold is read against the partitions' views, which flat timing may read a few ps apart, and
-# routed shift-mode paths at the ring and target inputs read 18 ps worse than after the tree.
+# The top's hold is read against the partitions' views, which flat timing may read a few ps apart.
 set hold_margin 20
 set hold_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 
