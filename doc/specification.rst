@@ -798,8 +798,9 @@ Power
 -----
 
 The static IR-drop limit of 3 % per rail is split between the levels, since their drops add. A partition may drop
-1 % (6.3 mV at 0.63 V) and the top 2 % (12.6 mV). Each macro is taken at 3 mW. Neither IR drop nor power has been
-analysed yet.
+1 % (6.3 mV at 0.63 V) and the top 2 % (12.6 mV). Each macro is taken at 3 mW. Sign-off reads a static drop of
+0.43 % in a partition and 1.32 % at the top, with 17.3 mW in each partition and 220.5 mW for the top with its
+partitions (runs lane-signoff-1 and top-signoff-6).
 
 
 Timing budgets

@@ -221,6 +221,77 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      -
      - insertion 548.0 ps (FUNC800) and 553.5 ps (FUNC600) at most, skew 64.0 ps over five trees and
        15.4 ps inside a partition, all pass; FUNC800 pulse width 432.8 ps at least, against 444 ps (fail)
+   * - top-route-4 to top-route-6
+     - working tree after e6d9359
+     - frm_top
+     - GDS, with the threshold ECO; grid, ring input hold cells, fan-out bound, select buffers, FF levels
+     - +26.5 to +35.0 (FUNC800, sign-off)
+     - 0
+     - -3.2 to +8.6 (SCAN_SHIFT at FF, sign-off)
+     - none
+     - 0 router markers
+     - sign-off runs top-signoff-3 to top-signoff-5, each failed on slew or shift hold (top_closure.rst)
+   * - top-route-7
+     - 49d1014
+     - frm_top
+     - GDS, with the threshold ECO
+     - +27.1 (FUNC800), flow's report
+     - 0
+     - +14.9 (flow's report)
+     - none
+     - 0 router markers
+     - 18,270 placed, SLVT 5.7% after the ECO
+   * - top-signoff-6
+     - 49d1014
+     - frm_top
+     - signoff run, all checks
+     - +24.6 (FUNC800), +60.4 (FUNC600), +307.7 (SCAN_SHIFT)
+     - 0
+     - +14.9 (function), +10.1 (SCAN_SHIFT)
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF PASS, 29 checks; IR drop 1.32%, 220.5 mW; coverage 99.6% lines; mutants 90% and 85%
+   * - flat-2
+     - 49d1014
+     - frm_top with four frm_lane
+     - flat timing in OpenSTA, both netlists and SPEF, every mode and corner
+     - -17.3 (FUNC800, 2 endpoints), +51.1 (FUNC600), +307.7 (SCAN_SHIFT)
+     - -26.4
+     - -2.6 (function at FF, 1 endpoint), +3.9 (shift)
+     -
+     -
+     - FAIL: scan_in[1] to two scan inputs in u_lane0 (setup) and scan_out[19] (hold), scan ports in function mode
+   * - clock-2
+     - 49d1014
+     - frm_top with four frm_lane
+     - clock metrics in OpenSTA, flat
+     -
+     -
+     -
+     -
+     -
+     - insertion 535.3 ps (FUNC800) and 527.5 ps (FUNC600) at most, skew 64.6 ps over five trees and
+       15.4 ps inside a partition, all pass; FUNC800 pulse width 433.1 ps at least, against 444 ps (fail)
+   * - scan-2
+     - 49d1014
+     - frm_top
+     - scan shift simulation on the final top netlist of top-route-7
+     -
+     -
+     -
+     -
+     -
+     - 20 of 20 chains of the top's netlist (4 own, 16 in the partitions) shift with their listed length
+   * - own-final-2
+     - 49d1014
+     - frm_lane, frm_top
+     - SLVT share and IR split on the final layouts
+     -
+     -
+     -
+     -
+     -
+     - SLVT lane 11.7%, top 5.7% (limit 28%); IR drop lane 0.43% and top 1.32%, 1.75% together (limit 3%)
 
 Records
 -------
@@ -228,3 +299,4 @@ Records
 - `First synthesis and the window size <first_synthesis.rst>`_
 - `First placement of both levels <first_placement.rst>`_
 - `First full pass to GDS and sign-off <first_full_pass.rst>`_
+- `Top closure: supply grid, shift hold and slew <top_closure.rst>`_

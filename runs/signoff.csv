@@ -14,16 +14,16 @@ frm_lane,synth_cells,27654
 frm_lane,timed_endpoints,28364
 frm_lane,wire_length_um,145315
 frm_top,bench_odu_gbps,842.1
-frm_top,cell_area_um2,2431.99
+frm_top,cell_area_um2,2461.24
 frm_top,core_area_um2,46997.8
 frm_top,die_area_um2,47943.7
 frm_top,excepted_endpoints,882
 frm_top,exceptions,20
-frm_top,hold_slack_ns,-0.006851
+frm_top,hold_slack_ns,0.010143
 frm_top,max_delays_ns,8
 frm_top,period_ns,0.8889
-frm_top,power_mw,220.475
-frm_top,setup_slack_ns,0.038773
+frm_top,power_mw,220.452
+frm_top,setup_slack_ns,0.024557
 frm_top,synth_cells,10903
 frm_top,timed_endpoints,26264
-frm_top,wire_length_um,154209
+frm_top,wire_length_um,156139

@@ -10,12 +10,13 @@ clock), FUNC600 (OTUC8-M, 900 MHz) and SCAN_SHIFT share one layout.
 <img src="runs/frm_top_route_small.png" alt="frm_top after routing" width="240">
 
 *frm_top after routing: the four partitions along the west edge, the write channel, the two macro columns
-and the core-side logic to the east (run top-route-3).*
+and the core-side logic to the east (run top-route-7).*
 
-**Status: not signed off.** Both levels are routed to GDS. `frm_lane` passes `signoff` (SIGNOFF PASS, run
-lane-signoff-1). `frm_top` is not signed off: on its third routed layout (run top-signoff-2) it passes every check but
-static IR drop (3.70% against its 2% share) and shift-mode hold at FF (-6.9 ps on 8 endpoints), both
-listed in `signoff/pending` (`runs/first_full_pass.rst`).
+**Status: both levels signed off.** `frm_lane` passes `signoff` (SIGNOFF PASS, run lane-signoff-1) and
+`frm_top` passes it with the lane's result read under levels (SIGNOFF PASS, 29 checks, run
+top-signoff-6 on commit 49d1014). Three of the project's own targets are still missed and listed in
+`signoff/pending`: the FUNC800 pulse width at the lane clock mux outputs, flat timing on two scan
+ports in function mode, and the rate-switch test on the netlist with delays (`runs/top_closure.rst`).
 
 ## Targets and results
 
@@ -23,26 +24,26 @@ Figures are from `signoff` unless marked as the flow's own report or an own scri
 
 | target | specification | measured | run |
 |---|---|---|---|
-| FUNC800 lane clock, SS setup | met at 1,125 MHz | lane +12.8 ps; top met in sign-off, +3.8 ps flat across the hierarchy | lane-signoff-1, top-signoff-2, flat-1 |
-| FUNC600 lane clock, SS setup | met at 900 MHz | lane +82.5 ps, top +47.1 ps (flow's report) | lane-signoff-1, top-route-3 |
-| SCAN_SHIFT, SS setup | met at 100 MHz | lane +322.9 ps, top +306.4 ps (flow's report) | lane-signoff-1, top-route-3 |
-| hold at FF, every mode | met | lane +3.9 ps; top met in function, -6.9 ps in shift mode (8 endpoints) | lane-signoff-1, top-signoff-2 |
-| ODU throughput | at least 800 Gb/s | 842.1 Gb/s | lane-signoff-1 (bench), bench-rtl-1 |
-| coverage | 90% of lines and branches | lane 99.5% lines, 99.2% branches | lane-signoff-1 |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 93.3% and 85.0% | lane-signoff-1 |
+| FUNC800 lane clock, SS setup | met at 1,125 MHz | lane +12.8 ps, top +24.6 ps; flat -17.3 ps on two scan inputs (fail), functional paths met | lane-signoff-1, top-signoff-6, flat-2 |
+| FUNC600 lane clock, SS setup | met at 900 MHz | lane +82.5 ps, top +60.4 ps, flat +51.1 ps | lane-signoff-1, top-signoff-6, flat-2 |
+| SCAN_SHIFT, SS setup | met at 100 MHz | lane +322.9 ps, top +307.7 ps | lane-signoff-1, top-signoff-6 |
+| hold at FF, every mode | met | lane +3.9 ps, top +14.9 ps in function and +10.1 ps in shift; flat -2.6 ps at `scan_out[19]` in function (fail) | lane-signoff-1, top-signoff-6, flat-2 |
+| ODU throughput | at least 800 Gb/s | 842.1 Gb/s | top-signoff-6 (bench), bench-rtl-1 |
+| coverage | 90% of lines and branches | lane 99.5% and 99.2%, top 99.6% and 99.4% | lane-signoff-1, top-signoff-6 |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 93.3% and 85.0%, top 90.0% and 85.0% | lane-signoff-1, top-signoff-6 |
 | latency, line port to buffer write | at most 12 lane cycles | 12 | unit-1 |
 | latency, buffer read to ODU port | at most 5 core cycles | 2 edges (3 cycles from read issue) | unit-1 |
 | partition utilization | 54% | 53.2% placed, 55.7% final with tree and hold cells | lane-place-1, lane-signoff-1 |
 | top channel width | at most 12 um | 12.00 um | top-place-1 |
-| SLVT share | at most 28% per level | lane 11.7%, top 6.3% (own script) | lane-route-1, top-route-3 |
-| cells | 24,000 per partition, 15,000 top | lane 27,654 synthesized (15% over), top 17,969 placed with hold cells and repeaters | lane-signoff-1, top-route-3 |
-| lane insertion delay | under 600 ps | 548.0 ps FUNC800, 553.5 ps FUNC600 at SS, flat (own script) | clock-1 |
-| lane skew | 100 ps across mux outputs, 80 ps in a partition | 64.0 ps over the five trees, 15.4 ps inside a partition, flat (own script) | clock-1 |
-| mux output pulse | at least 444 ps | FUNC800 432.8 ps at SS (fail), FUNC600 541.0 ps or more, by STA; 444 ps in the RTL rate-switch test | clock-1, own-1 |
-| static IR drop | 3% (1% partition, 2% top) | lane 0.43%, top 3.70% (over) | lane-signoff-1, top-signoff-2 |
-| scan shift | every chain shifts | 24 of 24 chains at both levels (own script) | scan-1 |
-| rate switch | 8 switches each way, lock found again, pulses of at least 444 ps | 16 switches on RTL with zero-delay cells; netlist with delays not yet run | own-1 |
-| sign-off | SIGNOFF PASS at each level | lane PASS; top not passed (ir, shift hold) | lane-signoff-1, top-signoff-2 |
+| SLVT share | at most 28% per level | lane 11.7%, top 5.7% (own script) | own-final-2 |
+| cells | 24,000 per partition, 15,000 top | lane 27,654 synthesized (15% over), top 10,032 own cells, 18,270 placed with hold cells, repeaters and tree | lane-signoff-1, top-signoff-6 |
+| lane insertion delay | under 600 ps | 535.3 ps FUNC800, 527.5 ps FUNC600 at SS, flat (own script) | clock-2 |
+| lane skew | 100 ps across mux outputs, 80 ps in a partition | 64.6 ps over the five trees, 15.4 ps inside a partition, flat (own script) | clock-2 |
+| mux output pulse | at least 444 ps | FUNC800 433.1 ps at SS (fail), FUNC600 542.5 ps or more, by STA; 444 ps in the RTL rate-switch test | clock-2, own-1 |
+| static IR drop | 3% (1% partition, 2% top) | lane 0.43%, top 1.32%, 1.75% together | lane-signoff-1, top-signoff-6, own-final-2 |
+| scan shift | every chain shifts | 4 of 4 lane chains, 20 of 20 in the top's netlist (own script) | scan-1, scan-2 |
+| rate switch | 8 switches each way, lock found again, pulses of at least 444 ps | 16 switches on the RTL with zero-delay cells; on the netlist with delays not finished | own-1 |
+| sign-off | SIGNOFF PASS at each level | lane PASS, top PASS | lane-signoff-1, top-signoff-6 |
 
 The runs are listed in `runs/runs.rst` with a short record of each run that decided something.
 
@@ -55,7 +56,7 @@ bash .ci/run
 It installs what it needs and runs `make ci` (`scripts/ci.sh`), which prints `ci: N passed, N failed`:
 the document check, the model self-tests, the unit tests (`tests/run_unit.sh`), the four-state reset
 simulation and the rate-switch test on the RTL (`tests/own_checks.sh`), `signoff run --only
-lock,design,bench` and the mutants at both levels, the lane flow through global placement with its
+lock,design,bench,coverage` and the mutants at both levels, the lane flow through global placement with its
 constraint checks, `signoff run --early` on the placed lane and on the synthesized top, and the floorplan
 check on both placed levels together with its bad-input test.
 
@@ -98,13 +99,14 @@ takes about two hours. Each own check fails on a bad input of its own under `tes
 
 ## Open items
 
-- `frm_top` is not signed off. Its static IR drop is 3.70% against its 2% share (top-signoff-2), so the
-  top's supply grid over the register files needs rework, and shift-mode hold at FF misses by 6.9 ps at
-  the ring inputs.
-- The FUNC800 pulse width at the lane clock mux outputs is 432.8 ps at SS against 444 ps, half the
-  period, so any duty-cycle distortion fails (clock-1). The mux output stage and its tree need balanced
-  rise and fall delays.
-- The rate-switch test on the netlist with delays is not written yet, and coverage is not yet in CI.
+- The FUNC800 pulse width at the lane clock mux outputs is 433.1 ps at SS against 444 ps, and CK_LF's
+  phases are 444.4 ps, so any duty-cycle distortion of the mux and its tree fails (clock-2). The mux
+  output stage and its tree need rise and fall delays matched to well under a picosecond.
+- Flat timing fails on two scan ports in function mode (flat-2): `scan_in[1]` into two scan inputs of
+  `u_lane0` (-17.3 ps setup at SS, where the lane's view reads the pin optimistically) and
+  `scan_out[19]` (-2.6 ps hold at FF against the mean CK_RING arrival over both levels).
+- The rate-switch test on the netlist with delays (`tests/rate_switch_netlist.sh`) has not finished on
+  the final netlists (`signoff/pending`).
 - The lane is about 15% over its planned 24,000 cells at the smallest window (`runs/first_synthesis.rst`),
   and its final utilization is 55.7% against the planned 54%.
 - The longest lossless `odu_ready` stall in FUNC600 is 3 core cycles (`doc/design_review.rst`, D1).
