@@ -95,7 +95,9 @@ on `frm_lane` and then on `frm_top`, and then the project's own checks on the fi
 (`scripts/scan_shift_sim.sh`), flat timing and the clock metrics by STA (`scripts/flat_timing.sh`,
 `scripts/clock_metrics.sh`), the rate-switch test on the netlist with delays
 (`tests/rate_switch_netlist.sh`) and the IR drop split between the levels (`scripts/ir_split.py`). It
-takes about two hours. Each own check fails on a bad input of its own under `tests/cases/`.
+takes about five hours, almost three of them in the rate-switch test, which splits each corner's 16
+switches over runs that each start from bring-up, since Icarus takes about 18 minutes a switch at SS.
+Each own check is seen to fail on a bad input of its own (`--self-test`, or the cases under `tests/cases/`).
 
 ## Open items
 
