@@ -143,6 +143,14 @@ script that cannot run counts as a failure.
        from Verilator, which merges the muxes' two synchronizer stages into one. Fails on a raised pulse limit and
        on a switch under traffic. The netlist test with delays (``tests/rate_switch_netlist.sh``) is given
        below.
+   * - rate-switch test on the netlists (``tests/rate_switch_netlist.sh``)
+     - The same procedure on both final netlists in Icarus, with SDF delays from OpenSTA at SS and FF. Each
+       corner's 16 switches run in parts that each start from bring-up. Every pulse at the five mux outputs,
+       lock after each switch and bring-up, and the annotation are judged. Timing checks are not simulated.
+     - Lock is found again after all 16 switches at both corners, on the final netlists. The pulse check fails
+       on duty-cycle distortion, shortest 434.0 ps at SS and 438.2 ps at FF (run rate-gl-2; rate-gl-1 on an
+       earlier top netlist read 433.4 and 441.1 ps). Its self-test catches a forced short pulse and a slice
+       that never finds frame.
    * - four-state reset simulation (``tests/reset_xsim.sh``)
      - Icarus from unknown state. No control output is unknown after reset, the lane clock muxes included, and data
        outputs are known whenever their valid is high.

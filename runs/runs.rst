@@ -292,6 +292,28 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      -
      -
      - SLVT lane 11.7%, top 5.7% (limit 28%); IR drop lane 0.43% and top 1.32%, 1.75% together (limit 3%)
+   * - rate-gl-1
+     - c18f902
+     - frm_top with four frm_lane
+     - rate-switch test on the netlists of top-route-4 and lane-route-1, SDF at SS and FF
+     -
+     -
+     -
+     -
+     -
+     - 16 switches a corner in two runs from bring-up, lock found after each; shortest pulse 433.4 ps (SS)
+       and 441.1 ps (FF) against 444 ps (fail); self-test 2 of 2
+   * - rate-gl-2
+     - c18f902
+     - frm_top with four frm_lane
+     - rate-switch test on the final netlists of top-route-7 and lane-route-1, SDF at SS and FF
+     -
+     -
+     -
+     -
+     -
+     - 16 switches a corner in four runs from bring-up, lock found after each and at each bring-up;
+       shortest pulse 434.0 ps (SS, top's mux, low phase) and 438.2 ps (FF) against 444 ps (fail)
 
 Records
 -------

@@ -89,6 +89,10 @@ this layout:
   top's mux, low phase at SS, and 434.8 ps at the partitions' muxes, high phase), against 444 ps.
 - scan shift (scan-2): 20 of 20 chains in the top's netlist.
 - SLVT 5.7% at the top, IR drop of both levels together 1.75% (own-final-2).
+- rate-switch test on the netlists with SDF delays (rate-gl-2): lock found again after all 16
+  switches at SS and FF, in four runs a corner that each start from bring-up. The shortest pulse is
+  434.0 ps at SS (the top's mux, low phase) and 438.2 ps at FF, so the pulse check fails on the same
+  duty-cycle distortion that STA shows. The switch windows make no pulse shorter than steady state.
 
 Runs
 ----

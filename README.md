@@ -14,9 +14,9 @@ and the core-side logic to the east (run top-route-7).*
 
 **Status: both levels signed off.** `frm_lane` passes `signoff` (SIGNOFF PASS, run lane-signoff-1) and
 `frm_top` passes it with the lane's result read under levels (SIGNOFF PASS, 29 checks, run
-top-signoff-6 on commit 49d1014). Three of the project's own targets are still missed and listed in
-`signoff/pending`: the FUNC800 pulse width at the lane clock mux outputs, flat timing on two scan
-ports in function mode, and the rate-switch test on the netlist with delays (`runs/top_closure.rst`).
+top-signoff-6 on commit 49d1014). Two of the project's own targets are still missed and listed in
+`signoff/pending`: the FUNC800 pulse width at the lane clock mux outputs, by STA and in the rate-switch
+test on the netlists, and flat timing on two scan ports in function mode (`runs/top_closure.rst`).
 
 ## Targets and results
 
@@ -39,10 +39,10 @@ Figures are from `signoff` unless marked as the flow's own report or an own scri
 | cells | 24,000 per partition, 15,000 top | lane 27,654 synthesized (15% over), top 10,032 own cells, 18,270 placed with hold cells, repeaters and tree | lane-signoff-1, top-signoff-6 |
 | lane insertion delay | under 600 ps | 535.3 ps FUNC800, 527.5 ps FUNC600 at SS, flat (own script) | clock-2 |
 | lane skew | 100 ps across mux outputs, 80 ps in a partition | 64.6 ps over the five trees, 15.4 ps inside a partition, flat (own script) | clock-2 |
-| mux output pulse | at least 444 ps | FUNC800 433.1 ps at SS (fail), FUNC600 542.5 ps or more, by STA; 444 ps in the RTL rate-switch test | clock-2, own-1 |
+| mux output pulse | at least 444 ps | FUNC800 433.1 ps at SS (fail), FUNC600 542.5 ps or more, by STA; 434.0 ps in the netlist rate-switch test (fail); 444 ps in the RTL rate-switch test | clock-2, rate-gl-2, own-1 |
 | static IR drop | 3% (1% partition, 2% top) | lane 0.43%, top 1.32%, 1.75% together | lane-signoff-1, top-signoff-6, own-final-2 |
 | scan shift | every chain shifts | 4 of 4 lane chains, 20 of 20 in the top's netlist (own script) | scan-1, scan-2 |
-| rate switch | 8 switches each way, lock found again, pulses of at least 444 ps | 16 switches on the RTL with zero-delay cells; on the netlist with delays not finished | own-1 |
+| rate switch | 8 switches each way, lock found again, pulses of at least 444 ps | 16 switches on the RTL with zero-delay cells; on the final netlists with SDF delays, 16 switches a corner with lock found after each, shortest pulse 434.0 ps at SS (fail) | own-1, rate-gl-2 |
 | sign-off | SIGNOFF PASS at each level | lane PASS, top PASS | lane-signoff-1, top-signoff-6 |
 
 The runs are listed in `runs/runs.rst` with a short record of each run that decided something.
@@ -107,8 +107,9 @@ Each own check is seen to fail on a bad input of its own (`--self-test`, or the 
 - Flat timing fails on two scan ports in function mode (flat-2): `scan_in[1]` into two scan inputs of
   `u_lane0` (-17.3 ps setup at SS, where the lane's view reads the pin optimistically) and
   `scan_out[19]` (-2.6 ps hold at FF against the mean CK_RING arrival over both levels).
-- The rate-switch test on the netlist with delays (`tests/rate_switch_netlist.sh`) has not finished on
-  the final netlists (`signoff/pending`).
+- The rate-switch test on the netlists runs each corner's 16 switches in parts that each start from
+  bring-up, since one sequence would take over four hours at SS in Icarus, and it simulates no timing
+  checks (`runs/rate_switch_netlist.txt`).
 - The lane is about 15% over its planned 24,000 cells at the smallest window (`runs/first_synthesis.rst`),
   and its final utilization is 55.7% against the planned 54%.
 - The longest lossless `odu_ready` stall in FUNC600 is 3 core cycles (`doc/design_review.rst`, D1).
