@@ -220,8 +220,8 @@ lane, which the two words read in stage 6 always cover. 32 bytes is therefore th
 be a whole number of 16-byte slots (32, 48 or 64). Throughput and latency are the same at each of these values
 (``tests/expander_tb.sv``, run unit-1).
 
-We set ``SRC_WINDOW`` to 32, the default of ``frm_lane``. It is the value nearest the planned size (section Size and
-cells).
+We set ``SRC_WINDOW`` to 32, the default of ``frm_lane``. It is the value nearest the first size estimate (section
+Size and cells).
 
 The expander reports two events, each a sticky bit in the partition's ERRORS register:
 
@@ -890,8 +890,36 @@ register), 3 core cycles from the read issue, and the latency test measured 2 (r
 Size and cells
 --------------
 
-The plan was 24,000 cells per partition and 15,000 for the top's own logic, with 16 macros and the hold cells on the
-macro inputs on top. SLVT cells are limited to 28 % of the cells at each level, which has not been measured yet.
+The first estimate was 24,000 cells per partition and 15,000 for the top's own logic. The planned sizes are now the
+measured ones below. The top's figure leaves out the 16 macros, the hold cells on the macro inputs, the repeaters and
+the clock trees.
+
+.. list-table:: Planned size of each level
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - level
+     - first estimate
+     - planned (measured)
+     - run
+   * - ``frm_lane`` at ``SRC_WINDOW`` 32
+     - 24,000
+     - 27,626
+     - lane-synth-w32
+   * - ``frm_top`` own logic, before hold cells and clock tree
+     - 15,000
+     - 10,903
+     - top-signoff-6 (synthesis of commit 49d1014)
+
+``SRC_WINDOW`` is at 32, the lower end of its range (32 to 64), so no window setting makes the partition smaller. The
+partition is 15 % over its first estimate and the top's own logic 27 % under it. Nothing was padded or cut to reach a
+size. The frozen RTL synthesizes to 27,654 cells for the partition (run lane-signoff-1), and the top's first synthesis
+gave 10,716 (run top-synth-1, commit b3e82fa). As placed with the clock trees, hold cells and repeaters, the partition
+has 28,236 cells (run lane-route-1) and the top 18,270 (run top-route-7).
+
+The locked limits set ``cells`` to 48,000 for ``frm_lane`` and 30,000 for ``frm_top``, twice the first estimates.
+That figure is a ceiling for the sign-off size check, not a plan. SLVT cells are limited to 28 % of the cells at each
+level. The final layouts have 11.7 % in the partition and 5.7 % at the top (run own-final-2).
 
 .. list-table:: Cell counts after synthesis
    :header-rows: 1
@@ -916,5 +944,5 @@ macro inputs on top. SLVT cells are limited to 28 % of the cells at each level, 
 With the hierarchy kept at 32 bytes, the expanders take 9,744 and 9,602 cells (slices a and b, each with a line word
 FIFO of 1,286), the descrambler 2,386, the framer 1,303 and ``frm_mfas`` 508 per slice. The ring node takes 867, the
 partition's own logic 740, its synchronizers and scan clock select 28, and the lane clock mux 18 (run
-lane-synth-hier). The window moves the partition by about 1,000 to 1,900 cells a step. We chose 32 bytes as the value
-nearest the plan. The partition stays about 15 % over its planned 24,000 cells, and nothing was padded or cut.
+lane-synth-hier). The window moves the partition by about 1,000 to 1,900 cells a step, so 48 and 64 bytes would only
+add cells.

@@ -32,3 +32,12 @@ name = "CK_SCAN"
 modes = ["SCAN_SHIFT"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# OUTLINE
+# The partition outline at 54% utilization of the frozen RTL's final cells (taps, clock tree and
+# hold cells included): about 4,060 um2 of cells over a 7,520 um2 core, in a 2.5:1 outline of
+# about 7,940 um2. The window is about half a point of utilization either side.
+[[goal]]
+figure = "die_area_um2"
+min = 7850
+max = 8050
