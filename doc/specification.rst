@@ -705,6 +705,16 @@ Five glitch-free muxes select the lane clock: ``u_lane_clk_mux`` in the top and 
 - A NAND-NAND scan stage (``u_scan_nand``, ``u_tm_nand``, ``u_out_nand``, with ``u_tm_inv`` for the inversion of
   ``test_mode``) selects ``ck_scan`` while ``test_mode`` is 1.
 
+Duty-cycle distortion between a clock pin and a mux output counts against the pulse limit below, so the clock
+path in front of each mux output is built from stages whose rise and fall delays cancel in pairs:
+
+- The top feeds ``ck_lf`` and ``ck_ls`` to the four partitions' pins and its own mux through four inverters on
+  every path, with no buffer. Each inverter drives one wire of about 60 um and one inverter input: one at the
+  port, one midway to the partitions' centre, and one at the centre for each of three arms (``u_lane0`` and
+  ``u_lane1``, ``u_lane2`` and ``u_lane3``, the top's mux), with the fourth at the arm's end.
+- Each mux output NAND drives a buffer beside it (BUFx4f_ASAP7_75t_L), whose input is like the NAND2 input that
+  ``u_tm_nand`` drives, and not the wire to the tree's root buffer.
+
 CK_CORE and CK_RING pass ``frm_scan_clk_sel`` (NAND-NAND of kit cells) at their roots: ``u_core_clk_sel`` and
 ``u_ring_clk_sel`` at the top, ``u_ring_clk_sel`` in each partition. These need no glitch protection, since
 ``test_mode`` is static. ``frm_clk_gate`` (around ICGx1_ASAP7_75t_R) gates only rarely written ring-domain register

@@ -16,6 +16,20 @@ set routed [expr {$stage in {5_route 6_final}}]
 set ::clock_tree_built [expr {$stage ni {2_floorplan 3_1_global_place 3_place}}]
 read_mode $main_mode
 
+# PORT TRANSITIONS
+# The ports take the transitions that the top's routed layout presents at the partitions' pins, the
+# mean over the four partitions in top-route-7, rather than ideal edges: a view's check arcs are
+# scalar, and its insertion delay is measured behind these pins. At an ideal edge the lane clock
+# mux's first inverter runs about 20 ps early at SS, and the top's lane tree was balanced to that.
+if {$design eq "frm_lane"} {
+  set port_transitions [dict create slow {75 98 16 44} typical {64 87 11 36} fast {59 81 9 31}]
+  lassign [dict get $port_transitions $corner] clock_transition scan_clock_transition line_transition other_transition
+  set_input_transition $clock_transition [get_ports {ck_lf ck_ls ck_ring}]
+  set_input_transition $scan_clock_transition [get_ports ck_scan]
+  set_input_transition $line_transition [get_ports {line_data[*] line_valid line_fs}]
+  set_input_transition $other_transition [get_ports {map_apply ring_in_data[*] ring_in_sop scan_in[*] rate_sel rst_lane_n rst_ring_n test_mode scan_en}]
+}
+
 # Every mode in one view: both line clocks pass the lane clock mux and the scan clock passes the
 # clock selects, so the view has arcs from ck_lf, ck_ls, ck_ring and ck_scan. The top's clocks pick
 # the ones that apply in each of its modes.
@@ -56,4 +70,120 @@ close $channel
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+set lib $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib
+
+# DERATED AND EARLY MODELS
+# The top derates a view's delay arcs as it derates its own cells, but not its setup and hold arcs,
+# and write_timing_model sets the SDC's derates aside: the checks would read about 23 ps better than
+# flat at SS on a scan input. It also keeps only the latest clock-to-output arrival, which read the
+# top's hold on the write ports up to 23 ps better than flat at FF. So two more models are written
+# with annotated delays: one derated early and late by the factors of the level's clocks.sdc, for
+# the checks, and one with the early delays alone, for a second clock-to-output arc beside each.
+set sdf $views/${design}_$corner.sdf
+write_sdf -corner $corner -digits 4 $sdf
+
+proc write_annotated_model {sdf early_scale late_from late_scale lib} {
+  global corner design
+  set nominal [open $sdf]
+  set scaled_sdf [open $sdf.scaled w]
+  while {[gets $nominal line] >= 0} {
+    if {[string match "*(IOPATH *" $line] || [string match "*(INTERCONNECT *" $line]} {
+      set scaled ""
+      set start 0
+      foreach {triple low high} [regexp -all -inline -indices {\(([-0-9.]+)::([-0-9.]+)\)} $line] {
+        set late [expr {$late_from eq "early" ? $low : $high}]
+        append scaled [string range $line $start [expr {[lindex $triple 0] - 1}]]
+        append scaled [format "(%.4f::%.4f)" [expr {[string range $line {*}$low] * $early_scale}] \
+          [expr {[string range $line {*}$late] * $late_scale}]]
+        set start [expr {[lindex $triple 1] + 1}]
+      }
+      set line "$scaled[string range $line $start end]"
+    }
+    puts $scaled_sdf $line
+  }
+  close $nominal
+  close $scaled_sdf
+
+  # The kit's state-dependent cells have conditional arcs only, and write_sdf adds an unconditional
+  # IOPATH beside them that matches no arc. Those lines are skipped quietly, and every arc must
+  # still be annotated.
+  suppress_message STA 191
+  read_sdf -corner $corner $sdf.scaled
+  unsuppress_message STA 191
+  file delete $sdf.scaled
+  sta::redirect_string_begin
+  report_annotated_delay -cell -net
+  set annotation [sta::redirect_string_end]
+  if {![regexp -line {^\s+(\d+)\s+(\d+)\s+(\d+)\s*$} [lindex [split [string trim $annotation] "\n"] end] -> total annotated missing]
+      || $missing != 0 || $total == 0} {
+    error "annotated delays not on every arc:\n$annotation"
+  }
+  write_timing_model -library_name ${design}_$corner -cell_name $design $lib
+  stage_log "$lib: $annotated of $total delay arcs annotated"
+}
+
+write_annotated_model $sdf 0.95 late 1.05 $lib.derated
+write_annotated_model $sdf 1.0 early 1.0 $lib.early
+file delete $sdf
+
+# MERGE
+# The three models list the same arcs in the same order. The nominal one keeps its delay arcs, takes
+# the setup and hold groups of the derated one, and gets the early clock-to-output group after each
+# of its own: the top's late paths take the larger of the two arcs and its early paths the smaller.
+# OpenSTA keeps one of two unconditional arcs between the same pins, and an unconditional arc beside
+# a conditional one only as its default. So both carry a condition, each true in every mode.
+proc timing_groups {file} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set groups {}
+  set group {}
+  set depth 0
+  foreach line $lines {
+    if {!$depth && ![string match "*timing()*" $line]} {
+      lappend groups [list text $line]
+      continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {!$depth} {
+      regexp {timing_type : (\S+);} [join $group "\n"] -> type
+      lappend groups [list $type [join $group "\n"]]
+      set group {}
+    }
+  }
+  return $groups
+}
+set nominal_groups [timing_groups $lib]
+set derated_groups [timing_groups $lib.derated]
+set early_groups [timing_groups $lib.early]
+if {[llength $nominal_groups] != [llength $derated_groups] || [llength $nominal_groups] != [llength $early_groups]} {
+  error "the nominal, derated and early models of $design differ in length"
+}
+set merged {}
+set checks 0
+set edges 0
+foreach nominal $nominal_groups derated $derated_groups early $early_groups {
+  lassign $nominal type text
+  set form [regsub -all {[-0-9.]+} $text {}]
+  if {$form ne [regsub -all {[-0-9.]+} [lindex $derated 1] {}] || $form ne [regsub -all {[-0-9.]+} [lindex $early 1] {}]} {
+    error "the nominal, derated and early models of $design differ in form at '$text'"
+  }
+  if {[regexp {^(setup|hold)_} $type]} {
+    lappend merged [lindex $derated 1]
+    incr checks
+  } elseif {$type in {rising_edge falling_edge}} {
+    regsub {(timing_type : \S+;)} $text "\\1\n        when : \"(scan_en | !scan_en)\";" late
+    regsub {(timing_type : \S+;)} [lindex $early 1] "\\1\n        when : \"(test_mode | !test_mode)\";" twin
+    lappend merged $late $twin
+    incr edges
+  } else {
+    lappend merged $text
+  }
+}
+set channel [open $lib w]
+puts -nonewline $channel [join $merged "\n"]
+close $channel
+file delete $lib.derated $lib.early
+stage_log "$lib: $checks check arcs derated, $edges clock-to-output arcs with an early twin"

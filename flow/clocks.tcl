@@ -91,6 +91,62 @@ proc build_trunk {port x master} {
   return $branches
 }
 
+# A line clock's trunk to the four partitions and the top's lane clock mux, in inverters only, so that
+# duty-cycle distortion cancels: a buffer's two internal stages do not, and two buffers on the old trunk
+# took 9 to 11 ps off one phase at SS. Every path passes four inverters (A at the port, B midway to the
+# partitions' centre, C at the centre and D at the end of its arm), each of which drives one segment of
+# about 60 um and the next inverter, so that each inverter's rise and fall delays are matched by the
+# next one's. One arm ends between the pins of u_lane0 and u_lane1, one between those of u_lane2 and
+# u_lane3, and the top mux's arm runs as far north and back, so that its D drives a segment like theirs.
+proc build_line_trunk {port x master first_master} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  set partition_pins {}
+  set mux_pins {}
+  foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend partition_pins [list $iterm [lindex [iterm_centre $iterm] 1]]
+    } else {
+      lappend mux_pins $iterm
+    }
+  }
+  if {[llength $partition_pins] != 4 || [llength $mux_pins] != 1} {
+    error "$port reaches [llength $partition_pins] partition pins and [llength $mux_pins] other pins, not 4 and the top mux"
+  }
+  set partition_pins [lsort -real -index 1 $partition_pins]
+  set ys [lmap pair $partition_pins {lindex $pair 1}]
+  set mux_pin [lindex $mux_pins 0]
+  lassign [iterm_centre $mux_pin] mux_x mux_y
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set port_y [expr {[ord::dbu_to_microns [$box yMin]] - 2.0}]
+  set centre_y [expr {([lindex $ys 1] + [lindex $ys 2]) / 2}]
+  set south_y [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]
+  set north_y [expr {([lindex $ys 2] + [lindex $ys 3]) / 2}]
+  foreach pair $partition_pins {
+    [lindex $pair 0] disconnect
+  }
+  $mux_pin disconnect
+
+  set net_a [odb::dbNet_create $block ${port}_trunk_a]
+  set net_b [odb::dbNet_create $block ${port}_trunk_b]
+  new_clock_buffer ${port}_trunk_a_inverter $first_master $x $port_y $port_net $net_a
+  new_clock_buffer ${port}_trunk_b_inverter $master $x [expr {($port_y + $centre_y) / 2}] $net_a $net_b
+  set arms [list south $x $south_y [lmap pair [lrange $partition_pins 0 1] {lindex $pair 0}] \
+    north $x $north_y [lmap pair [lrange $partition_pins 2 3] {lindex $pair 0}] \
+    mux $mux_x [expr {$mux_y + $north_y - $centre_y}] [list $mux_pin]]
+  foreach {arm arm_x arm_y loads} $arms {
+    set net_c [odb::dbNet_create $block ${port}_trunk_${arm}_c]
+    set net_d [odb::dbNet_create $block ${port}_trunk_$arm]
+    new_clock_buffer ${port}_trunk_${arm}_c_inverter $master $x $centre_y $net_b $net_c
+    new_clock_buffer ${port}_trunk_${arm}_d_inverter $master $arm_x $arm_y $net_c $net_d
+    foreach iterm $loads {
+      $iterm connect $net_d
+    }
+  }
+  stage_log [format "%s trunk: inverters at y %.1f and %.1f, arms from y %.1f to %.1f, %.1f and %.1f" $port \
+    $port_y [expr {($port_y + $centre_y) / 2}] $centre_y $south_y $north_y [expr {$mux_y + $north_y - $centre_y}]]
+}
+
 # Loads at the end of a clock net, past buffers and clock gates. The tree builder's dummy loads, which
 # drive nothing, are left out.
 proc tree_sinks {net} {

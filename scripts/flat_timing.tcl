@@ -50,7 +50,7 @@ source flow/common.tcl
 # LIBERTY
 # As the platform's suppressions: output-pin timing groups, and the arcs that the FF SIMPLE library lacks.
 suppress_msg 1212 1111
-set kit_corner [dict get {slow SS fast FF} $corner]
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 foreach file [liberty_files $kit_corner] {
   read_liberty $file
   note "liberty $file"

@@ -1,4 +1,8 @@
-# No change is pending for this level, so the routed database passes to the final stage as it is.
-# A change goes here as commands on the loaded database: the edits, detailed_placement with the
-# untouched cells locked, odb::dbWire_destroy on each net whose pins changed, then global_route
-# -start_incremental and -end_incremental around them and detailed_route.
+# SETUP BY THRESHOLD
+# After routing a few line inputs miss setup by a few ps behind their hold cells. What SLVT on the
+# failing paths leaves goes to the repair below.
+speed_up_failing_paths 8.0 15.0 4
+
+# REPAIR WITH INCREMENTAL ROUTING
+set eco_setup_margin 10
+source flow/eco_repair.tcl

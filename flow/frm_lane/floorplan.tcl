@@ -1,13 +1,21 @@
 # DIE SIZE
-# The core takes the scan netlist at 54% utilization, in 2.5:1; port buffers and taps come on top.
-# Its height is a whole number of four-row groups, so small netlist changes keep the die.
-set core_area [expr {[cell_area] / $target_utilization}]
+# The die is 2.5:1 and its core holds the final cells (taps, clock tree and hold cells included) at
+# 54%. Those grow from the synthesized area by the factor that the routed lane showed, and the
+# height is a whole number of four-row groups, so small netlist changes keep the die.
+set final_area [expr {[cell_area] * $final_growth}]
 set row_group [expr {4 * 0.27}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_group) * $row_group}]
-set core_width [expr {ceil($core_height * $aspect_ratio / 0.54) * 0.54}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-stage_log [format "die %.2f x %.2f um for %.0f um2 of cells" $die_width $die_height [cell_area]]
+set core_target [expr {$final_area / $target_utilization}]
+
+# Die height h solves (aspect * h - 2 * margin) * (h - 2 * margin) = core area.
+set b [expr {2 * $core_margin * ($aspect_ratio + 1)}]
+set h [expr {($b + sqrt($b * $b - 4 * $aspect_ratio * (4 * $core_margin * $core_margin - $core_target))) / (2 * $aspect_ratio)}]
+set die_height [expr {2 * $core_margin + round(($h - 2 * $core_margin) / $row_group) * $row_group}]
+set die_width [expr {round($die_height * $aspect_ratio / 0.054) * 0.054}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+stage_log [format "die %.2f x %.2f um (%.0f um2) for %.0f um2 of synthesized cells, %.0f um2 final at %.1f%%" \
+  $die_width $die_height [expr {$die_width * $die_height}] [cell_area] $final_area \
+  [expr {100.0 * $final_area / ($core_width * $core_height)}]]
 
 # DIE AND ROWS
 initialize_floorplan -site asap7sc7p5t \

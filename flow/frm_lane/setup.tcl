@@ -16,6 +16,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN*}
 set core_margin 1.08
 set target_utilization 0.54
 set aspect_ratio 2.5
+# Final cells over synthesized cells in the routed lane (lane-route-1): 4,060 over 3,912 um2.
+set final_growth 1.038
 set top_signal_layer M6
 set top_supply_layer M6
 set tap_distance 25
@@ -32,7 +34,7 @@ set scan_strip 2.16
 
 # CLOCK TREE AND REPAIR
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so the flow keeps a margin.
-set hold_margin 6
+set hold_margin 10
 set hold_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 
 # MACROS

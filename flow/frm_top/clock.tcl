@@ -31,11 +31,16 @@ foreach inst [$block getInsts] {
 }
 
 # TRUNKS
-# Each clock port feeds the partitions' pins and the top's own selects through buffers in the
-# channel, side by side along its west edge.
+# Each clock port feeds the partitions' pins and the top's own selects through cells in the
+# channel, side by side along its west edge. The line clocks get inverter trunks, since the
+# specification's pulse width leaves no room for duty-cycle distortion at the lane clock muxes.
 set channel_x [expr {[ord::dbu_to_microns [[[$block findInst u_lane0] getBBox] xMax]] + 0.5}]
+foreach port {ck_lf ck_ls} {
+  build_line_trunk $port $channel_x $line_trunk_inverter $line_trunk_first_inverter
+  set channel_x [expr {$channel_x + 0.6}]
+}
 set trunks {}
-foreach port {ck_lf ck_ls ck_ring ck_scan} {
+foreach port {ck_ring ck_scan} {
   dict set trunks $port [build_trunk $port $channel_x $trunk_buffer]
   set channel_x [expr {$channel_x + 0.6}]
 }
@@ -67,6 +72,13 @@ foreach {select root} {u_core_clk_sel core_clock u_ring_clk_sel ring_clock} {
   set buffer [[lindex [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
   stage_log [format "%s drives its tree from %s at (%s)" $select [$buffer getName] [join [iterm_centre [$buffer findITerm Y]] ", "]]
 }
+
+# The lane clock mux's buffer has an input like the NAND2 input that u_tm_nand drives, so the rise and
+# fall delays of the two last NANDs cancel; the balance buffers below go between it and the tree.
+set output [[$block findInst "u_lane_clk_mux\\/u_out_nand"] findITerm Y]
+insert_buffer -buffer_cell $mux_output_buffer -net [[$output getNet] getName] -location [iterm_centre $output] \
+  -buffer_name lane_clock_select_buffer -net_name lane_clock_select
+
 set flop_root_buffer [[lindex [lmap iterm [$lane_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
 
 # WRITE CLOCKS
@@ -117,6 +129,32 @@ for {set added 0} {$added < 20} {incr added} {
 }
 stage_log [format "lane tree: %d balance buffers, mean latency %.1f ps against %.1f ps at the partitions' flops (SS)" \
   $added $mean $target]
+
+# RING TREE BALANCE
+# The top's ring tree is short beside the partitions', whose ring flops sat 176 ps after the top's at
+# SS and 99 ps at FF. Chain 19 and the top's ring node then launch well before the mean ring arrival,
+# which the port budgets count from once both levels are flat: scan_out[19] missed hold at FF by
+# 2.6 ps (flat-2). Buffers between the ring select's driver and its tree make up the difference at
+# SS, as for the lane tree, against the partitions' pin arrival plus the ring latency of the lane's view.
+set ring_select_output [[$block findInst "u_ring_clk_sel\\/u_out_nand"] findITerm Y]
+set ring_select_buffer [[lindex [lmap iterm [[$ring_select_output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+set ring_root [[$ring_select_buffer findITerm Y] getNet]
+set ring_sinks [lmap iterm [tree_sinks $ring_root] {iterm_pin $iterm}]
+set ring_lane_latency [read_lane_latency slow CK_RING]
+set ring_pin_arrivals [lmap k {0 1 2 3} {clock_latency_ps [sta::find_pin u_lane$k/ck_ring] CK_RING slow}]
+set ring_target [expr {[tcl::mathop::+ {*}$ring_pin_arrivals] / 4.0 + [lindex $ring_lane_latency 1]}]
+lassign [iterm_centre [$ring_select_buffer findITerm Y]] ring_x ring_y
+set gain 35.0 ;# one balance buffer at SS, until measured
+for {set added 0} {$added < 20} {incr added} {
+  set mean [lindex [latency_spread $ring_sinks CK_RING slow] 1]
+  if {$mean + $gain / 2 >= $ring_target} break
+  insert_buffer -buffer_cell $balance_buffer -net [$ring_root getName] -location [list $ring_x $ring_y] \
+    -buffer_name ring_balance_buffer$added -net_name ring_balance$added
+  estimate_parasitics -placement
+  set gain [expr {[lindex [latency_spread $ring_sinks CK_RING slow] 1] - $mean}]
+}
+stage_log [format "ring tree: %d balance buffers, mean latency %.1f ps against %.1f ps at the partitions' flops (SS)" \
+  $added $mean $ring_target]
 
 # WRITE PORT HOLD CELLS
 # At FF a partition's output flop reaches a register file's write pin before the macro's hold time is

@@ -36,6 +36,12 @@ set scan_strip 2.16
 
 # CLOCK TREE AND REPAIR
 set trunk_buffer BUFx12_ASAP7_75t_L
+set line_trunk_inverter INVx6_ASAP7_75t_L
+# The inverter at the port is one size smaller, which balances the port driver's distortion and the
+# sharper edge that it sees at SS (runs/pulse_attempts.rst).
+set line_trunk_first_inverter INVx5_ASAP7_75t_L
+# Its input (0.98 fF) is like that of the NAND2x1 before it in the lane clock mux.
+set mux_output_buffer BUFx4f_ASAP7_75t_L
 set balance_buffer BUFx4_ASAP7_75t_L
 set write_clock_buffer BUFx12_ASAP7_75t_L
 # Hold cells for the register files' write inputs and their delay at FF, light load.
