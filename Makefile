@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 
 .PHONY: ci test docs unit bench-lane bench-top mutants-lane mutants-top early-lane early-top synth-top floorplan-check \
-	floorplan-check-bad
+	floorplan-check-bad pin-order-check
 
 # CI
 ci:
@@ -47,13 +47,21 @@ floorplan-check: build/frm_lane/3_place.odb build/frm_top/3_place.odb
 
 floorplan-check-bad: flow-test-floorplan-check
 
+# PIN ORDER
+# The committed pin order of each level against the specification, then the check on its own bad copies.
+pin-order-check:
+	python3 scripts/pin_order_check.py frm_lane handoff/frm_lane/frm_lane_pins.txt
+	python3 scripts/pin_order_check.py frm_top handoff/frm_top/frm_top_pins.txt --lane handoff/frm_lane/frm_lane_pins.txt
+	python3 scripts/pin_order_check.py --self-test
+
 # README PICTURE
 runs/frm_top_route_small.png: runs/frm_top_route.png
 	convert $< -resize 360x $@
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the command at each level (partition first), then the
-# project's own checks on the final layouts. A failure stops the target; signoff/pending lists what is open.
+# project's own checks on the final layouts and the committed hand-off text views against a fresh copy.
+# A failure stops the target; signoff/pending lists what is open.
 .PHONY: signoff signoff-lane signoff-top own-final
 
 signoff-lane: flow-lane flow-handoff-lane
@@ -69,11 +77,13 @@ own-final: flow-lane flow-top flow-handoff
 	scripts/scan_shift_sim.sh frm_top
 	scripts/scan_shift_sim.sh --self-test
 	scripts/flat_timing.sh
+	scripts/view_compare.sh
 	scripts/clock_metrics.sh
+	scripts/liberty_check.sh --level frm_lane
 	tests/rate_switch_netlist.sh
 	python3 scripts/ir_split.py build/signoff/frm_lane/report.json build/signoff/frm_top/report.json
 
-signoff: signoff-top own-final
+signoff: signoff-top own-final handoff-check
 
 # SCAN SHIFT SIMULATION
 .PHONY: scan-shift-lane scan-shift-top scan-shift-self-test

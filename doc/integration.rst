@@ -557,11 +557,50 @@ simulated.
 Hand-off views
 ==============
 
-For each level the hand-off folder holds GDS, LEF, Liberty at the slow, typical and fast corners, the netlist, SPEF at
-each corner, the SDC of each mode with its delays resolved to named registers, the latency of each clock behind its
-pin at each corner, and a checksum list. Line pins lie on the west edge in the decoder's bit order, ODU pins on the
-east edge in bit order, and clock, reset, test, ring and scan pins on the north edge. The Liberty views are written
-from constraints without driving cells, because the timing model would otherwise count the driving cell into each arc.
+``make handoff`` builds the hand-off views of both levels and assembles one folder for each in ``build/handoff/``
+(``frm_lane`` and ``frm_top``). The folder is all that the chip needs besides the ASAP7 platform, which supplies the
+standard cells and the register file's LEF and Liberty (``fakeregfile_64x64``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - Final layout. The top's GDS contains the partitions.
+   * - ``LEVEL.lef``
+     - Abstract, with the pins and the blockages of the routing layers.
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Timing models at SS, TT and FF, every mode in one view, written without driving cells, because the model would
+       otherwise count the driving cell into each arc.
+   * - ``LEVEL.v``
+     - Final netlist. The top's instantiates ``frm_lane``, whose views are in the partition's folder.
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - Extracted parasitics. The platform has one extraction rule set, so the three files differ only in their date.
+   * - ``LEVEL_MODE_ss.sdc``, ``LEVEL_MODE_ff.sdc``
+     - Constraints of FUNC800, FUNC600 and SCAN_SHIFT for the integrator, one file for each corner.
+   * - ``LEVEL_ss_latency.txt`` and the same for TT and FF
+     - Insertion delay from each clock pin to the level's flops, minimum, mean and maximum.
+   * - ``LEVEL_pins.txt``
+     - Every pin with its direction, edge, layer, centre and order along its edge, the supply straps and, at the top,
+       the placement of the partitions and register files.
+   * - ``manifest.json``
+     - Size and sha256 of each file, the commit of the checkout and whether its tree was clean, the runs that built
+       the layouts, and any flow source that changed after a stage was built.
+
+The integrator's constraints are written from the committed constraints of each mode, with their comments, so every
+exception keeps its reason. They hold no variables and source nothing. Port delays are numbers against the clock's
+edge at the level's own clock pin. Each is the budget of the section Port budgets plus the clock's arrival at the
+register that the budget counts from, late for the maximum and early for the minimum. That arrival differs by corner,
+so the SS file times setup and hold at SS and the FF file at FF. Timed with the netlist and SPEF of the layouts of
+runs lane-route-1 and top-route-7, in every mode, both files give the same worst slack as the committed constraints at
+every endpoint of a path from an input or to an output, to 0.001 ps.
+
+The pin order, the integrator's constraints and the partition's LEF are also kept in ``handoff/`` in the repository.
+``make handoff`` rewrites them, and ``make handoff-check``, part of ``make signoff``, fails when the kept copy differs
+from one made from the current layouts. ``make pin-order-check`` runs in CI and checks each kept pin order against the
+port tables of the interface document and the pin order of the specification (section Floorplan).
 
 
 What the chip must guarantee

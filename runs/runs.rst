@@ -314,6 +314,38 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      -
      - 16 switches a corner in four runs from bring-up, lock found after each and at each bring-up;
        shortest pulse 434.0 ps (SS, top's mux, low phase) and 438.2 ps (FF) against 444 ps (fail)
+   * - top-eco-1
+     - working tree after 49d1014, on the routed database of top-route-7
+     - frm_top
+     - ECO stage with repair and incremental routing, flow's report on the extracted layout
+     - +29.8 (FUNC800), +45.7 (FUNC600), +307.7 (SCAN_SHIFT)
+     - 0
+     - +19.9 (function), +14.2 (shift)
+     - none
+     - 0 router markers
+     - 10 cells resized, 183 buffers, 178 nets rerouted; every port still reaches its pin
+   * - top-eco-1-signoff
+     - as top-eco-1
+     - frm_top
+     - signoff run, placement, routing, parasitics, slack and electrical only
+     - +32.4 (FUNC800), +55.0 (FUNC600), +307.7 (SCAN_SHIFT)
+     - 0
+     - +19.9 (function), +14.2 (shift)
+     - none
+     - 0 (routing)
+     - SIGNOFF PARTIAL, 5 of 5 checks pass; drc, lvs and the rest not run
+   * - libcheck-1
+     - scripts of the working tree after 49d1014, on the base_0367 databases
+     - frm_lane
+     - hand-off Liberty against the hand-off netlist and SPEF, SS, TT and FF
+     -
+     -
+     -
+     -
+     -
+     - FAIL: setup, hold, pin capacitance, clock insertion and output slew match to 0.001 ps, every
+       clock-to-output delay is later in the view by 14.3 to 17.5 ps at SS, 10.0 to 12.3 ps at TT and
+       7.4 to 9.4 ps at FF, the same at every load; frm_top not run
 
 Records
 -------
@@ -322,3 +354,5 @@ Records
 - `First placement of both levels <first_placement.rst>`_
 - `First full pass to GDS and sign-off <first_full_pass.rst>`_
 - `Top closure: supply grid, shift hold and slew <top_closure.rst>`_
+- `ECO with incremental routing on the routed top <eco_demo.rst>`_
+- `Liberty views against the layout <liberty_check.rst>`_

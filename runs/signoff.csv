@@ -1,18 +1,18 @@
 name,figure,value
 frm_lane,bench_odu_gbps,842.1
-frm_lane,cell_area_um2,4036.6
-frm_lane,core_area_um2,7290
-frm_lane,die_area_um2,7702.91
+frm_lane,cell_area_um2,4126.77
+frm_lane,core_area_um2,7464.96
+frm_lane,die_area_um2,7884.86
 frm_lane,excepted_endpoints,810
 frm_lane,exceptions,17
-frm_lane,hold_slack_ns,0.003867
+frm_lane,hold_slack_ns,0.005754
 frm_lane,max_delays_ns,2
 frm_lane,period_ns,0.8889
-frm_lane,power_mw,17.2971
-frm_lane,setup_slack_ns,0.012751
+frm_lane,power_mw,18.0781
+frm_lane,setup_slack_ns,-0.004678
 frm_lane,synth_cells,27654
 frm_lane,timed_endpoints,28364
-frm_lane,wire_length_um,145315
+frm_lane,wire_length_um,147956
 frm_top,bench_odu_gbps,842.1
 frm_top,cell_area_um2,2461.24
 frm_top,core_area_um2,46997.8

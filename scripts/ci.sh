@@ -28,6 +28,7 @@ function_group() {
   step docs make docs
   step model python3 -m unittest discover -s tests -p 'test_*.py'
   step unit tests/run_unit.sh
+  step pin_order make pin-order-check
   step own_checks tests/own_checks.sh
   step bench_lane make bench-lane
   step bench_top make bench-top
