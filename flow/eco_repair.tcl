@@ -2,8 +2,8 @@
 # Resized and new cells need routing again. Only the nets whose pins changed or moved lose their wires.
 # The detailed router keeps every other wire unless a new one needs its track, which moved 18 neighbours
 # in the first full run. The edits come from the timing read above, with the routing stage's margins,
-# so a miss of any class that is left here can still be repaired. The level's eco.tcl sets the setup
-# margin and has the routed parasitics loaded.
+# so a miss of any class that is left here can still be repaired. The caller sets the edits and the
+# extracted parasitics that they are judged on.
 set block [ord::get_db_block]
 set footprints {}
 foreach inst [$block getInsts] {
@@ -23,11 +23,9 @@ foreach net [$block getNets] {
 # costs, and in a first run they took 20 ps of setup from scan_out[2].
 global_route -start_incremental
 estimate_parasitics -placement
-read_spef -corner slow $build/reports/5_route.spef
-read_spef -corner fast $build/reports/5_route.spef
-repair_design -slew_margin 40 -cap_margin 20
-repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-repair_hold
+read_spef -corner slow $eco_spef
+read_spef -corner fast $eco_spef
+eval $eco_edits
 
 # Unchanged cells are locked for legalization, so that only new and resized cells move.
 set changed {}

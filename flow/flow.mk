@@ -24,8 +24,8 @@ FLOW_VIEWS_frm_lane :=
 FLOW_VIEWS_frm_top = build/frm_lane/views/views.stamp
 FLOW_CLOCK_LIB_frm_lane := flow/clocks.tcl
 FLOW_CLOCK_LIB_frm_top := flow/clocks.tcl
-FLOW_ECO_LIB_frm_lane := flow/extract.tcl flow/eco_repair.tcl
-FLOW_ECO_LIB_frm_top := flow/extract.tcl flow/eco_repair.tcl
+FLOW_ECO_LIB_frm_lane := flow/extract.tcl flow/eco_repair.tcl flow/eco_shift.tcl
+FLOW_ECO_LIB_frm_top := flow/extract.tcl flow/eco_repair.tcl flow/eco_shift.tcl
 
 # CONTENT STAMPS
 # A stamp lists the hashes of a stage's inputs and is rewritten only when they change, so a stage
@@ -88,8 +88,15 @@ build/%/5_1_eco.stamp: build/%/5_route.odb $(FLOW_LIB) flow/eco.tcl $$(FLOW_ECO_
 	$(flow_stamp)
 build/%/5_1_eco.odb: build/%/5_1_eco.stamp
 	$(call flow_run,5_1_eco,$(OPENROAD_RUN) flow/eco.tcl)
+	$(call flow_run,5_1_eco_shift_hold,$(OPENROAD_RUN) flow/eco_shift.tcl)
 
-build/%/6_final.stamp: build/%/5_1_eco.odb $(FLOW_LIB) flow/finish.tcl flow/%/setup.tcl FORCE
+build/%/5_2_eco_setup.stamp: build/%/5_1_eco.odb $(FLOW_LIB) flow/eco_setup.tcl flow/extract.tcl flow/%/setup.tcl \
+		$$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE
+	$(flow_stamp)
+build/%/5_2_eco_setup.odb: build/%/5_2_eco_setup.stamp
+	$(call flow_run,5_2_eco_setup,$(OPENROAD_RUN) flow/eco_setup.tcl)
+
+build/%/6_final.stamp: build/%/5_2_eco_setup.odb $(FLOW_LIB) flow/finish.tcl flow/%/setup.tcl FORCE
 	$(flow_stamp)
 build/%/6_final.odb: build/%/6_final.stamp
 	$(call flow_run,6_final,$(OPENROAD_RUN) flow/finish.tcl)
@@ -117,7 +124,7 @@ build/%/6_final.gds: build/%/6_final.odb $$(FLOW_GDS_DEPS_$$*)
 # LANE VIEWS FOR THE TOP
 # One session per corner, so that each view keeps its own corner's clock-to-output. The views come from
 # the routed and extracted lane, with the insertion delay that the top's lane tree is balanced to.
-build/frm_lane/views/views.stamp: build/frm_lane/$(LANE_VIEW_STAGE).odb flow/abstract.tcl flow/clocks.tcl $(FLOW_LIB) \
+build/frm_lane/views/views.stamp: build/frm_lane/$(LANE_VIEW_STAGE).odb flow/abstract.tcl flow/view_ports.tcl flow/clocks.tcl $(FLOW_LIB) \
 		$(FLOW_SDC_frm_lane)
 	@mkdir -p build/frm_lane/logs build/frm_lane/views
 	@for corner in slow fast typical; do echo "flow: frm_lane views $$corner"; \
@@ -128,7 +135,7 @@ build/frm_lane/views/views.stamp: build/frm_lane/$(LANE_VIEW_STAGE).odb flow/abs
 # HAND-OFF VIEWS
 # GDS, abstract LEF, a Liberty view and the extracted SPEF per corner (one session each, as for the
 # lane's views), the final netlist and each mode's SDC as the final layout resolves it.
-build/%/handoff/handoff.stamp: build/%/6_final.gds build/%/6_final.odb flow/abstract.tcl flow/clocks.tcl \
+build/%/handoff/handoff.stamp: build/%/6_final.gds build/%/6_final.odb flow/abstract.tcl flow/view_ports.tcl flow/clocks.tcl \
 		flow/handoff_sdc.tcl $(FLOW_LIB) $$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*)
 	@mkdir -p build/$*/handoff build/$*/logs
 	@for corner in slow fast typical; do echo "flow: $* hand-off views $$corner"; \
@@ -286,7 +293,7 @@ runs/%_route_layout.txt: build/%/6_final.odb flow/layout_report.tcl flow/flow.mk
 	 $$(grep -c 'violation type' build/$*/reports/5_route_drc.rpt) markers in the router's report"; \
 	if [ -s build/$*/reports/5_congestion.rpt ]; then echo "global route: $$(grep -c 'violation type' build/$*/reports/5_congestion.rpt) overflowed edges in its congestion report"; \
 	else echo "global route: no overflow (no congestion report written)"; fi; \
-	echo "stage times (s), last run of each: $$(awk '/ done in /{time[$$3]=$$6} END{n=split("1_synth 2_floorplan 3_1_global_place 3_place 4_cts 4_cts_shift_hold 5_route 5_1_eco 6_final",order," "); for(i=1;i<=n;i++) if(order[i] in time) printf "%s=%s ", order[i], time[order[i]]}' build/$*/logs/times.txt)"; } > $@
+	echo "stage times (s), last run of each: $$(awk '/ done in /{time[$$3]=$$6} END{n=split("1_synth 2_floorplan 3_1_global_place 3_place 4_cts 4_cts_shift_hold 5_route 5_1_eco 5_1_eco_shift_hold 5_2_eco_setup 6_final",order," "); for(i=1;i<=n;i++) if(order[i] in time) printf "%s=%s ", order[i], time[order[i]]}' build/$*/logs/times.txt)"; } > $@
 
 flow-runs-route: $(foreach level,frm_lane frm_top,runs/$(level)_route.png runs/$(level)_route_timing.txt runs/$(level)_route_layout.txt)
 flow-images: runs/frm_lane_place.png runs/frm_top_place.png

@@ -4,6 +4,9 @@ set mode $::env(MODE)
 load_stage $stage
 set ::clock_tree_built 1
 read_mode $mode
+# scan_en is left free, because OpenSTA passes no clock through a clock gate whose test enable is held
+# at 1, and the registers behind the ring domain's gates would go untimed here while sign-off times them.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # HOLD IN ANOTHER MODE

@@ -16,7 +16,8 @@ TOLERANCE_PS = 3.0
 TOLERANCE_FF = 0.001
 
 TABLES = {"rise_constraint", "fall_constraint", "cell_rise", "cell_fall", "rise_transition", "fall_transition"}
-TIMING_ATTRIBUTES = {"related_pin", "timing_type", "timing_sense"}
+TIMING_ATTRIBUTES = {"related_pin", "timing_type", "timing_sense", "when"}
+EDGES = {"rising_edge", "falling_edge"}
 
 
 class LibertyError(Exception):
@@ -170,6 +171,7 @@ def liberty_arcs(library, design):
             raise LibertyError(f"line {group.line}: cell group {group.kind} is not read by the check")
     arcs = {}
     directions = {}
+    conditions = {}
     for pin in pins:
         name = pin.arguments[0]
         if name in directions:
@@ -178,6 +180,7 @@ def liberty_arcs(library, design):
         if "capacitance" not in pin.attributes:
             raise LibertyError(f"line {pin.line}: pin {name} has no capacitance")
         arcs[(name, "-", "capacitance", "-", "-")] = float(pin.attributes["capacitance"])
+        edges = {}
         for timing in pin.groups:
             if timing.kind != "timing":
                 raise LibertyError(f"line {timing.line}: pin {name} holds a {timing.kind} group")
@@ -188,6 +191,18 @@ def liberty_arcs(library, design):
             kind = timing.attributes.get("timing_type", "combinational")
             if kind.endswith("clock_tree_path"):
                 kind = f"{kind}/{timing.attributes.get('timing_sense')}"
+            # Each clock-to-output arc is followed by its early twin. The twin carries a condition on
+            # test_mode and the nominal arc one on scan_en; a view without conditions is read in order.
+            if kind in EDGES:
+                when = timing.attributes.get("when", "")
+                count = edges.setdefault((related, kind), [])
+                count.append(when)
+                early = "test_mode" in when if when else len(count) == 2
+                if len(count) > 2 or (when and "scan_en" not in when and not early):
+                    raise LibertyError(f"line {timing.line}: {name} has a third {kind} arc from {related} or an unknown condition {when!r}")
+                conditions[(name, related, kind + ("/early" if early else ""))] = when
+                if early:
+                    kind += "/early"
             for table in timing.groups:
                 if table.kind not in TABLES:
                     raise LibertyError(f"line {table.line}: table {table.kind} of {name} is not read by the check")
@@ -207,7 +222,11 @@ def liberty_arcs(library, design):
                     if key in arcs:
                         raise LibertyError(f"line {table.line}: arc {key} appears twice")
                     arcs[key] = value
-    return arcs, directions
+    for (name, related, kind), when in conditions.items():
+        twin = kind[:-len("/early")] if kind.endswith("/early") else kind + "/early"
+        if (name, related, twin) not in conditions:
+            raise LibertyError(f"{name} has a {kind} arc from {related} without its pair")
+    return arcs, directions, conditions
 
 
 # STA ARCS
@@ -295,7 +314,7 @@ def supply_pins(lef, design):
 # COMPARISON
 def compare(arguments):
     library = parse_liberty(Path(arguments.liberty).read_text())
-    liberty, directions = liberty_arcs(library, arguments.design)
+    liberty, directions, conditions = liberty_arcs(library, arguments.design)
     sta, endpoints = sta_arcs(arguments.measured, arguments.measured + ".latency")
     supplies = supply_pins(arguments.lef, arguments.design)
     rows = []
@@ -321,6 +340,14 @@ def compare(arguments):
             "liberty": liberty_value, "sta": sta_value, "difference": difference, "tolerance": tolerance,
             "status": status, "endpoint": endpoints.get(key, ""),
         })
+    # OpenSTA keeps one of two unconditional arcs between the same pins, so a twin without a
+    # condition would be lost in the top. Each arc of a pair is listed and fails without its condition.
+    for (pin, related, kind), when in sorted(conditions.items()):
+        rows.append({
+            "pin": pin, "related": related, "arc": kind, "table": "when", "load": "-",
+            "liberty": None, "sta": None, "difference": None, "tolerance": None,
+            "status": "pass" if when else "no condition", "endpoint": "",
+        })
     for pin, direction in directions.items():
         if (pin, "-", "capacitance", "-", "-") not in sta and pin not in supplies:
             raise LibertyError(f"Liberty pin {pin} is no port of the netlist")
@@ -342,15 +369,18 @@ def write_table(rows, path, title):
 
 
 def arc_group(row):
+    if row["table"] == "when":
+        return "clock to output conditions"
     if row["arc"] == "capacitance":
         return "pin capacitance"
     if row["arc"].startswith(("setup", "hold")):
-        return row["arc"].split("_")[0]
+        return row["arc"].split("_")[0] + " (derated)"
     if "clock_tree_path" in row["arc"]:
         return "clock insertion"
     if row["arc"] == "combinational":
         return "combinational " + ("slew" if "transition" in row["table"] else "delay")
-    return "clock to output " + ("slew" if "transition" in row["table"] else "delay")
+    side = "early twin" if row["arc"].endswith("/early") else "nominal"
+    return f"clock to output {'slew' if 'transition' in row['table'] else 'delay'}, {side}"
 
 
 def summarize(rows):
@@ -361,6 +391,8 @@ def summarize(rows):
                                                     "lowest": None, "highest": None, "spread": 0.0})
         group["arcs"] += 1
         if row["status"] == "FAIL":
+            group["failed"] += 1
+        elif row["status"] == "no condition":
             group["failed"] += 1
         elif row["status"].startswith("no "):
             group["unmatched"] += 1
@@ -407,7 +439,7 @@ def command_compare(arguments):
 def command_loads(arguments):
     try:
         library = parse_liberty(Path(arguments.liberty).read_text())
-        liberty, _ = liberty_arcs(library, arguments.design)
+        liberty, _, _ = liberty_arcs(library, arguments.design)
     except (LibertyError, OSError) as error:
         print(f"liberty_check: cannot read {arguments.liberty}: {error}", file=sys.stderr)
         return 1
@@ -419,14 +451,27 @@ def command_loads(arguments):
 # SELF-TEST COPY
 def command_shift(arguments):
     text = Path(arguments.liberty).read_text()
-    match = re.search(r'(pin\("([^"]+)"\)\s*\{[^{}]*?timing\(\)\s*\{\s*related_pin\s*:\s*"([^"]+)";\s*'
-                      r'timing_type\s*:\s*(setup_rising);\s*rise_constraint\(scalar\)\s*\{\s*values\(")([-0-9.]+)', text)
+    if arguments.arc == "setup":
+        match = re.search(r'(pin\("([^"]+)"\)\s*\{[^{}]*?timing\(\)\s*\{\s*related_pin\s*:\s*"([^"]+)";\s*'
+                          r'timing_type\s*:\s*(setup_rising);\s*rise_constraint\(scalar\)\s*\{\s*values\(")([-0-9.]+)', text)
+        table = "rise_constraint"
+    else:
+        # The early twin follows its nominal arc, the first rising_edge group of an output pin. Its slew is
+        # shifted rather than its delay, which may already fail in the view under check.
+        match = re.search(r'(pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*output;\s*capacitance\s*:\s*[0-9.]+;\s*'
+                          r'timing\(\)\s*\{\s*related_pin\s*:\s*"([^"]+)";\s*timing_type\s*:\s*rising_edge;(?:\s*when\s*:\s*"[^"]*scan_en[^"]*";)?'
+                          r'(?:\s*\w+\(template_\d+\)\s*\{[^{}]*\})+\s*\}\s*'
+                          r'timing\(\)\s*\{\s*related_pin\s*:\s*"\3";\s*timing_type\s*:\s*(rising_edge);(?:\s*when\s*:\s*"[^"]*test_mode[^"]*";)?'
+                          r'\s*cell_rise\(template_\d+\)\s*\{[^{}]*\}\s*rise_transition\(template_\d+\)\s*\{\s*index_1\("[^"]*"\);'
+                          r'\s*values\(")([-0-9.]+)', text)
+        table = "rise_transition"
     if not match:
-        print("liberty_check: no setup arc found to shift", file=sys.stderr)
+        print(f"liberty_check: no {arguments.arc} arc found to shift", file=sys.stderr)
         return 1
     shifted = float(match.group(5)) + 20.0
     Path(arguments.output).write_text(text[:match.start(5)] + f"{shifted:.5f}" + text[match.end(5):])
-    print(f"{match.group(2)}\t{match.group(3)}\t{match.group(4)}\trise_constraint")
+    kind = match.group(4) + ("/early" if arguments.arc == "early" else "")
+    print(f"{match.group(2)}\t{match.group(3)}\t{kind}\t{table}")
     return 0
 
 
@@ -439,19 +484,24 @@ def command_record(arguments):
         "Liberty views against the layout",
         "================================",
         "",
-        f"Generated by scripts/liberty_check.sh from the databases under {arguments.database}.",
+        f"Generated by scripts/liberty_check.sh from the views in {arguments.views} against the netlists and SPEF",
+        f"in the hand-off folders under {arguments.database}.",
         "",
-        "We compare every arc of the released Liberty views (the hand-off views, one per corner) with timing",
-        "of the same level's hand-off netlist and SPEF at that corner, in OpenROAD under the conditions of",
-        "flow/abstract.tcl: the main mode with the lane clock mux and test controls free, no driving cell, no",
-        "port delays or loads, no derates and no uncertainty. Constraints are timed from a zero input delay",
-        "on every clock, clock-to-output arcs at each load of the view's tables, and clock insertion by",
-        "report_clock_latency. Every arc in either set must meet its partner within "
-        f"{TOLERANCE_PS:g} ps ({TOLERANCE_FF:g} fF for",
-        "pin capacitance), and an arc on one side alone fails. The derivation of the tolerance stands in",
-        "scripts/liberty_check.py. Full tables are written to build/liberty_check/.",
+        "We compare every arc of a level's Liberty views, one per corner, with timing of the same level's",
+        "hand-off netlist and SPEF at that corner, in OpenROAD under the conditions of flow/abstract.tcl: the",
+        "main mode with the lane clock mux and test controls free, the corner's port transitions, no driving",
+        "cell, no port delays and no uncertainty. Setup and hold arcs are timed from a zero input delay on",
+        "every clock with the derates of the level's clocks.sdc, as the view's check arcs are written.",
+        "Clock-to-output arcs are timed without derates at each load of the view's tables, one session per",
+        "load. The nominal arc is compared with the latest arrival at the port over the paths that a clock",
+        "edge launches, and its early twin with the earliest. Clock insertion comes from report_clock_latency.",
+        "Every arc in either set must meet its partner within "
+        f"{TOLERANCE_PS:g} ps ({TOLERANCE_FF:g} fF for pin capacitance), an",
+        "arc on one side alone fails, and so does a clock-to-output arc without its condition. The",
+        "derivation of the tolerance stands in scripts/liberty_check.py. Full tables are written to",
+        "build/liberty_check/.",
         "",
-        "The view builds each output table from the arrival at the port with no load outside the block,",
+        "The view builds each output table from the arrival at the port in the session that writes it,",
         "plus the port driver's own table at each load less its delay into the port net. A constant",
         "difference over the loads of an output table therefore points at the arrival that the view",
         "started from, and a difference that grows with load at the driver's table.",
@@ -510,8 +560,10 @@ def main():
     shift_parser = commands.add_parser("shift")
     shift_parser.add_argument("--liberty", required=True)
     shift_parser.add_argument("--output", required=True)
+    shift_parser.add_argument("--arc", choices=("setup", "early"), required=True)
     record_parser = commands.add_parser("record")
     record_parser.add_argument("--database", required=True)
+    record_parser.add_argument("--views", required=True)
     record_parser.add_argument("--output", required=True)
     record_parser.add_argument("--rows", type=int, default=12)
     record_parser.add_argument("--elapsed", type=int, required=True)

@@ -13,6 +13,10 @@ clock_tree_synthesis -clk_nets $clock_nets -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none
 
+# The tree builder leaves the mux's output NAND at the root buffer until the cells are legalized, so
+# they are legalized before the buffer below is placed beside it.
+detailed_placement
+
 # MUX OUTPUT DRIVER
 # The tree builder puts the root buffer at the sinks' centre, about 60 um from the mux, and u_out_nand
 # drove that wire with its rise 23 ps slower than its fall at SS, which cut the high phase at the mux

@@ -1,11 +1,9 @@
-# SETUP BY THRESHOLD
-# A few ps of setup on the odu_ready fan-out are cheapest as SLVT on the failing paths.
-speed_up_failing_paths 5.0 15.0 6
-
 # THRESHOLD SWAP
 # Setup repair at global route leaves the top just above the specification's 28% SLVT share. SLVT cells
 # with setup slack to spare go back to RVT, whose cells have the same footprint and pins, so the routing
 # stands. Hold only gains from the slower cells. The candidates are chosen on one timing, then swapped.
+# Hold cells keep SLVT, which the hold repair chose because its delay grows least from FF to SS: on a
+# write path with several of them, each with slack to spare, the swap took 28 ps more than the path had.
 set block [ord::get_db_block]
 set spare_slack_ps 150.0
 set candidates {}
@@ -14,6 +12,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base] || [regexp {^(FILLER|DECAP|TAPCELL)} $base]} continue
   incr slvt
+  if {[$master getName] in [concat $hold_buffers $hold_cell]} continue
   set slack ""
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -32,7 +31,19 @@ stage_log "ECO: [expr {[llength $candidates] / 2}] of $slvt SLVT cells swapped t
 report_worst_slack -max
 report_worst_slack -min
 
+# SETUP BY THRESHOLD
+# The swap above takes setup from paths whose cells each had slack to spare, and a few ps on the
+# odu_ready fan-out are cheapest as SLVT on the failing paths.
+speed_up_failing_paths 5.0 15.0 6
+
 # REPAIR WITH INCREMENTAL ROUTING
 set_max_fanout 32 [current_design]
-set eco_setup_margin 30
+# Unbuffering is left out: with it, the incremental global router stopped with GRT-0703 on the first
+# move, at a register file's write pin behind its chain of hold cells.
+set eco_spef $build/reports/5_route.spef
+set eco_edits {
+  repair_design -slew_margin 40 -cap_margin 20
+  repair_timing -setup -setup_margin 30 -sequence "sizeup,swap,buffer,vt_swap"
+  repair_hold
+}
 source flow/eco_repair.tcl
