@@ -90,7 +90,7 @@ build/%/5_1_eco.odb: build/%/5_1_eco.stamp
 	$(call flow_run,5_1_eco,$(OPENROAD_RUN) flow/eco.tcl)
 	$(call flow_run,5_1_eco_shift_hold,$(OPENROAD_RUN) flow/eco_shift.tcl)
 
-build/%/5_2_eco_setup.stamp: build/%/5_1_eco.odb $(FLOW_LIB) flow/eco_setup.tcl flow/extract.tcl flow/%/setup.tcl \
+build/%/5_2_eco_setup.stamp: build/%/5_1_eco.odb $(FLOW_LIB) flow/eco_setup.tcl flow/eco_repair.tcl flow/extract.tcl flow/%/setup.tcl \
 		$$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE
 	$(flow_stamp)
 build/%/5_2_eco_setup.odb: build/%/5_2_eco_setup.stamp

@@ -29,7 +29,7 @@ short latency above. The reference register's late arrival differs by 33 ps.
 Fix
 ---
 
-- ``constraints/frm_lane/function.sdc`` gives the view session the transitions that the top presents at
+- ``flow/abstract.tcl`` gives the view session the transitions that the top presents at
   the partitions' pins (mean of the four partitions in top-route-7, per corner), still without driving
   cells.
 - ``flow/abstract.tcl`` writes the nominal model, then two more with annotated delays: one derated early
@@ -40,7 +40,7 @@ Fix
 Results
 -------
 
-Worst slack in ps from ``scripts/view_compare.sh`` on base_0367, FUNC800 (the full table is
+Worst slack in ps from ``scripts/view_compare.sh`` on the layouts of lane-route-1 and top-route-7, FUNC800 (the full table is
 ``runs/view_compare.rst``). Flat does not depend on the views.
 
 .. list-table::

@@ -335,7 +335,7 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - 0 (routing)
      - SIGNOFF PARTIAL, 5 of 5 checks pass; drc, lvs and the rest not run
    * - libcheck-1
-     - scripts of the working tree after 49d1014, on the base_0367 databases
+     - scripts of the working tree after 49d1014, on the layouts of lane-route-1 and top-route-7
      - frm_lane
      - hand-off Liberty against the hand-off netlist and SPEF, SS, TT and FF
      -
@@ -346,6 +346,176 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - FAIL: setup, hold, pin capacitance, clock insertion and output slew match to 0.001 ps, every
        clock-to-output delay is later in the view by 14.3 to 17.5 ps at SS, 10.0 to 12.3 ps at TT and
        7.4 to 9.4 ps at FF, the same at every load; frm_top not run
+   * - lane-route-2
+     - 3c887f4 (flow before its ECO stage)
+     - frm_lane
+     - GDS, 2.5:1 outline of 140.40 x 56.16 um, hold margin 10 ps; flow's report
+     - -3.2 (FUNC800), +84.7 (FUNC600)
+     - -3.2
+     - +8.1
+     - none
+     - 0
+     - 28,839 placed; 4,153 um2 of cells over a 7,465 um2 core
+   * - lane-signoff-2
+     - 3c887f4, layout of lane-route-2 before its ECO stage
+     - frm_lane
+     - signoff run, all checks
+     - -4.7 (FUNC800, one endpoint, line_data[169])
+     - -4.7
+     - met
+     - none
+     - 0 (drc and routing)
+     - FAIL on slack alone, every other check passes; die 7,884.9 um2 inside the goal
+   * - lane-eco-1
+     - 3c887f4
+     - frm_lane
+     - ECO stage on lane-route-2: one cell to SLVT, then repair with incremental routing
+     - +12.4 (flow's report)
+     - 0
+     - +10.0
+     - none
+     - 0 router markers
+     - 2 resized, 142 buffers for slew, 1 removed, 42 hold buffers; 186 cells and 135 nets rerouted
+   * - lane-signoff-3
+     - 3c887f4, layout of lane-eco-1
+     - frm_lane
+     - signoff run, all checks
+     - +11.2 (FUNC800), +81.7 (FUNC600), +319.0 (SCAN_SHIFT)
+     - 0
+     - +10.0 (function), +5.7 (shift)
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF PASS, 28 checks; die 7,884.9 um2 (goal 7,850 to 8,050), utilization 56.1%, 18.1 mW
+   * - lane-route-3
+     - 3c887f4 and the shift-mode ECO session
+     - frm_lane
+     - GDS with a buffer at the mux output, ECO in the main mode and then in shift mode
+     - +11.4 (flow's report)
+     - 0
+     - +10.0
+     - none
+     - 0 router markers
+     - ECO: 160 buffers, 31 hold buffers, 133 nets rerouted; shift session 10 hold buffers
+   * - lane-signoff-4
+     - 3c887f4, layout of lane-route-3 before the shift-mode ECO session
+     - frm_lane
+     - signoff run, all checks
+     - met
+     - 0
+     - -0.7 (SCAN_SHIFT, one endpoint)
+     - none
+     - 0
+     - FAIL on shift-mode hold alone (staged_map_a[5] to committed_map_a[5]), which led to the shift-mode ECO session
+   * - lane-signoff-5
+     - 3c887f4 and the shift-mode ECO session, layout of lane-route-3
+     - frm_lane
+     - signoff run, all checks
+     - met
+     - 0
+     - -0.7 (SCAN_SHIFT, the same endpoint)
+     - none
+     - 0
+     - FAIL on shift-mode hold alone: the shift session could not see the path, whose register sits behind a clock gate with its test enable held at 1
+   * - lane-route-4
+     - 32882f5
+     - frm_lane
+     - GDS: cells legalized before the mux output buffer, shift-mode repairs with scan_en free, ECO in both modes, setup pass on the extracted layout
+     - +11.1 (flow's report)
+     - 0
+     - +10.0
+     - none
+     - 0 router markers
+     - 28,868 placed; 66 shift-mode hold buffers after the tree, 52 in the shift ECO session
+   * - lane-signoff-6
+     - 32882f5, layout of lane-route-4 before the setup-pass stage
+     - frm_lane
+     - signoff run, all checks
+     - +12.1 (FUNC800), +82.2 (FUNC600), +319.5 (SCAN_SHIFT)
+     - 0
+     - +10.0 at FF, +7.2 (SCAN_SHIFT at SS)
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF PASS, 27 checks; die 7,884.9 um2, utilization 55.8%, IR 0.38%, 17.8 mW
+   * - top-route-8
+     - 3c887f4 without the top's repair ECO
+     - frm_top
+     - GDS on the new partition outline, inverter line-clock trunks, ring tree balance
+     - +31.4 (flow's report after extraction)
+     - 0
+     - +16.1
+     - none
+     - 0
+     - die 201.42 x 241.92 um; lane tree 552.4 ps against 552.1 ps at SS; 3,606 write-port hold cells; not signed off, since the lane changed
+   * - top-route-9
+     - 3c887f4
+     - frm_top
+     - ECO stage with repair and incremental routing
+     - -28.2 after the SLVT-to-RVT swap
+     - 
+     - -15.8
+     - none
+     - 
+     - stopped with GRT-0703 in the incremental global router on the first move of repair_timing
+   * - top-route-11
+     - 32882f5 before the setup-pass stage
+     - frm_top
+     - GDS on the views of lane-route-4, ECO without unbuffering, hold cells kept SLVT
+     - +3.7 (flow's report)
+     - 0
+     - +10.6
+     - none
+     - 0
+     - ECO: 1,028 cells resized, 740 hold buffers, 1,473 nets rerouted; shift session 79 hold buffers
+   * - top-signoff-7
+     - 32882f5, layout of top-route-11
+     - frm_top
+     - signoff run, stopped after slack
+     - -1.9 (FUNC800, 3 endpoints, line_fs[1] into u_lane1)
+     - -4.5
+     - met
+     - none
+     - 0 (routing)
+     - FAIL on setup; the setup-pass stage followed
+   * - top-route-12
+     - 32882f5
+     - frm_top
+     - setup pass on the extracted layout (274 cells to SLVT)
+     - +0.5 (flow's report)
+     - 0
+     - +11.7
+     - none
+     - 0
+     - setup pass added as stage 5_2_eco_setup
+   * - top-signoff-8
+     - 32882f5, layout of top-route-12
+     - frm_top
+     - signoff run
+     - met
+     - 0
+     - met
+     - none
+     - 0 (drc)
+     - FAIL on clocks alone: clock-pin slew at TT 61.5 ps against 60 ps at 4 synchronizer flops, far from their leaf buffer after the ECO's legalization
+   * - top-route-13
+     - working tree after 32882f5
+     - frm_top
+     - setup pass and one buffer beside 7 far clock pins of one core-clock leaf net
+     - +0.5 (flow's report)
+     - 0
+     - +8.5
+     - none
+     - 0
+     - SLVT 41.3% of cells by vt_share.py (limit 28%), since the ECO kept every hold cell SLVT
+   * - top-signoff-9
+     - working tree after 32882f5, layout of top-route-13
+     - frm_top
+     - signoff run, all checks
+     - +1.6
+     - 0
+     - +4.8
+     - none
+     - 0 (drc and routing)
+     - FAIL on levels alone: the lane's GDS had been written again after lane-signoff-6, so no lane run had judged it
 
 Records
 -------

@@ -1,29 +1,29 @@
 name,figure,value
 frm_lane,bench_odu_gbps,842.1
-frm_lane,cell_area_um2,4126.77
+frm_lane,cell_area_um2,4136.93
 frm_lane,core_area_um2,7464.96
 frm_lane,die_area_um2,7884.86
 frm_lane,excepted_endpoints,810
 frm_lane,exceptions,17
-frm_lane,hold_slack_ns,0.005754
+frm_lane,hold_slack_ns,0.007248
 frm_lane,max_delays_ns,2
 frm_lane,period_ns,0.8889
-frm_lane,power_mw,18.0781
-frm_lane,setup_slack_ns,-0.004678
+frm_lane,power_mw,17.7742
+frm_lane,setup_slack_ns,0.01208
 frm_lane,synth_cells,27654
 frm_lane,timed_endpoints,28364
-frm_lane,wire_length_um,147956
+frm_lane,wire_length_um,147032
 frm_top,bench_odu_gbps,842.1
-frm_top,cell_area_um2,2461.24
-frm_top,core_area_um2,46997.8
-frm_top,die_area_um2,47943.7
+frm_top,cell_area_um2,2665.05
+frm_top,core_area_um2,47774.6
+frm_top,die_area_um2,48727.5
 frm_top,excepted_endpoints,882
 frm_top,exceptions,20
-frm_top,hold_slack_ns,0.010143
+frm_top,hold_slack_ns,0.004833
 frm_top,max_delays_ns,8
 frm_top,period_ns,0.8889
-frm_top,power_mw,220.452
-frm_top,setup_slack_ns,0.024557
+frm_top,power_mw,152.477
+frm_top,setup_slack_ns,0.001579
 frm_top,synth_cells,10903
 frm_top,timed_endpoints,26264
-frm_top,wire_length_um,156139
+frm_top,wire_length_um,164421
