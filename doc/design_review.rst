@@ -75,9 +75,10 @@ of the specification. Later design work found D1 to D3. D3 is fixed, and D1 and 
        low phase.
      - medium
      - Matched inverter pairs on both clock branches and a NAND-NAND output. The 444 ps limit is not eased.
-     - ``scripts/clock_metrics.sh`` on the final layouts: the FUNC800 pulse is 433.1 ps at SS at the top's mux
-       and 434.8 ps at the partitions' (run clock-2), so R8 stays open. ``tests/rate_switch.sh`` passes on
-       the RTL; ``tests/rate_switch_netlist.sh`` gives the netlist with delays.
+     - ``scripts/clock_metrics.sh`` on the final layouts: the FUNC800 pulse is 441.1 ps at SS and 442.7 ps at FF
+       (run clock-3, after an inverter trunk to the five muxes and a buffer at each mux output; 433.1 ps in
+       clock-2), so R8 stays open (``runs/pulse_attempts.rst``). ``tests/rate_switch.sh`` passes on the RTL;
+       ``tests/rate_switch_netlist.sh`` gives the netlist with delays (last run rate-gl-2, earlier layouts).
    * - R9
      - At FF a partition flop reaches a macro data pin 56 ps after its clock, against 55 ps of macro hold, 8 ps of
        uncertainty and about 25 ps of OCV between two trees. Slack is about -32 ps with matched trees, and planned
@@ -85,9 +86,9 @@ of the specification. Later design work found D1 to D3. D3 is fixed, and D1 and 
      - high
      - Hold cells on the macro inputs in the channel, about 85 ps at FF on each write data bit, counted in the
        top's cells.
-     - run top-place-1 shows the miss before hold cells (-85.7 ps). With 2,173 hold cells on the 1,136 write
-       pins, sign-off reads FF hold at +14.9 ps (top-signoff-6), and flat timing passes every write path
-       (flat-2).
+     - run top-place-1 shows the miss before hold cells (-85.7 ps). On the final layouts, with 3,177 hold cells on
+       the 1,136 write pins after the tree, sign-off reads FF hold at +4.8 ps or more (top-signoff-11), and flat
+       timing passes every write path (flat-3).
    * - R10
      - With a separate rotate stage and a gap of 3 idle cycles, a byte reaches the buffer 13 cycles after the line
        port.

@@ -7,11 +7,13 @@ demapper, which takes the ODU bus on its east edge. Software reaches it over the
 chip integrates ``frm_top`` with its four ``frm_lane`` partitions inside. Ports and registers are in the interface
 document, and the derivations in the specification.
 
-The measured figures in these notes come from the layouts of commit 49d1014: the partition of run lane-route-1, which
-the commits after 771ab9e left unchanged, and the top of run top-route-7. Each figure names its run in the project's
-run table. We will replace them with the figures of the next layouts. Both levels pass sign-off (runs
-lane-signoff-1 and top-signoff-6). The targets that the project's own checks still miss are listed under Known
-limits.
+Both levels were rebuilt on the 2.5:1 partition outline (layouts lane-route-4 and top-route-14, commit
+c15858d). For those layouts the sign-off verdicts, slack, insertion, skew, pulse width, flat timing and IR
+figures are in the project's README and run records (runs lane-signoff-7, top-signoff-11, clock-3 and
+flat-3). The other measured figures in these notes still come from the earlier layouts of commit 49d1014
+(lane-route-1 and top-route-7), and each names its run. The clock pins' electrical model is an ideal 50%
+waveform at each clock port, driven by the constraints' driving cell (BUFx2_ASAP7_75t_R) from a zero
+input slew. The constraints, the sign-off configuration and the netlist simulation use that same model.
 Figures that rest on the register file model, which has a typical view only, are estimates.
 
 

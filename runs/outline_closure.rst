@@ -78,13 +78,16 @@ faults in turn, each fixed in the flow:
   The top ends at 11.3% SLVT with the setup slack unchanged.
 
 top-signoff-9 failed only on levels, because the lane's GDS had been written again (with the same
-content) after lane-signoff-6. The lane was signed off again on that GDS (lane-signoff-7).
+content) after lane-signoff-6. The lane was signed off again on that GDS (lane-signoff-7), and the top on
+top-route-14 then passed every check (top-signoff-11, SIGNOFF PASS with 29 checks): setup +1.6 ps
+(FUNC800), +43.0 ps (FUNC600) and +321.0 ps (SCAN_SHIFT) at SS, hold +4.8 ps or more at FF, IR drop
+1.33%, 152.3 mW.
 
 Pulse width
 -----------
 
 The inverter trunk and the buffers at the mux outputs took the FUNC800 pulse at SS from 433.1 ps to
-{PULSE} by STA (clock-3), against 444 ps. The budget on the final layouts is ``pulse_budget.rst``. The
+441.1 ps (SS) and 442.7 ps (FF) by STA (clock-3), against 444 ps. The budget on the final layouts is ``pulse_budget.rst``. The
 remaining loss is spread over the stages, with the early and late analyses 1 to 2 ps apart on the same
 stage, so the item stays open with the three attempts of ``pulse_attempts.rst``. The rate-switch test on
 the netlists was not run again on these layouts: a run of 8 parts at SS was started and stopped when the
@@ -93,7 +96,20 @@ top changed once more, and one at SS and FF takes about 1.5 hours of 8 cores.
 Flat timing and the views
 -------------------------
 
-{FLAT}
+Flat across both levels (``scripts/flat_timing.sh``, run flat-3 on lane-route-4 and top-route-14), every
+function-mode path passes: FUNC800 setup +10.8 ps at SS, FUNC600 +36.3 ps, hold +7.1 ps at FF.
+``scan_in[1]``, which flat-2 read at -17.3 ps against +31.4 ps with the views, now reads +32.4 ps both
+ways (``view_compare.rst``, run views-2), and the ring tree balance took ``scan_out[19]`` out of the hold
+misses. SCAN_SHIFT hold at SS reads -2.8 ps on three input ports of the top (``odu_ready`` into
+``u_odu_out``, ``ring_in_data[0]`` into the top's ring node) against the mean scan clock arrival over
+both levels, which sign-off, reading the top's own registers, does not see. On top-route-13 the same
+check read -28.8 ps on 22 such endpoints; the threshold pass's return of SLVT cells to RVT slowed those
+paths.
+
+The comparison of the views with flat timing still shows gaps over 5 ps that its list of explanations
+(written for the earlier layouts) does not cover: buffer writes setup (-19.2 ps in FUNC800), the
+lane-clock insertion (+6.1 ps), and most scan and line ports in SCAN_SHIFT (up to -51.8 ps setup,
+where the scan trunk is levelled at FF). These were not explained in this pass.
 
 The lane's views are checked against the lane's netlist and SPEF by ``scripts/liberty_check.sh``
 (``liberty_check.rst``). Setup arcs, clock insertion, pin capacitance and output slews match. Every

@@ -516,6 +516,106 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - none
      - 0 (drc and routing)
      - FAIL on levels alone: the lane's GDS had been written again after lane-signoff-6, so no lane run had judged it
+   * - lane-signoff-7
+     - c15858d, layout of lane-route-4 as written by the setup-pass stage (no cell changed)
+     - frm_lane
+     - signoff run, all checks
+     - +12.1 (FUNC800), +82.2 (FUNC600), +319.5 (SCAN_SHIFT)
+     - 0
+     - +10.0 at FF, +7.2 (SCAN_SHIFT at SS)
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF PASS, 27 checks; die 7,884.9 um2, utilization 55.8%, IR 0.38%, 17.8 mW, coverage 99.5% and 99.2%, mutants 93.3% and 85.0%
+   * - top-route-14
+     - c15858d
+     - frm_top
+     - setup pass, SLVT share in rounds, one buffer at far clock pins
+     - +0.5 (flow's report)
+     - 0
+     - +8.5
+     - none
+     - 0
+     - 5,998 SLVT cells back to RVT in two rounds, none restored; SLVT 11.3% of 20,004 cells
+   * - flat-3
+     - c15858d
+     - frm_top with four frm_lane
+     - flat timing on lane-route-4 and top-route-14, SS and FF
+     - +10.8 (FUNC800), +36.3 (FUNC600), +318.9 (SCAN_SHIFT)
+     - 0
+     - +7.1 (function, FF), -2.8 (SCAN_SHIFT, SS, 3 endpoints)
+     - 
+     - 
+     - FAIL on shift-mode hold at three top input ports; every function-mode path passes
+   * - clock-3
+     - c15858d
+     - frm_top with four frm_lane
+     - clock metrics on lane-route-4 and top-route-14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - insertion 511.9 ps (FUNC800) and 514.9 ps (FUNC600) at SS, skew 31.0 and 37.5 ps; FUNC800 pulse 441.1 ps at SS and 442.7 ps at FF (fail), FUNC600 554.0 ps or more
+   * - views-2
+     - c15858d
+     - frm_top with four frm_lane
+     - views against flat, every port group and mode
+     - 
+     - 
+     - 
+     - 
+     - 
+     - FAIL: scan_in[1] +32.4 ps both ways (44 ps apart before); gaps over 5 ps on buffer writes, CK_LF insertion and SCAN_SHIFT ports beyond the listed explanations
+   * - libcheck-2
+     - c15858d
+     - frm_lane
+     - released Liberty of lane-route-4 against its netlist and SPEF, SS, TT and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - FAIL: clock-to-output arcs 7 to 17 ps late (the view session's 10 fF output load), up to 9 hold arcs a corner off by up to 4.7 ps at SS and TT; the rest matches
+   * - scan-3
+     - c15858d
+     - frm_lane, frm_top
+     - scan shift simulation on the final netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 lane chains, 20 of 20 chains in the top's netlist
+   * - top-signoff-10
+     - c15858d, layout of top-route-14
+     - frm_top
+     - signoff run, all checks, started before lane-signoff-7 ended
+     - +1.6 (FUNC800), +43.0 (FUNC600), +321.0 (SCAN_SHIFT)
+     - 0
+     - +4.8 (FUNC600 at FF)
+     - none
+     - 0 (drc and routing)
+     - FAIL on levels alone: the lane's run on this GDS had not ended when the check read it
+   * - top-signoff-11
+     - c15858d, layout of top-route-14
+     - frm_top
+     - signoff run, all checks
+     - +1.6 (FUNC800), +43.0 (FUNC600), +321.0 (SCAN_SHIFT)
+     - 0
+     - +11.2 (FUNC800), +4.8 (FUNC600), +18.8 (SCAN_SHIFT) at FF
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF PASS, 29 checks, the lane's PASS (lane-signoff-7) read under levels; IR 1.33%, 152.3 mW, coverage 99.6% and 99.4%, mutants 90.0% and 85.0%
+   * - own-final-3
+     - c15858d
+     - frm_lane, frm_top
+     - SLVT share and IR split on the final layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SLVT lane 13.0%, top 11.3% (limit 28%); IR drop lane 0.38%, top 1.33%, 1.71% together (limit 3%)
 
 Records
 -------
@@ -526,3 +626,6 @@ Records
 - `Top closure: supply grid, shift hold and slew <top_closure.rst>`_
 - `ECO with incremental routing on the routed top <eco_demo.rst>`_
 - `Liberty views against the layout <liberty_check.rst>`_
+- `Closure on the 2.5:1 partition outline <outline_closure.rst>`_
+- `Lane views against flat timing <lane_views.rst>`_
+- `FUNC800 pulse width attempts <pulse_attempts.rst>`_

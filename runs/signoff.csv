@@ -22,7 +22,7 @@ frm_top,exceptions,20
 frm_top,hold_slack_ns,0.004833
 frm_top,max_delays_ns,8
 frm_top,period_ns,0.8889
-frm_top,power_mw,152.477
+frm_top,power_mw,223.371
 frm_top,setup_slack_ns,0.001579
 frm_top,synth_cells,10903
 frm_top,timed_endpoints,26264
