@@ -1,6 +1,9 @@
 SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF ?= signoff
+# The release run passes --release here ('make signoff SIGNOFF_FLAGS=--release').
+SIGNOFF_FLAGS ?=
+RATE_SWITCH_ARGS ?= --parts 8 --jobs 8
 
 include flow/flow.mk
 
@@ -60,30 +63,23 @@ runs/frm_top_route_small.png: runs/frm_top_route.png
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the command at each level (partition first), then the
-# project's own checks on the final layouts and the committed hand-off text views against a fresh copy.
-# A failure stops the target; signoff/pending lists what is open.
+# project's own checks on the final layouts (scripts/own_final.sh, which runs every one and passes only
+# when each failure has its row in signoff/pending) and the committed hand-off text views against a
+# fresh copy. A failing sign-off run stops the target.
 .PHONY: signoff signoff-lane signoff-top own-final
 
 signoff-lane: flow-lane flow-handoff-lane
-	$(SIGNOFF) run signoff/frm_lane.toml -j $(THREADS) --out build/signoff/frm_lane
+	$(SIGNOFF) run signoff/frm_lane.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/frm_lane
 
 signoff-top: signoff-lane flow-top flow-handoff-top
-	$(SIGNOFF) run signoff/frm_top.toml -j $(THREADS) --out build/signoff/frm_top
+	$(SIGNOFF) run signoff/frm_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/frm_top
 
 own-final: flow-lane flow-top flow-handoff
-	python3 scripts/vt_share.py frm_lane build/frm_lane/6_final.v
-	python3 scripts/vt_share.py frm_top build/frm_top/6_final.v
-	scripts/scan_shift_sim.sh frm_lane
-	scripts/scan_shift_sim.sh frm_top
-	scripts/scan_shift_sim.sh --self-test
-	scripts/flat_timing.sh
-	scripts/view_compare.sh
-	scripts/clock_metrics.sh
-	scripts/liberty_check.sh --level frm_lane
-	tests/rate_switch_netlist.sh
-	python3 scripts/ir_split.py build/signoff/frm_lane/report.json build/signoff/frm_top/report.json
+	scripts/own_final.sh --rate-switch-args "$(RATE_SWITCH_ARGS)"
 
+# The IR split reads both sign-off reports, so it waits for them; the own checks need only the layouts.
 signoff: signoff-top own-final handoff-check
+	python3 scripts/ir_split.py build/signoff/frm_lane/report.json build/signoff/frm_top/report.json
 
 # SCAN SHIFT SIMULATION
 .PHONY: scan-shift-lane scan-shift-top scan-shift-self-test

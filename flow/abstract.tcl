@@ -18,6 +18,10 @@ read_mode $main_mode
 
 source flow/view_ports.tcl
 set_port_transitions $corner
+# No load on the outputs: write_timing_model adds the port driver's own table at each load of an
+# output arc to the arrival at the port, so a load kept from the constraints would count twice (the
+# 10 fF of the main mode made every clock-to-output arc 7 to 17 ps late, run libcheck-2).
+set_load 0 [all_outputs]
 
 # Every mode in one view: both line clocks pass the lane clock mux and the scan clock passes the
 # clock selects, so the view has arcs from ck_lf, ck_ls, ck_ring and ck_scan. The top's clocks pick

@@ -30,6 +30,7 @@ function_group() {
   step unit tests/run_unit.sh
   step pin_order make pin-order-check
   step own_checks tests/own_checks.sh
+  step own_final_self_test scripts/own_final.sh --self-test
   step bench_lane make bench-lane
   step bench_top make bench-top
   step mutants_lane make mutants-lane

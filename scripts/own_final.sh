@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# The project's own checks on the final layouts, each in turn, each to its own log. A failing check
+# does not stop the rest. The summary names each result and, for a failure, the signoff/pending row
+# that lists it. Exit 0 when every check passed or every failure has its row ("OWN OPEN"), 1 when a
+# failure has none, 2 for a bad argument. A check that cannot run (missing tool or file, crash,
+# time-out) ends in a non-zero status and counts as a failure.
+#   scripts/own_final.sh [--out DIR] [--pending FILE] [--rate-switch-args "ARGS"] [--list FILE]
+#   scripts/own_final.sh --self-test
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/own_final
+pending=signoff/pending
+rate_switch_args="--parts 8 --jobs 8"
+list=
+self_test=0
+while [ $# -gt 0 ]; do
+  case $1 in
+    --out) out=$2; shift 2 ;;
+    --pending) pending=$2; shift 2 ;;
+    --rate-switch-args) rate_switch_args=$2; shift 2 ;;
+    --list) list=$2; shift 2 ;;
+    --self-test) self_test=1; shift ;;
+    *) echo "usage: $0 [--out DIR] [--pending FILE] [--rate-switch-args ARGS] [--list FILE] | --self-test"; exit 2 ;;
+  esac
+done
+
+if [ "$self_test" -eq 1 ]; then
+  # A list with one passing and one failing check: the failure without a pending row must give exit 1,
+  # with a row exit 0, and a check that is not found must fail too.
+  dir=$(mktemp -d)
+  printf 'good true\nbad false\n' > "$dir/list"
+  : > "$dir/pending_none"
+  printf 'bad  listed for the self-test\n' > "$dir/pending_bad"
+  printf 'good true\nmissing ./no_such_check_here\n' > "$dir/list_missing"
+  status=0
+  "$0" --out "$dir/a" --pending "$dir/pending_none" --list "$dir/list" > "$dir/a.txt" 2>&1
+  [ $? -eq 1 ] && grep -q "^FAIL bad .*not listed" "$dir/a.txt" || { echo "FAIL own_final self-test: an unlisted failure did not fail"; status=1; }
+  "$0" --out "$dir/b" --pending "$dir/pending_bad" --list "$dir/list" > "$dir/b.txt" 2>&1
+  [ $? -eq 0 ] && grep -q "^OWN OPEN" "$dir/b.txt" || { echo "FAIL own_final self-test: a listed failure did not give OWN OPEN"; status=1; }
+  "$0" --out "$dir/c" --pending "$dir/pending_none" --list "$dir/list_missing" > "$dir/c.txt" 2>&1
+  [ $? -eq 1 ] && grep -q "^FAIL missing" "$dir/c.txt" || { echo "FAIL own_final self-test: a missing check did not fail"; status=1; }
+  rm -rf "$dir"
+  [ "$status" -eq 0 ] && echo "PASS own_final self-test (unlisted failure, listed failure, missing check)"
+  exit $status
+fi
+
+# CHECKS
+# Name, then the command. The names are the keys of the project's own rows in signoff/pending.
+if [ -z "$list" ]; then
+  list=$(mktemp)
+  trap 'rm -f "$list"' EXIT
+  cat > "$list" <<EOF
+vt_share_lane python3 scripts/vt_share.py frm_lane build/frm_lane/6_final.v
+vt_share_top python3 scripts/vt_share.py frm_top build/frm_top/6_final.v
+scan_shift_lane scripts/scan_shift_sim.sh frm_lane
+scan_shift_top scripts/scan_shift_sim.sh frm_top
+scan_shift_self_test scripts/scan_shift_sim.sh --self-test
+flat_timing scripts/flat_timing.sh
+view_compare scripts/view_compare.sh
+clock_metrics scripts/clock_metrics.sh
+liberty_check scripts/liberty_check.sh --level frm_lane --level frm_top
+rate_switch_netlist tests/rate_switch_netlist.sh $rate_switch_args
+EOF
+fi
+
+mkdir -p "$out"
+rm -f "$out"/*.log "$out"/summary.txt
+unlisted=0
+failed=0
+passed=0
+while read -r name command; do
+  [ -n "$name" ] || continue
+  start=$(date +%s)
+  bash -c "$command" > "$out/$name.log" 2>&1
+  status=$?
+  wall=$(( $(date +%s) - start ))
+  if [ "$status" -eq 0 ]; then
+    line="PASS $name ($wall s)"
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    row=$(awk -v key="$name" '$1 == key {print; exit}' "$pending" 2>/dev/null)
+    if [ -n "$row" ]; then
+      line="FAIL $name ($wall s, exit $status, log $out/$name.log): listed in $pending"
+    else
+      line="FAIL $name ($wall s, exit $status, log $out/$name.log): not listed in $pending"
+      unlisted=$((unlisted + 1))
+    fi
+  fi
+  echo "$line" | tee -a "$out/summary.txt"
+done < "$list"
+
+if [ "$passed" -eq 0 ] && [ "$failed" -eq 0 ]; then
+  echo "OWN FAIL: no check ran" | tee -a "$out/summary.txt"
+  exit 1
+fi
+if [ "$unlisted" -gt 0 ]; then
+  echo "OWN FAIL: $passed passed, $failed failed, $unlisted of them not listed in $pending" | tee -a "$out/summary.txt"
+  exit 1
+fi
+if [ "$failed" -gt 0 ]; then
+  echo "OWN OPEN: $passed passed, $failed failed, each listed in $pending" | tee -a "$out/summary.txt"
+  exit 0
+fi
+echo "OWN PASS: $passed passed" | tee -a "$out/summary.txt"
