@@ -80,7 +80,24 @@ proc write_annotated_model {sdf early_scale late_from late_scale lib} {
   global corner design
   set nominal [open $sdf]
   set scaled_sdf [open $sdf.scaled w]
+  # Timing checks stay with the library: the kit's flops have conditional setup and hold checks,
+  # and annotated from the SDF their values landed on other conditions' arcs (a view's hold arc up
+  # to 3.8 ps under the netlist's at SS on map_apply and test_mode, run libcheck-3).
+  # The derates scale delays, not check margins, so the margins are the library's either way.
+  set check_depth 0
   while {[gets $nominal line] >= 0} {
+    if {$check_depth == 0 && [string match "*(TIMINGCHECK*" $line]} {
+      set skipping 1
+    }
+    if {[info exists skipping]} {
+      set stripped [string map {"\\(" "" "\\)" ""} $line]
+      incr check_depth [expr {[regexp -all {\(} $stripped] - [regexp -all {\)} $stripped]}]
+      if {$check_depth <= 0} {
+        unset skipping
+        set check_depth 0
+      }
+      continue
+    }
     if {[string match "*(IOPATH *" $line] || [string match "*(INTERCONNECT *" $line]} {
       set scaled ""
       set start 0
@@ -101,8 +118,18 @@ proc write_annotated_model {sdf early_scale late_from late_scale lib} {
   # The kit's state-dependent cells have conditional arcs only, and write_sdf adds an unconditional
   # IOPATH beside them that matches no arc. Those lines are skipped quietly, and every arc must
   # still be annotated.
+  # A state-dependent arc is annotated with the smallest of its cell's conditional delays on the
+  # early side and the largest on the late side, as OpenSTA times the library's arcs without an SDF.
+  # Read by default, the unconditional IOPATH's value stood on every condition's arc (an OA211 B to Y
+  # arc 4.2 ps late on ring_in_data[3] at SS, run libcheck-3). read_sdf refuses -cond_use min_max
+  # in this build (its analysis-type test is a braced string, a Tcl error), so its own reader is
+  # called with the same arguments that read_sdf passes.
   suppress_message STA 191
-  read_sdf -corner $corner $sdf.scaled
+  namespace eval ::sta [list set sdf_file $sdf.scaled]
+  namespace eval ::sta {
+    array set sdf_keys {}
+    read_sdf_file $sdf_file "" [parse_scene sdf_keys] 0 0 min_max
+  }
   unsuppress_message STA 191
   file delete $sdf.scaled
   sta::redirect_string_begin

@@ -29,7 +29,7 @@ if [ "$self_test" -eq 1 ]; then
   # A list with one passing and one failing check: the failure without a pending row must give exit 1,
   # with a row exit 0, and a check that is not found must fail too.
   dir=$(mktemp -d)
-  printf 'good true\nbad false\n' > "$dir/list"
+  printf 'good true\n&bad false\n' > "$dir/list"
   : > "$dir/pending_none"
   printf 'bad  listed for the self-test\n' > "$dir/pending_bad"
   printf 'good true\nmissing ./no_such_check_here\n' > "$dir/list_missing"
@@ -60,21 +60,45 @@ flat_timing scripts/flat_timing.sh
 view_compare scripts/view_compare.sh
 clock_metrics scripts/clock_metrics.sh
 liberty_check scripts/liberty_check.sh --level frm_lane --level frm_top
-rate_switch_netlist tests/rate_switch_netlist.sh $rate_switch_args
+&rate_switch_netlist tests/rate_switch_netlist.sh $rate_switch_args
 EOF
 fi
 
 mkdir -p "$out"
-rm -f "$out"/*.log "$out"/summary.txt
-unlisted=0
-failed=0
-passed=0
-while read -r name command; do
-  [ -n "$name" ] || continue
+rm -f "$out"/*.log "$out"/*.status "$out"/summary.txt
+
+# A name that starts with & runs in the background from the start, beside the others in turn.
+run_check() {
+  local name=$1 command=$2 start status
   start=$(date +%s)
   bash -c "$command" > "$out/$name.log" 2>&1
   status=$?
-  wall=$(( $(date +%s) - start ))
+  echo "$status $(( $(date +%s) - start ))" > "$out/$name.status"
+}
+names=()
+background=()
+while read -r name command; do
+  [ -n "$name" ] || continue
+  if [ "${name#&}" != "$name" ]; then
+    name=${name#&}
+    run_check "$name" "$command" &
+    background+=($!)
+  else
+    run_check "$name" "$command"
+  fi
+  names+=("$name")
+done < "$list"
+[ ${#background[@]} -eq 0 ] || wait "${background[@]}"
+
+unlisted=0
+failed=0
+passed=0
+for name in "${names[@]}"; do
+  if [ -f "$out/$name.status" ]; then
+    read -r status wall < "$out/$name.status"
+  else
+    status=255 wall=0
+  fi
   if [ "$status" -eq 0 ]; then
     line="PASS $name ($wall s)"
     passed=$((passed + 1))
@@ -89,7 +113,7 @@ while read -r name command; do
     fi
   fi
   echo "$line" | tee -a "$out/summary.txt"
-done < "$list"
+done
 
 if [ "$passed" -eq 0 ] && [ "$failed" -eq 0 ]; then
   echo "OWN FAIL: no check ran" | tee -a "$out/summary.txt"
