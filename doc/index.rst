@@ -12,3 +12,4 @@ demapper. Its documents are:
 - ``integration.rst``: clocks, resets, bring-up, rate switch, pins, views and what the chip must guarantee.
 - ``design_review.rst``: the review findings and the cases found open since, with their fixes and covering runs.
 - ``verification.rst``: the test plan.
+- ``release.rst``: what release 1.0 contains, the runs it was signed off with, and what is open.

@@ -81,7 +81,8 @@ top-signoff-9 failed only on levels, because the lane's GDS had been written aga
 content) after lane-signoff-6. The lane was signed off again on that GDS (lane-signoff-7), and the top on
 top-route-14 then passed every check (top-signoff-11, SIGNOFF PASS with 29 checks): setup +1.6 ps
 (FUNC800), +43.0 ps (FUNC600) and +321.0 ps (SCAN_SHIFT) at SS, hold +4.8 ps or more at FF, IR drop
-1.33%, 152.3 mW.
+1.33%, 223.4 mW with the four partitions (an earlier version of this record gave 152.3 mW, the figure
+of top-signoff-10, which had no partition result to count).
 
 Pulse width
 -----------

@@ -542,10 +542,10 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - flat timing on lane-route-4 and top-route-14, SS and FF
      - +10.8 (FUNC800), +36.3 (FUNC600), +318.9 (SCAN_SHIFT)
      - 0
-     - +7.1 (function, FF), -2.8 (SCAN_SHIFT, SS, 3 endpoints)
+     - +7.1 (function, FF), -2.8 (SCAN_SHIFT, SS, 3 endpoints), -9.9 (SCAN_SHIFT, FF, 8 endpoints)
      - 
      - 
-     - FAIL on shift-mode hold at three top input ports; every function-mode path passes
+     - FAIL on shift-mode hold at the top's input ports odu_ready and scan_in[16], scan_in[17] (3 endpoints at SS, 8 at FF; the FF figure was left out of this row until commit 8c1f38f's record); flat, the port reference is a lane register, where the top's run uses odu_data[0]; every function-mode path passes
    * - clock-3
      - c15858d
      - frm_top with four frm_lane
@@ -605,7 +605,7 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - +11.2 (FUNC800), +4.8 (FUNC600), +18.8 (SCAN_SHIFT) at FF
      - none
      - 0 (drc and routing)
-     - SIGNOFF PASS, 29 checks, the lane's PASS (lane-signoff-7) read under levels; IR 1.33%, 152.3 mW, coverage 99.6% and 99.4%, mutants 90.0% and 85.0%
+     - SIGNOFF PASS, 29 checks, the lane's PASS (lane-signoff-7) read under levels; IR 1.33%, 223.4 mW (this row read 152.3 mW until commit 8c1f38f's record, the figure of top-signoff-10, which had no partition result to count), coverage 99.6% and 99.4%, mutants 90.0% and 85.0%
    * - own-final-3
      - c15858d
      - frm_lane, frm_top
@@ -616,6 +616,186 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - 
      - 
      - SLVT lane 13.0%, top 11.3% (limit 28%); IR drop lane 0.38%, top 1.33%, 1.71% together (limit 3%)
+   * - libcheck-3
+     - 8c1f38f
+     - frm_lane
+     - released Liberty of lane-route-4 against its netlist and SPEF, SS, TT and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS at SS, TT and FF, 54,288 arcs a corner, 0 failing: views written without output load, conditional arcs annotated min and max, timing checks from the library (first with the load fix alone, 0511cff: clock-to-output matched, 7 and 9 hold arcs still off at SS and TT)
+   * - top-route-15
+     - 0511cff
+     - frm_top
+     - floorplan to GDS on the lane views without output load
+     - 
+     - 
+     - +11.3 (ECO hold repair, flow's report)
+     - none
+     - 
+     - superseded by top-route-16 before sign-off, since the views' hold arcs changed again
+   * - top-route-16
+     - 8c1f38f
+     - frm_top
+     - floorplan to GDS on the lane views of libcheck-3
+     - 
+     - 
+     - 
+     - none
+     - 
+     - the layout of the release commit; the ECO added 1,247 hold buffers on the new views' arcs, the shift session resized or added 194 cells; SLVT 12.2% of 20,525 logic cells (own script)
+   * - top-signoff-12
+     - 8c1f38f, layout of top-route-16
+     - frm_top
+     - signoff run, all checks
+     - +6.6 (FUNC800), +23.9 (FUNC600), +322.1 (SCAN_SHIFT)
+     - 0
+     - +11.2 (FUNC800), +17.1 (FUNC600), +10.5 (SCAN_SHIFT) at FF
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF PASS, 29 checks, the lane's PASS (lane-signoff-7) read under levels; IR 1.33%; 223.6 mW with each partition counted at the 17.77 mW of its own run; coverage 99.6% and 99.4%, mutants 90.0% and 85.0%
+   * - release-lane-route
+     - 8c1f38f, release run
+     - frm_lane
+     - synthesis to GDS from a clean checkout
+     - +12.1 (sign-off)
+     - 0
+     - +7.2 (sign-off, shift at SS)
+     - none
+     - 0
+     - final netlist equal to lane-route-4 (sha256 88b95a0907c3); 28,868 placed cells
+   * - release-top-route
+     - 8c1f38f, release run
+     - frm_top
+     - floorplan to GDS on the release lane views
+     - +6.6 (sign-off)
+     - 0
+     - +10.5 (sign-off, shift at FF)
+     - none
+     - 0
+     - final netlist equal to top-route-16 (sha256 cccd3c0905d2); 20,525 placed cells
+   * - release-lane-signoff
+     - 8c1f38f, release run
+     - frm_lane
+     - signoff run --release, all checks
+     - +12.1 (FUNC800), +82.2 (FUNC600), +319.5 (SCAN_SHIFT)
+     - 0
+     - +10.0 at FF, +7.2 (SCAN_SHIFT at SS)
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF PASS, 28 checks; IR 0.38%, 17.8 mW, utilization 55.8%
+   * - release-top-signoff
+     - 8c1f38f, release run
+     - frm_top
+     - signoff run --release, all checks
+     - +6.6 (FUNC800), +23.9 (FUNC600), +322.1 (SCAN_SHIFT)
+     - 0
+     - +11.2 (FUNC800), +17.1 (FUNC600), +10.5 (SCAN_SHIFT) at FF
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF PASS, 30 checks, the lane read under levels; IR 1.33%, 223.6 mW
+   * - release-flat
+     - 8c1f38f, release run
+     - frm_top with four frm_lane
+     - flat timing, SS and FF
+     - -19.3 (FUNC800, scan_in[1]), +20.3 (FUNC600), +319.4 (SCAN_SHIFT)
+     - -19.3
+     - +10.0 (function, FF), -17.2 (SCAN_SHIFT, SS, 4 endpoints), -15.7 (SCAN_SHIFT, FF, 8 endpoints)
+     - 
+     - 
+     - FAIL; 346.6 ps transition against 320 ps at u_lane0/hold3300/A, printed and not judged
+   * - release-clock
+     - 8c1f38f, release run
+     - frm_top with four frm_lane
+     - clock metrics
+     - 
+     - 
+     - 
+     - 
+     - 
+     - insertion 492.8 ps (FUNC800) and 511.2 ps (FUNC600) at SS, skew 28.5 and 31.6 ps, 13.2 ps in a partition; FUNC800 pulse 441.7 ps at SS and 443.6 ps at FF (fail), FUNC600 553.5 ps or more
+   * - release-views
+     - 8c1f38f, release run
+     - frm_top with four frm_lane
+     - views against flat
+     - 
+     - 
+     - 
+     - 
+     - 
+     - FAIL: 21 port groups beyond their explanations, six explanations match no gap
+   * - release-libcheck
+     - 8c1f38f, release run
+     - frm_lane, frm_top
+     - released Liberty against the layout, SS, TT and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane PASS at each corner (54,288 arcs); top not checked, the script could not read its latency report
+   * - release-libcheck-top
+     - 8c1f38f with the parser fix of the record commit
+     - frm_top
+     - released Liberty of the release layout, SS, TT and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - FAIL: 369, 370 and 368 of 129,274 arcs at SS, TT and FF; clock insertion without the partitions' internal latency, early clock-to-output arcs of scan and ring outputs up to 32.8 ps late, test_mode hold arcs up to 143.6 ps
+   * - release-scan
+     - 8c1f38f, release run
+     - frm_lane, frm_top
+     - scan shift simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 lane chains, 20 of 20 in the top's netlist; self-test passes
+   * - release-vt
+     - 8c1f38f, release run
+     - frm_lane, frm_top
+     - SLVT share
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane 13.0%, top 12.2% (limit 28%)
+   * - release-ir
+     - 8c1f38f, release run
+     - frm_lane, frm_top
+     - IR split from both sign-off reports
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.38% and 1.33%, 1.71% together (limit 3%)
+   * - release-rate-gl
+     - 8c1f38f, release run
+     - frm_top with four frm_lane
+     - rate-switch test on the netlists with SDF, SS and FF, 8 parts each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SS: lock after each of 16 switches, shortest pulse 441.8 ps (fail); FF running when this was written
+   * - release-clock-pins
+     - 8c1f38f layouts in the working build (lane-route-4, top-route-16)
+     - frm_lane, frm_top
+     - clock port transitions, SS, TT and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ck_lf at the top 27.5 ps rising and 22.5 ps falling at SS (runs/clock_pin_slew.txt)
 
 Records
 -------
@@ -629,3 +809,5 @@ Records
 - `Closure on the 2.5:1 partition outline <outline_closure.rst>`_
 - `Lane views against flat timing <lane_views.rst>`_
 - `FUNC800 pulse width attempts <pulse_attempts.rst>`_
+- `Release run 1.0 <release.rst>`_
+- `Liberty views of the top against its layout <liberty_check_top.rst>`_

@@ -290,6 +290,10 @@ def sta_arcs(measured, latency):
                 raise LibertyError(f"{latency}:{number}: source latency is not zero")
         elif len(words) == 4 and words[1:3] == ["network", "latency"] and edges:
             float(words[0])
+        elif len(words) == 5 and words[2:] == ["internal", "clock", "latency"] and edges:
+            # A hardened partition's own insertion, which the latency line below already includes.
+            float(words[0])
+            float(words[1])
         elif len(words) == 2 and words[1] == "skew":
             float(words[0])
         else:

@@ -51,6 +51,7 @@ if [ -z "$list" ]; then
   list=$(mktemp)
   trap 'rm -f "$list"' EXIT
   cat > "$list" <<EOF
+&rate_switch_netlist tests/rate_switch_netlist.sh $rate_switch_args
 vt_share_lane python3 scripts/vt_share.py frm_lane build/frm_lane/6_final.v
 vt_share_top python3 scripts/vt_share.py frm_top build/frm_top/6_final.v
 scan_shift_lane scripts/scan_shift_sim.sh frm_lane
@@ -60,7 +61,6 @@ flat_timing scripts/flat_timing.sh
 view_compare scripts/view_compare.sh
 clock_metrics scripts/clock_metrics.sh
 liberty_check scripts/liberty_check.sh --level frm_lane --level frm_top
-&rate_switch_netlist tests/rate_switch_netlist.sh $rate_switch_args
 EOF
 fi
 
