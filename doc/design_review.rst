@@ -75,10 +75,11 @@ of the specification. Later design work found D1 to D3. D3 is fixed, and D1 and 
        low phase.
      - medium
      - Matched inverter pairs on both clock branches and a NAND-NAND output. The 444 ps limit is not eased.
-     - ``scripts/clock_metrics.sh`` on the final layouts: the FUNC800 pulse is 441.1 ps at SS and 442.7 ps at FF
-       (run clock-3, after an inverter trunk to the five muxes and a buffer at each mux output; 433.1 ps in
-       clock-2), so R8 stays open (``runs/pulse_attempts.rst``). ``tests/rate_switch.sh`` passes on the RTL;
-       ``tests/rate_switch_netlist.sh`` gives the netlist with delays (last run rate-gl-2, earlier layouts).
+     - ``scripts/clock_metrics.sh`` on the release layouts: the FUNC800 pulse is 441.7 ps at SS and 443.6 ps at
+       FF (run release-clock, after an inverter trunk to the five muxes and a buffer at each mux output; 433.1 ps
+       in clock-2), so R8 stays open (``runs/pulse_attempts.rst``). ``tests/rate_switch.sh`` passes on the RTL.
+       ``tests/rate_switch_netlist.sh`` on the release netlists finds lock after every switch and fails on the
+       pulses, 441.8 ps at SS and 443.7 ps at FF (run release-rate-gl).
    * - R9
      - At FF a partition flop reaches a macro data pin 56 ps after its clock, against 55 ps of macro hold, 8 ps of
        uncertainty and about 25 ps of OCV between two trees. Slack is about -32 ps with matched trees, and planned

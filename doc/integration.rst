@@ -7,14 +7,16 @@ demapper, which takes the ODU bus on its east edge. Software reaches it over the
 chip integrates ``frm_top`` with its four ``frm_lane`` partitions inside. Ports and registers are in the interface
 document, and the derivations in the specification.
 
-Both levels were rebuilt on the 2.5:1 partition outline (layouts lane-route-4 and top-route-14, commit
-c15858d). For those layouts the sign-off verdicts, slack, insertion, skew, pulse width, flat timing and IR
-figures are in the project's README and run records (runs lane-signoff-7, top-signoff-11, clock-3 and
-flat-3). The other measured figures in these notes still come from the earlier layouts of commit 49d1014
-(lane-route-1 and top-route-7), and each names its run. The clock pins' electrical model is an ideal 50%
-waveform at each clock port, driven by the constraints' driving cell (BUFx2_ASAP7_75t_R) from a zero
-input slew. The constraints, the sign-off configuration and the netlist simulation use that same model.
-Figures that rest on the register file model, which has a typical view only, are estimates.
+The release run built both levels to GDS from a checkout of commit 8c1f38f, on the 2.5:1 partition outline (layouts
+release-lane-route and release-top-route), and signed them off with ``signoff run --release`` (runs
+release-lane-signoff and release-top-signoff, SIGNOFF PASS at both levels). Every measured figure in these notes
+comes from that run or from our own checks on its layouts, and each names its run. A figure from an earlier run
+says so.
+
+The clock pins' electrical model is an ideal 50 % waveform at each clock port, driven by the constraints' driving
+cell (BUFx2_ASAP7_75t_R) from a zero input slew. The constraints, the sign-off configuration and the netlist
+simulation use that same model. Figures that rest on the register file model, which has a typical view only, are
+estimates.
 
 
 Clocks
@@ -43,10 +45,11 @@ Clocks
      - tester, 100 MHz
      - In scan shift only.
 
-CK_LF and CK_LS are asynchronous to each other. Five glitch-free muxes select the lane clock, one in the top and one in
-each partition, and ``rate_sel`` (CONTROL bit 0) drives all five. Each mux takes the line clocks from the top's clock
-trunk, a row of buffers in the channel beside the partitions. The mux output is the only lane clock of its level, and
-every partition-to-buffer path runs from one mux output to another.
+CK_LF and CK_LS are asynchronous to each other. Five glitch-free muxes select the lane clock, one in the top and one
+in each partition, and ``rate_sel`` (CONTROL bit 0) drives all five. Each mux takes the line clocks from the top's
+clock trunk, four inverters on every path from the port and no buffer, so that rise and fall delays cancel in pairs.
+The mux output is the only lane clock of its level, and every partition-to-buffer path runs from one mux output to
+another.
 
 Rate selection
 --------------
@@ -63,12 +66,12 @@ The rate is chosen at bring-up (next section) and changed only with traffic stop
 
 The lane reset clears the framers, FIFOs and windows of the old rate, so frame lock is found again from a clean state.
 The configuration is kept, since ``rst_ring_n`` stays high. The rate-switch test runs this sequence 16 times (8 each
-way) and finds frame lock after every switch, on the RTL (run own-1) and on the final netlists with SDF delays at SS
-and FF (run rate-gl-2).
+way) and finds frame lock after every switch on the RTL (run own-1). On the final netlists with SDF delays (run
+release-rate-gl) it finds frame lock after all 16 switches and at each bring-up, at SS and at FF.
 
 The specification guarantees no pulse shorter than 444 ps at any mux output, on either phase, at SS and FF in both
-modes. A switch makes no pulse shorter than the steady clock does (run rate-gl-2). In steady FUNC800 the guarantee is
-not met yet, because the mux and its tree distort CK_LF's 444.4 ps phases:
+modes. A switch makes no pulse shorter than the steady clock does (run release-rate-gl). In steady
+FUNC800 the guarantee is not met yet, because the mux and its tree distort CK_LF's 444.4 ps phases:
 
 .. list-table:: Shortest pulse at the lane clock mux outputs (limit 444 ps)
    :header-rows: 1
@@ -79,27 +82,28 @@ not met yet, because the mux and its tree distort CK_LF's 444.4 ps phases:
      - FUNC600
      - run
    * - STA, flat, SS
-     - 433.1 ps (top mux, low phase), 434.8 to 435.5 ps (partition muxes, high phase)
-     - 542.5 ps
-     - clock-2
+     - 441.7 ps (``u_lane0``, high phase), 442.1 to 442.3 ps (other partition muxes, high phase), 443.0 ps (top
+       mux, low phase)
+     - 553.5 ps
+     - release-clock
    * - STA, flat, FF
-     - 438.5 ps (top mux, low phase), 441.4 to 442.9 ps (partition muxes, low phase)
-     - 548.4 ps
-     - clock-2
+     - 443.6 ps (``u_lane0``, high phase), 443.8 to 443.9 ps (top mux, ``u_lane2`` and ``u_lane3``, low phase)
+     - 552.8 ps
+     - release-clock
    * - rate-switch test, netlists with SDF, SS
-     - 434.0 ps (top mux, low phase)
-     - not in the run record
-     - rate-gl-2
+     - 441.8 ps (``u_lane0``, high phase), 443.9 ps (top mux, high phase)
+     - 555.1 ps
+     - release-rate-gl
    * - rate-switch test, netlists with SDF, FF
-     - 438.2 ps
+     - 443.7 ps (``u_lane3``, low phase)
      - not in the run record
-     - rate-gl-2
+     - release-rate-gl
    * - rate-switch test, RTL with zero-delay cells
      - 444 ps
      - 444 ps or more
      - own-1
 
-The run record of the netlist test keeps only the shortest pulse over both modes and the steady FUNC800 pulses.
+The SS figures of the netlist test are read from its eight run logs at SS, before the test judged them.
 
 Clock pins
 ----------
@@ -120,15 +124,59 @@ input transition, and load every output with 10 fF. The hand-off SDC keeps the s
    * - duty cycle at ``ck_lf`` and ``ck_ls``
      - 50 % (CK_LF phases 444.4 ps, CK_LS phases 555.6 ps)
      - constraints of both levels
-   * - input slew at ``ck_lf``, ``ck_ls``, ``ck_core``, ``ck_ring`` and ``ck_scan`` on the final layout
-     - **Not measured yet. The measured figure goes here.**
-     -
+   * - transition at the clock ports on the final layout
+     - next table
+     - run release-clock-pins
    * - worst slew at a register clock pin, typical corner (limit 60 ps)
-     - 34.7 ps (top), 28.3 ps (partition)
-     - top-signoff-6, lane-signoff-1
+     - 36.8 ps (top), 29.8 ps (partition)
+     - release-top-signoff, release-lane-signoff
 
-``ck_lf`` must arrive with a 50 % duty cycle and a slew no slower than the BUFx2 model gives. The FUNC800 pulse
-already falls short inside the block, so any distortion ahead of the pin adds to that miss.
+The integrator drives the top's clock ports. We measured the transition at each port and at the first cell behind it,
+with the constraints' BUFx2 driver and the extracted parasitics of the final layout, under the FUNC800 constraints:
+
+.. list-table:: Transition at the top's clock ports (ps, rise / fall)
+   :header-rows: 1
+   :widths: 14 34 17 18 17
+
+   * - port
+     - first cell
+     - SS
+     - typical
+     - FF
+   * - ``ck_lf``
+     - ``ck_lf_trunk_a_inverter``
+     - 27.5 / 22.5
+     - 18.2 / 15.7
+     - 13.9 / 12.5
+   * - ``ck_ls``
+     - ``ck_ls_trunk_a_inverter``
+     - 27.8 / 22.8
+     - 18.4 / 15.9
+     - 14.1 / 12.6
+   * - ``ck_core``
+     - ``u_core_clk_sel``
+     - 14.7 / 13.3
+     - 9.8 / 8.8
+     - 7.2 / 6.6
+   * - ``ck_ring``
+     - ``ck_ring_trunk_root_buffer``
+     - 16.2 / 14.5
+     - 10.8 / 9.7
+     - 8.1 / 7.4
+   * - ``ck_scan``
+     - ``ck_scan_trunk_root_buffer``
+     - 16.1 / 14.5
+     - 10.7 / 9.7
+     - 8.0 / 7.4
+
+The first cell sees the port's transition to within 0.1 ps. The figures were read from the databases of layouts
+lane-route-4 and top-route-16, which are the same files as those of release-lane-route and release-top-route (run
+release-clock-pins). The partitions' clock pins are driven by the top's trunk inside the block, so the integrator
+has no figure to meet there.
+
+``ck_lf`` must arrive with a 50 % duty cycle and a transition no slower than the BUFx2 model gives, 27.5 ps rising
+and 22.5 ps falling at SS. The FUNC800 pulse already falls short inside the block, so any distortion ahead of the pin
+adds to that miss.
 
 
 Resets
@@ -183,10 +231,10 @@ follows:
 6. Write CONTROL ``enable`` = 1. The top arms, picks a target (TARGET) and releases all eight slices at it. STATUS
    bit 9 shows the release, and the first ODU word is word 0 of the target frame.
 
-A live map change repeats steps 2 and 3 with all eight slices locked and ``enable`` kept at 1. The new maps take effect
-on all slices at one MFAS 0, at most 261 frames (303 us) after the request. During those 303 us software polls STATUS
-at least every 0.5 us. If any of bits 7:0 reads 0, it writes ``enable`` = 0 and sets it again once the 303 us have
-passed (see D2 under Known limits).
+A live map change repeats steps 2 and 3 with all eight slices locked and ``enable`` kept at 1. The new maps take
+effect on all slices at one MFAS 0, at most 261 frames (303 us) after the request. During those 303 us software polls
+STATUS at least every 0.5 us. If any of bits 7:0 reads 0, it writes ``enable`` = 0 and sets it again once the 303 us
+have passed (see D2 under Known limits).
 
 
 Port budgets
@@ -343,36 +391,36 @@ The mean arrivals that these budgets count from were measured from each clock pi
      - partition, FF
    * - CK_LF
      - FUNC800
-     - 456.9
-     - 268.0
-     - 339.1
-     - 176.9
+     - 441.4
+     - 257.7
+     - 300.0
+     - 165.6
    * - CK_LS
      - FUNC600
-     - 454.8
-     - 266.3
-     - 335.1
-     - 174.8
+     - 458.8
+     - 268.1
+     - 297.9
+     - 164.1
    * - CK_CORE
      - FUNC800
-     - 284.7
-     - 177.5
+     - 289.0
+     - 182.3
      - not used
      - not used
    * - CK_RING
      - FUNC800
-     - 189.2
-     - 107.3
-     - 243.6
-     - 124.6
+     - 417.2
+     - 239.6
+     - 281.0
+     - 141.2
    * - CK_SCAN
      - SCAN_SHIFT
-     - 434.1
-     - 262.7
-     - 300.8
-     - 160.4
+     - 436.9
+     - 265.9
+     - 269.2
+     - 152.0
 
-The top's figures are from run top-signoff-6 and the partition's from run lane-signoff-1.
+The top's figures are from run release-top-signoff and the partition's from run release-lane-signoff.
 
 
 Lane clock insertion and skew
@@ -390,32 +438,33 @@ from its clock pins to its flops, and the top's view the same for the top's own 
      - typical
      - FF
    * - partition, CK_LF, 4,387 flops
-     - 321.0 to 335.0 (328.0)
-     - 220.6 to 233.8 (227.2)
-     - 165.7 to 178.6 (172.2)
+     - 305.0 to 317.3 (310.6)
+     - 216.8 to 227.7 (221.4)
+     - 165.6 to 176.6 (170.4)
    * - partition, CK_LS, 4,387 flops
-     - 317.2 to 331.1 (324.2)
-     - 217.9 to 231.1 (224.5)
-     - 163.6 to 176.5 (170.2)
+     - 303.1 to 315.3 (308.6)
+     - 215.2 to 226.2 (219.9)
+     - 164.2 to 175.2 (169.0)
    * - partition, CK_RING, 192 flops
-     - 205.2 to 257.9 (233.1)
-     - 140.3 to 177.4 (159.9)
-     - 105.2 to 133.8 (120.4)
+     - 259.5 to 310.2 (287.3)
+     - 175.4 to 212.1 (195.5)
+     - 128.0 to 156.9 (143.9)
    * - top, CK_LF, 293 flops
-     - 445.1 to 456.8 (450.8)
-     - 328.7 to 337.9 (333.4)
-     - 261.3 to 269.1 (265.3)
+     - 419.9 to 430.2 (424.9)
+     - 310.2 to 319.4 (314.5)
+     - 247.2 to 255.9 (251.2)
    * - top, CK_LS, 293 flops
-     - 442.9 to 454.7 (448.6)
-     - 326.9 to 336.1 (331.5)
-     - 259.5 to 267.4 (263.6)
+     - 437.2 to 447.5 (442.2)
+     - 323.4 to 332.5 (327.7)
+     - 257.4 to 266.2 (261.4)
 
-The partition's rows come from the views of run lane-route-1 and the top's rows from the views of run top-route-7. At
-the clock tree of top-route-7 the flow set the mean CK_LF latency of the top's flops and write clocks to 474.9 ps
-against a target of 478.0 ps at the partitions' flops (SS, placement parasitics).
+The partition's rows come from the views of run release-lane-route and the top's rows from the hand-off views of run
+release-top-route. At the clock tree of release-top-route the flow measured a mean CK_LF latency of 479.8 ps at the
+top's flops and write clocks against a target of 469.8 ps at the partitions' flops (SS, placement parasitics), and
+added no balance buffer, since the top's tree was already the later one.
 
 Flat timing of the top with its four partitions measures the result from ``ck_lf`` or ``ck_ls`` to all 17,857 flops
-and register file write clocks below the five muxes (run clock-2):
+and register file write clocks below the five muxes (run release-clock):
 
 .. list-table:: Lane clock insertion and skew, flat (ps)
    :header-rows: 1
@@ -427,27 +476,28 @@ and register file write clocks below the five muxes (run clock-2):
      - skew over the five trees (limit 100)
      - skew in a partition (limit 80)
    * - FUNC800, SS
-     - 470.7
-     - 535.3
-     - 64.6
-     - 15.4
+     - 464.3
+     - 492.8
+     - 28.5
+     - 13.2
    * - FUNC600, SS
-     - 469.0
-     - 527.5
-     - 58.5
-     - 15.4
+     - 479.6
+     - 511.2
+     - 31.6
+     - 13.2
    * - FUNC800, FF
-     - 274.2
-     - 308.5
-     - 34.3
-     - 14.2
+     - 270.7
+     - 289.4
+     - 18.7
+     - 12.2
    * - FUNC600, FF
-     - 272.8
-     - 301.8
-     - 29.1
-     - 14.2
+     - 277.4
+     - 298.6
+     - 21.2
+     - 12.2
 
-At SS in FUNC800 the top's tree spans 470.7 to 502.7 ps and the partitions' trees 497.2 to 535.3 ps (run clock-2).
+At SS in FUNC800 the top's tree spans 464.3 to 492.0 ps and the partitions' trees 475.9 to 492.8 ps (run
+release-clock).
 
 
 Supplies and IR drop
@@ -465,17 +515,17 @@ Supplies and IR drop
      - VDD and VSS, 10 straps each on M6, running east to west along the partition's whole length, 0.288 um wide at
        a 5.4 um pitch. The top's M7 straps land on them.
      - 1 %
-     - 0.43 %, 3.0 mV, at 17.3 mW (lane-signoff-1)
+     - 0.38 %, 2.6 mV, at 17.8 mW (release-lane-signoff)
    * - ``frm_top``
      - VDD and VSS, 16 straps each on M9, running north to south over the whole core height, 1.6 um wide at a
        12.5 um pitch. M8 straps at the same pitch run east to west below them.
      - 2 %
-     - 1.32 %, 9.2 mV, at 220.5 mW (top-signoff-6)
+     - 1.33 %, 9.3 mV, at 223.6 mW (release-top-signoff)
 
-The drops of the two levels add, and the specification shares its 3 % limit out as above. Together they come to 1.75 %
-(run own-final-2). Sign-off solves the drop at the typical corner's 0.7 V, with each register file taken at its
-model's power plus the specification's 3 mW, so the top's power and drop are estimates. The 220.5 mW include the four
-partitions.
+The drops of the two levels add, and the specification shares its 3 % limit out as above. Together they come to 1.71 %
+(run release-ir). Sign-off solves the drop at the typical corner's 0.7 V, with each register file taken at its
+model's power plus the specification's 3 mW, so the top's power and drop are estimates. The 223.6 mW include the four
+partitions at the 17.8 mW of the partition's own run.
 
 The specification feeds the top from bumps on a 50 um grid. The bumps must land on the M9 straps. Sign-off feeds each
 net along the whole length of every M9 strap, which is denser than any bump grid, and the drop with bumps at 50 um has
@@ -499,17 +549,17 @@ the read side for column B.
      - value
      - run
    * - hold cells on the 1,136 write pins (``wdata_in``, ``waddr_in``, ``wen_in`` of the 16 macros)
-     - 2,173
-     - top-route-7
-   * - worst hold slack at those pins after insertion, flow's estimate
-     - 11.9 ps
-     - top-route-7
+     - 3,191
+     - release-top-route
+   * - worst hold slack at those pins after insertion, flow's estimate at the clock tree
+     - 20.0 ps
+     - release-top-route
    * - worst FF hold slack of the top in function, sign-off
-     - +14.9 ps
-     - top-signoff-6
+     - +11.2 ps (FUNC800), +17.1 ps (FUNC600)
+     - release-top-signoff
 
-Flat timing passes every write path (run flat-2). A register file with another hold time needs the hold cells sized
-again.
+Flat timing passes every write path, with function-mode hold at least +10.0 ps at FF (run release-flat). A register
+file with another hold time needs the hold cells sized again.
 
 
 Scan
@@ -549,11 +599,11 @@ lists, one flop a line from ``scan_in`` to ``scan_out``, with each layout (``bui
      - 112
      - top ring tree
 
-The longest chain has 1,463 flops, so a full load takes 1,463 shift cycles (14.6 us at 100 MHz). The lengths are
-those of the layouts of runs lane-route-1 and top-route-7. The scan shift simulation passed every chain with its listed
-length: the four chains of the partition's netlist (run scan-1) and the 20 chains of the top's final netlist (run
-scan-2). Only shift is a timed mode. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 was neither timed nor
-simulated.
+The longest chain has 1,463 flops, so a full load takes 1,463 shift cycles (14.6 us at 100 MHz). The lengths are those
+of the layouts of runs release-lane-route and release-top-route. The scan shift simulation passed every chain with its
+listed length and polarity on the final netlists, the four chains of the partition's and the 20 chains of the top's
+(run release-scan). Only shift is a timed mode. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 was neither timed
+nor simulated.
 
 
 Hand-off views
@@ -574,8 +624,10 @@ standard cells and the register file's LEF and Liberty (``fakeregfile_64x64``).
    * - ``LEVEL.lef``
      - Abstract, with the pins and the blockages of the routing layers.
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - Timing models at SS, TT and FF, every mode in one view, written without driving cells, because the model would
-       otherwise count the driving cell into each arc.
+     - Timing models at SS, TT and FF, every mode in one view. They are written without driving cells and without
+       output load, because the model would otherwise count the driver or the load into each arc a second time.
+       Conditional arcs are annotated with their smallest and largest delay, and setup and hold checks keep the
+       library's values.
    * - ``LEVEL.v``
      - Final netlist. The top's instantiates ``frm_lane``, whose views are in the partition's folder.
    * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
@@ -589,20 +641,35 @@ standard cells and the register file's LEF and Liberty (``fakeregfile_64x64``).
        the placement of the partitions and register files.
    * - ``manifest.json``
      - Size and sha256 of each file, the commit of the checkout and whether its tree was clean, the runs that built
-       the layouts, and any flow source that changed after a stage was built.
+       the layouts, and any flow source that changed after a stage was built. The release folders name commit
+       8c1f38f and the runs release-lane-route and release-top-route. Their commit was given to make, so they
+       do not record the tree's state.
 
 The integrator's constraints are written from the committed constraints of each mode, with their comments, so every
 exception keeps its reason. They hold no variables and source nothing. Port delays are numbers against the clock's
 edge at the level's own clock pin. Each is the budget of the section Port budgets plus the clock's arrival at the
 register that the budget counts from, late for the maximum and early for the minimum. That arrival differs by corner,
-so the SS file times setup and hold at SS and the FF file at FF. Timed with the netlist and SPEF of the layouts of
-runs lane-route-1 and top-route-7, in every mode, both files give the same worst slack as the committed constraints at
-every endpoint of a path from an input or to an output, to 0.001 ps.
+so the SS file times setup and hold at SS and the FF file at FF. Timed with the netlist and SPEF of the earlier
+layouts of runs lane-route-1 and top-route-7, in every mode, both files gave the same worst slack as the committed
+constraints at every endpoint of a path from an input or to an output, to 0.001 ps. That comparison is not part of
+the release run and was not repeated on its layouts.
+
+We compare each released Liberty view with STA on the level's own netlist and SPEF at SS, TT and FF: setup, hold,
+clock-to-output delay and slew, clock insertion and pin capacitance (``scripts/liberty_check.sh``). The partition's
+views match on every arc, 54,288 a corner with none failing (run release-libcheck, as in libcheck-3 before it). In the
+release run the check could not read the top's clock latency report. With its parser fixed, the top's views of the
+same layout fail at every corner (run release-libcheck-top, 369 of 129,274 arcs at SS). Their clock insertion leaves
+out the partitions' internal latency (123.3 ps at ``ck_lf`` where STA gives 454.2 ps), the early clock-to-output arcs
+of ``scan_out``, ``ring_out_data`` and ``ring_out_sop`` are up to 32.8 ps late, and the hold arcs of ``test_mode``
+against the line clocks read up to 143.6 ps where STA reads about 0. Until that is fixed, the chip must time the top
+from its netlist and SPEF with the partitions' views, as the top's own sign-off does, rather than from the top's
+Liberty.
 
 The pin order, the integrator's constraints and the partition's LEF are also kept in ``handoff/`` in the repository.
 ``make handoff`` rewrites them, and ``make handoff-check``, part of ``make signoff``, fails when the kept copy differs
-from one made from the current layouts. ``make pin-order-check`` runs in CI and checks each kept pin order against the
-port tables of the interface document and the pin order of the specification (section Floorplan).
+from one made from the current layouts. In the release run all 15 kept text views equal a fresh copy.
+``make pin-order-check`` runs in CI and checks each kept pin order against the port tables of the interface document
+and the pin order of the specification (section Floorplan).
 
 
 What the chip must guarantee
@@ -641,19 +708,41 @@ Known limits
        under Bring-up.
      - specification (section Slot maps) and design review, no run
    * - FUNC800 pulse at the mux outputs (``clock_metrics``)
-     - 433.1 ps at SS against 444 ps. Insertion and skew pass.
-     - clock-2
+     - 441.7 ps at SS and 443.6 ps at FF against 444 ps, shortest at ``u_lane0`` on the high phase. Insertion
+       (511.2 ps at most) and skew (31.6 ps over the five trees, 13.2 ps in a partition) pass.
+     - release-clock
    * - pulse in the rate-switch test on the netlists (``rate_switch_netlist``)
-     - 434.0 ps at SS and 438.2 ps at FF against 444 ps. Lock is found after all 16 switches.
-     - rate-gl-2
-   * - flat timing on two scan ports in function (``flat_timing``)
-     - FUNC800 setup -17.3 ps at SS from ``scan_in[1]`` into scan inputs of ``u_lane0``, and hold -2.6 ps at FF at
-       ``scan_out[19]``. Every other path passes flat.
-     - flat-2
+     - 441.8 ps at SS and 443.7 ps at FF against 444 ps, with frame lock after all 16 switches at both
+       corners. The test fails on the pulses.
+     - release-rate-gl
+   * - flat timing (``flat_timing``)
+     - FUNC800 setup -19.3 ps at SS from ``scan_in[1]`` into one scan input of ``u_lane0``. SCAN_SHIFT hold
+       -17.2 ps at SS (4 endpoints) and -15.7 ps at FF (8 endpoints), the worst from ``odu_ready`` into the top's
+       ODU stage. Every other path passes flat.
+     - release-flat
+   * - partition views against flat timing (``view_compare``)
+     - 21 gaps over 5 ps beyond their listed explanations, among them ``scan_in[1]`` in FUNC800 setup (the view
+       reads +23.0 ps, flat -19.3 ps), CK_LF and CK_LS insertion (6.2 and 6.1 ps) and SCAN_SHIFT line, ring and
+       scan ports (up to 52.8 ps). The buffer writes agree within 5 ps or their listed explanation.
+     - release-views
+   * - top's Liberty views (``liberty_check``)
+     - 369 of 129,274 arcs fail at SS (clock insertion without the partitions' latency, early outputs up to 32.8 ps
+       late, ``test_mode`` hold arcs). The partition's views match STA on the layout at SS, TT and FF (54,288 arcs a
+       corner, none failing).
+     - release-libcheck, release-libcheck-top
+   * - partition utilization (``lane_utilization``)
+     - 55.8 % against 54 %, with the die of 7,884.9 um2 inside the locked goal of 7,850 to 8,050 um2.
+     - release-lane-signoff
 
-The names in parentheses are the keys of the open items in ``signoff/pending``. The two flat timing misses are on scan
-ports timed in function with ``scan_en`` held at 0, where the chains stand still.
+The names in parentheses are the keys of the open items in ``signoff/pending``. The FUNC800 flat miss is on a scan
+port timed in function with ``scan_en`` held at 0, where the chains stand still. On the same path flat timing also
+lists a transition of 346.6 ps at SS against the 320 ps limit at a hold cell on ``u_lane0``'s ``scan_in[1]`` net,
+which the script reports without judging. In SCAN_SHIFT flat timing counts the port delays from a partition
+register, where the top's own run counts them from a register of the top, and the top's sign-off passes these
+paths (hold +28.1 ps at SS and +10.5 ps at FF). The top's sign-off reads the partitions through their views, so its
+figures at the partition boundary carry the gaps listed above.
 
-The partition synthesizes to 27,626 cells against a first estimate of 24,000 (run lane-synth-w32), and the top's own
-logic to 10,903 against 15,000 (run top-signoff-6). The specification now plans these measured sizes (section Size and
-cells).
+The partition synthesizes to 27,654 cells against a first estimate of 24,000, and the top's own logic to 10,903
+against 15,000 (runs release-lane-signoff and release-top-signoff). As placed, with the clock trees, hold cells and
+repeaters, the partition has 28,868 cells and the top 20,525. The specification plans the measured sizes (section
+Size and cells).

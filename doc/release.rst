@@ -9,13 +9,14 @@ then assembles each level's folder for the chip team (contents in the integratio
 Hand-off).
 
 The design is not signed off. Both levels pass ``signoff run --release``, but the project's own checks
-still miss five own checks: flat timing, the views against flat, the clock metrics (pulse width), the top's Liberty and the rate-switch test on the netlists, and the statement of work signs the design off only when those pass too.
+still miss five own checks: flat timing, the views against flat, the clock metrics (pulse width), the Liberty check (the top's views) and the rate-switch test on the netlists (pulse width), and the statement of work signs the design off only when those pass too.
 
 Release run
 -----------
 
 We ran ``make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=6`` on a clean checkout of 8c1f38f, with
-the flow at 8 threads, from an empty build folder. It took 1 h 44 min to the end of both sign-off runs and more than 2 h more for the own checks. The run record is
+the flow at 8 threads, from an empty build folder. It took 1 h 44 min to the end of both sign-off runs. The own checks started at 10:48 UTC beside the
+top's sign-off and took 2 h 11 min, so the run ended at 12:59 UTC. The run record is
 ``runs/release.rst``.
 
 .. list-table::
@@ -50,7 +51,7 @@ the flow at 8 threads, from an empty build folder. It took 1 h 44 min to the end
      - lane pass, top fail (369 of 129,274 arcs at SS)
    * - release-rate-gl
      - rate-switch test on the netlists
-     - SS: lock after every switch, pulse check fails at 441.8 ps; FF not ended when this was written
+     - fail on pulse width (441.8 ps at SS, 443.7 ps at FF), lock found after every switch
 
 Open items
 ----------
@@ -58,7 +59,7 @@ Open items
 Each open item has its row in ``signoff/pending``. Figures are from the release run.
 
 - ``clock_metrics``: FUNC800 mux output pulse 441.7 ps at SS and 443.6 ps at FF against 444 ps.
-- ``rate_switch_netlist``: at SS lock after every switch and a pulse check failing at 441.8 ps; the FF runs had not ended when this was written
+- ``rate_switch_netlist``: frame lock after every switch at SS and FF, pulse check failing at 441.8 ps (SS) and 443.7 ps (FF).
 - ``flat_timing``: FUNC800 setup -19.3 ps on ``scan_in[1]`` behind an unbuffered top wire with a
   340 ps transition at the partition pin, and shift-mode hold -17.2 ps at the top's inputs.
 - ``view_compare``: 21 port groups differ from flat by more than their explanations allow.

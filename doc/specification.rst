@@ -770,8 +770,9 @@ Partition
 ---------
 
 ``frm_lane`` is sized from its synthesized cell area at 54 % utilization in 2.5:1, with the core height a whole
-number of four-row groups. As placed, the die is 137.16 x 56.16 um and the core 135.0 x 54.0 um, at 53.2 %
-utilization (run lane-place-1). Data flows from west to east. The capture registers sit at the west edge and the
+number of four-row groups, and the die is 2.5:1 inside the locked die-area goal of 7,850 to 8,050 um2. The
+release layout's die is 140.40 x 56.16 um (7,884.9 um2) with 55.8 % final utilization (run release-lane-signoff);
+the first placed die was 137.16 x 56.16 um at 53.2 % (run lane-place-1). Data flows from west to east. The capture registers sit at the west edge and the
 output registers at the east edge. Signals and supplies use layers up to M6, with the M6 supply straps as the
 partition's supply pins.
 
@@ -809,8 +810,8 @@ Power
 
 The static IR-drop limit of 3 % per rail is split between the levels, since their drops add. A partition may drop
 1 % (6.3 mV at 0.63 V) and the top 2 % (12.6 mV). Each macro is taken at 3 mW. Sign-off reads a static drop of
-0.43 % in a partition and 1.32 % at the top, with 17.3 mW in each partition and 220.5 mW for the top with its
-partitions (runs lane-signoff-1 and top-signoff-6).
+0.38 % in a partition and 1.33 % at the top, with 17.8 mW in each partition and 223.6 mW for the top with its
+partitions (runs release-lane-signoff and release-top-signoff).
 
 
 Timing budgets
@@ -925,11 +926,11 @@ the clock trees.
 partition is 15 % over its first estimate and the top's own logic 27 % under it. Nothing was padded or cut to reach a
 size. The frozen RTL synthesizes to 27,654 cells for the partition (run lane-signoff-1), and the top's first synthesis
 gave 10,716 (run top-synth-1, commit b3e82fa). As placed with the clock trees, hold cells and repeaters, the partition
-has 28,236 cells (run lane-route-1) and the top 18,270 (run top-route-7).
+has 28,868 cells and the top 20,525 in the release layouts (runs release-lane-signoff and release-top-signoff).
 
 The locked limits set ``cells`` to 48,000 for ``frm_lane`` and 30,000 for ``frm_top``, twice the first estimates.
 That figure is a ceiling for the sign-off size check, not a plan. SLVT cells are limited to 28 % of the cells at each
-level. The final layouts have 11.7 % in the partition and 5.7 % at the top (run own-final-2).
+level. The release layouts have 13.0 % in the partition and 12.2 % at the top (run release-vt).
 
 .. list-table:: Cell counts after synthesis
    :header-rows: 1

@@ -18,7 +18,9 @@ Bench runs
 
 Each run is a plusarg of ``tb/frm_tb.sv``. All twelve together stay under 40 s in Verilator. Every run checks each ODU
 word once, in order, against the model, and ends with BENCH PASS only if nothing failed. All twelve pass on the RTL at
-both levels, and the workload run measured 842.1 Gb/s (run bench-rtl-1).
+both levels, and the workload run measured 842.1 Gb/s (run bench-rtl-1). The release sign-off runs passed all twelve
+again on the RTL, with 842.1 Gb/s, and on the synthesized and final netlists of both levels (runs
+release-lane-signoff and release-top-signoff).
 
 .. list-table::
    :header-rows: 1
@@ -147,10 +149,11 @@ script that cannot run counts as a failure.
      - The same procedure on both final netlists in Icarus, with SDF delays from OpenSTA at SS and FF. Each
        corner's 16 switches run in parts that each start from bring-up. Every pulse at the five mux outputs,
        lock after each switch and bring-up, and the annotation are judged. Timing checks are not simulated.
-     - Lock is found again after all 16 switches at both corners, on the final netlists. The pulse check fails
-       on duty-cycle distortion, shortest 434.0 ps at SS and 438.2 ps at FF (run rate-gl-2; rate-gl-1 on an
-       earlier top netlist read 433.4 and 441.1 ps). Its self-test catches a forced short pulse and a slice
-       that never finds frame.
+     - Fails on the pulses (run release-rate-gl). Frame lock is found after all 16 switches and at each bring-up,
+       at SS and at FF, and the annotation passes (135,957 of 136,013 instances). The shortest pulse is 441.8 ps
+       at SS (FUNC800, ``u_lane0``, high phase) and 443.7 ps at FF, against 444 ps. Earlier, rate-gl-2 read 434.0 ps at SS
+       and 438.2 ps at FF on the layouts of top-route-7 and lane-route-1. Its self-test catches a forced short
+       pulse and a slice that never finds frame.
    * - four-state reset simulation (``tests/reset_xsim.sh``)
      - Icarus from unknown state. No control output is unknown after reset, the lane clock muxes included, and data
        outputs are known whenever their valid is high.
@@ -159,25 +162,43 @@ script that cannot run counts as a failure.
    * - scan shift simulation (``scripts/scan_shift_sim.sh``)
      - A pattern through every chain, 4 per partition and 20 in the top's netlist, in SCAN_SHIFT on the final
        netlists.
-     - Every chain shifts with its listed length and polarity (runs scan-1, scan-2). Fails on its six bad
-       inputs (``--self-test``).
+     - Every chain shifts with its listed length and polarity on the release netlists, 4 of 4 in the partition
+       and 20 of 20 in the top, in Icarus and in two Verilator runs (run release-scan). Fails on each of its six
+       bad inputs (``--self-test``, 6 of 6 in release-scan).
    * - flat timing (``scripts/flat_timing.sh``)
      - Both levels linked flat with their parasitics, every mode at SS and FF, compared with the top read with
        the lane's views. Covers R9.
-     - Fails (run flat-2): -17.3 ps setup at SS from ``scan_in[1]`` into two scan inputs of ``u_lane0`` and
-       -2.6 ps hold at FF at ``scan_out[19]``, both scan ports timed in function mode. Every other path passes,
-       partition-to-macro writes included.
+     - Fails (run release-flat). FUNC800 setup reads -19.3 ps at SS from ``scan_in[1]`` into one scan input of
+       ``u_lane0``, a scan port timed in function mode. SCAN_SHIFT hold reads -17.2 ps at SS (4 endpoints) and
+       -15.7 ps at FF (8 endpoints), the worst from ``odu_ready`` into the top's ODU stage. Flat, those port
+       delays count from a partition register, where the top's own run counts them from a register of the top.
+       Every other path passes, partition-to-macro writes included (function hold +10.0 ps at FF).
    * - skew, insertion and pulse width (``scripts/clock_metrics.sh``)
      - Lane clock insertion below 600 ps, skew within 100 ps over all five mux outputs and 80 ps within a partition,
        and minimum pulse width on both phases at the mux outputs at SS and FF. Covers R8.
-     - Insertion 535.3 ps, skew 64.6 ps and 15.4 ps pass; the FUNC800 pulse width fails at every mux output
-       (433.1 ps at least, run clock-2).
+     - Fails (run release-clock). Insertion 492.8 ps (FUNC800) and 511.2 ps (FUNC600) at SS, skew 31.6 ps over
+       the five trees and 13.2 ps within a partition pass. The FUNC800 pulse width fails at every mux output at SS
+       (441.7 ps at least) and at four of five at FF (443.6 ps at least). FUNC600 reads 552.8 ps at least.
+   * - views against flat (``scripts/view_compare.sh``)
+     - The top timed with the partition's views against flat timing, for each port group of the partition and
+       each mode, setup at SS and hold at FF, and the mean insertion delay. A gap over 5 ps needs a listed
+       explanation, and a listed explanation that matches no gap fails too.
+     - Fails (run release-views). 21 gaps exceed 5 ps beyond their explanations: ``scan_in[1]`` in FUNC800 setup
+       (+42.3 ps), CK_LF and CK_LS insertion (+6.2 and +6.1 ps), three FUNC600 hold gaps of 5.1 to 7.7 ps, and 15
+       in SCAN_SHIFT on the line, ring and scan ports, up to 52.8 ps. Six listed explanations match no gap. The
+       buffer writes agree within 5 ps or their explanation.
+   * - Liberty check (``scripts/liberty_check.sh``)
+     - Each level's released Liberty against STA on its netlist and SPEF at SS, TT and FF: setup and hold,
+       clock-to-output delay and slew, clock insertion and pin capacitance.
+     - Fails (run release-libcheck). The partition passes at SS, TT and FF, 54,288 arcs a corner and none
+       failing. The top was not measured: the check could not read a line of the top's clock latency report
+       (an internal clock latency), so it stopped with a failure at each corner.
    * - SLVT share (``scripts/vt_share.py``)
      - SLVT at most 28 % of the cells at each level.
-     - Lane 11.7 %, top 5.7 % (run own-final-2).
+     - Lane 13.0 % of 28,868 cells, top 12.2 % of 20,525 (run release-vt). Both pass.
    * - IR split (``scripts/ir_split.py``)
      - Static IR drop of a partition and of the top together within 3 %, from both sign-off reports.
-     - 0.43 % and 1.32 %, 1.75 % together (run own-final-2).
+     - 0.38 % and 1.33 %, 1.71 % together, pass (run release-ir).
 
 The cell counts that cover R11 come from the synthesis reports (runs lane-synth-w48, lane-synth-w32,
 lane-synth-hier and top-synth-1).
@@ -190,4 +211,5 @@ Sign-off
 clock-domain crossings, setup and hold in every mode at the slow and fast corners with 5 % OCV, port budgets, skew at
 the port registers, slew, capacitance and fanout, the layout, the power grid and static IR drop, DRC and LVS. CI runs
 ``signoff run --only lock,design,bench,coverage``, the mutants and ``signoff run --early`` on each level. Both levels
-pass the full run (runs lane-signoff-1 and top-signoff-6).
+pass the release run, ``signoff run --release`` on the layouts of commit 8c1f38f, with 28 checks passed at the
+partition and 30 at the top and none left out (runs release-lane-signoff and release-top-signoff).

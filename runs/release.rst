@@ -96,6 +96,10 @@ the same build with the same commands and the rate-switch test first
 status 2 after 6,255 s, from the stopped target, and the IR split above was run by hand once both
 sign-off runs had ended.
 
+ The runner ended at 12:59 UTC with::
+
+    OWN OPEN: 5 passed, 5 failed, each listed in signoff/pending
+
 .. list-table:: Own checks of the release run
    :header-rows: 1
 
@@ -128,9 +132,9 @@ sign-off runs had ended.
      - 1,709
      - lane PASS at SS, TT and FF; top not read (its latency report has internal latency lines)
    * - rate-switch test on the netlists
-     - running
-     - -
-     - SS: 8 of 8 runs found lock after each switch, shortest pulse 441.8 ps; FF running
+     - FAIL
+     - 7,887
+     - lock after each of 16 switches at SS and at FF; shortest pulse 441.8 ps at SS, 443.7 ps at FF
 
 Flat timing (release-flat) found three misses that the top's run with the partition views does not
 show::

@@ -785,7 +785,7 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - 
      - 
      - 
-     - SS: lock after each of 16 switches, shortest pulse 441.8 ps (fail); FF running when this was written
+     - FAIL on pulses: lock after each of 16 switches at SS and FF and at each bring-up; shortest pulse 441.8 ps at SS and 443.7 ps at FF; 136,013 instances, 135,957 annotated
    * - release-clock-pins
      - 8c1f38f layouts in the working build (lane-route-4, top-route-16)
      - frm_lane, frm_top

@@ -18,7 +18,9 @@ Release 1.0 is commit 8c1f38f. The release run rebuilt both levels from a clean 
 to GDS with `make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=6`, and `signoff run --release` gave
 SIGNOFF PASS at each level (release-lane-signoff, 28 checks, and release-top-signoff, 30 checks). The
 layouts it built have the same netlists as lane-route-4 and top-route-16. The record of the run is
-`runs/release.rst`, and the release record is `doc/release.rst`.
+`runs/release.rst`, and the release record is `doc/release.rst`. Later commits add the release
+records, let the Liberty check read a top's latency report, start the rate-switch test first among the
+own checks, and add the clock port measurement. They change no RTL, constraint or flow file.
 
 **The design is not signed off.** The statement of work also requires the project's own checks to
 pass on the same run, and five of them miss. Each miss has its row in `signoff/pending` and is
@@ -50,7 +52,7 @@ names an own script. The own scripts ran on the release run's layouts (`runs/rel
 | mux output pulse | at least 444 ps | FUNC800 441.7 ps at SS and 443.6 ps at FF by STA | release-clock | open |
 | static IR drop | 3% (1% partition, 2% top) | lane 0.38%, top 1.33%, 1.71% together | release-lane-signoff, release-top-signoff, release-ir | closed |
 | scan shift | every chain shifts | 4 of 4 lane chains, 20 of 20 in the top's netlist | release-scan | closed |
-| rate switch | 8 switches each way, lock found again, pulses of at least 444 ps | RTL: 16 switches, pulse 444 ps; netlists: SS runs found lock after each switch with steady pulses of 441.8 ps; FF runs had not ended when this was written | own-1, release-rate-gl | open |
+| rate switch | 8 switches each way, lock found again, pulses of at least 444 ps | RTL: 16 switches, pulse 444 ps; netlists with SDF: frame lock after each of the 16 switches at SS and at FF, shortest pulse 441.8 ps at SS and 443.7 ps at FF | own-1, release-rate-gl | open (pulse) |
 | released Liberty | matches the layout at SS, TT and FF | lane: every arc within 3 ps at SS, TT and FF; top: 369 of 129,274 arcs fail at SS (clock insertion, early outputs, `test_mode` hold) | release-libcheck, release-libcheck-top | open (top) |
 | sign-off | SIGNOFF PASS at each level | lane PASS, top PASS, both with --release | release-lane-signoff, release-top-signoff | closed |
 
@@ -62,11 +64,14 @@ Each item has its row in `signoff/pending`.
 
 - Mux output pulse (`clock_metrics`). The FUNC800 minimum pulse at the lane clock mux outputs is
   441.7 ps at SS and 443.6 ps at FF against 444 ps, with CK_LF phases of 444.4 ps (release-clock). The
-  rate-switch test reads the same shortfall in simulation (441.8 ps at SS). Three attempts are in
-  `runs/pulse_attempts.rst`. Measured with both edges on the narrower side of the derates, the two
+  rate-switch test reads the same shortfall in simulation (441.8 ps at SS, 443.7 ps at FF). Three
+  attempts are in `runs/pulse_attempts.rst`. Measured with both edges on the narrower side of the derates, the two
   phases of a mux output add up to less than the period, so a mux with no distortion would still read
   about 442.7 ps at SS.
-- Rate switch on the netlists (`rate_switch_netlist`). On the release netlists at SS every run found frame lock after each switch, and the pulse check failed at 441.8 ps, the steady FUNC800 shortfall above. The FF runs had not ended when this was written.
+- Rate switch on the netlists (`rate_switch_netlist`). On the release netlists with SDF delays, frame
+  lock was found after each of the 16 switches and at every bring-up, at SS and at FF, and no switch
+  made a pulse shorter than the steady clock. The test fails on the steady FUNC800 pulses, 441.8 ps at
+  SS and 443.7 ps at FF, the shortfall of the item above (release-rate-gl).
 - Flat timing (`flat_timing`). FUNC800 setup misses by 19.3 ps at SS on `scan_in[1]` into a scan input
   of `u_lane0`. The top left a 204 um wire from its input buffer to the partition pin unbuffered, since
   the lane's views give no transition limit at their pins, and the pin sees 340 ps where the views were
@@ -159,7 +164,7 @@ against flat timing and the clock metrics by STA (`scripts/flat_timing.sh`, `scr
 (`tests/rate_switch_netlist.sh`). The runner keeps going after a failure and passes only when every
 failure has its row in `signoff/pending`. The IR drop split between the levels (`scripts/ir_split.py`)
 and the committed hand-off text views against a fresh copy (`make handoff-check`) follow. The release
-run took 1 h 44 min to the end of both sign-off runs and more than 2 h for the own checks, most of it in the
-rate-switch test. Each own check is seen to fail on a bad input of its own (`--self-test`, or the cases
+run took 3 h 37 min: 1 h 44 min to the end of both sign-off runs, and 2 h 11 min for the own checks,
+which started beside the top's sign-off and spent most of that time in the rate-switch test. Each own check is seen to fail on a bad input of its own (`--self-test`, or the cases
 under `tests/cases/`). `scripts/clock_pin_slew.sh` measures the clock ports' transitions for the
 integration notes (`runs/clock_pin_slew.txt`).
