@@ -645,6 +645,42 @@ standard cells and the register file's LEF and Liberty (``fakeregfile_64x64``).
        8c1f38f and the runs release-lane-route and release-top-route. Their commit was given to make, so they
        do not record the tree's state.
 
+The partition's Liberty views are written at the transitions that the top's routed layout presents at the
+partitions' pins, as means over the four partitions. At SS these are 50 ps on ``ck_lf`` and ``ck_ls``, 99 ps on
+``ck_ring``, 94 ps on ``ck_scan``, 12 ps on the line bus and 44 ps on the other inputs. Their check arcs and
+insertion delay do not follow the transition, so every input pin carries a ``max_transition`` at which the view's
+setup, hold or insertion has moved by 5 ps, or lower where the partition's first cells would pass the kit's 320 ps.
+``flow/abstract.tcl`` measures both for each pin when it writes the view. On the release partition they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - pins
+     - limit at SS (ps)
+     - limit at FF (ps)
+   * - ``line_data``, ``line_valid``, ``line_fs``
+     - 30 to 32
+     - 36 to 38
+   * - ``map_apply``, ``rate_sel``, the resets, ``ring_in_data``, ``ring_in_sop``, ``scan_in``
+     - 59 to 74
+     - 44 to 61
+   * - ``ck_lf``, ``ck_ls``
+     - 75
+     - 95
+   * - ``ck_ring``
+     - 146
+     - 319
+   * - ``ck_scan``
+     - 129
+     - 153
+   * - ``test_mode``, ``scan_en``
+     - 307, 319
+     - 307, 319
+
+The top's ``repair_design`` buffers a partition pin whose transition is over its limit. The limits bound only the
+slow side, so a clock edge much faster than the written one still moves the view, by about 0.2 ps per ps.
+
 The integrator's constraints are written from the committed constraints of each mode, with their comments, so every
 exception keeps its reason. They hold no variables and source nothing. Port delays are numbers against the clock's
 edge at the level's own clock pin. Each is the budget of the section Port budgets plus the clock's arrival at the

@@ -181,8 +181,10 @@ script that cannot run counts as a failure.
        (441.7 ps at least) and at four of five at FF (443.6 ps at least). FUNC600 reads 552.8 ps at least.
    * - views against flat (``scripts/view_compare.sh``)
      - The top timed with the partition's views against flat timing, for each port group of the partition and
-       each mode, setup at SS and hold at FF, and the mean insertion delay. A gap over 5 ps needs a listed
-       explanation, and a listed explanation that matches no gap fails too.
+       each mode, setup at SS and hold at FF, and the mean insertion delay. The two sides can count port budgets
+       from different registers, so that register's arrival is taken out of each gap. A gap over 5 ps needs a
+       listed explanation whose terms add up to it within 1 ps, and a listed explanation that matches no gap
+       fails too.
      - Fails (run release-views). 21 gaps exceed 5 ps beyond their explanations: ``scan_in[1]`` in FUNC800 setup
        (+42.3 ps), CK_LF and CK_LS insertion (+6.2 and +6.1 ps), three FUNC600 hold gaps of 5.1 to 7.7 ps, and 15
        in SCAN_SHIFT on the line, ring and scan ports, up to 52.8 ps. Six listed explanations match no gap. The

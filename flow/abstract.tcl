@@ -59,6 +59,49 @@ foreach clock {CK_LF CK_LS CK_RING CK_SCAN} {
 }
 close $channel
 
+# INPUT TRANSITION LIMITS
+if {$design eq "frm_lane"} {
+  set transition_limits [transition_limits $corner $flop_pins]
+  set port_groups {}
+  dict for {port limit} $transition_limits {
+    dict lappend port_groups [regsub {\[\d+\]$} $port {}] $limit
+  }
+  dict for {group limits} $port_groups {
+    set values [lsort -integer -index 0 $limits]
+    stage_log [format "%s input transition limit %d to %d ps (%s) at %s" $group [lindex $values 0 0] \
+      [lindex $values end 0] [join [lsort -unique [lmap limit $limits {lindex $limit 1}]] ", "] $corner]
+  }
+}
+
+# CLOCK INSERTION
+# write_timing_model picks a clock tree path's sink on the arrival at a partition's clock pin plus
+# the partition's insertion behind it, but writes the pin arrival alone (ck_lf at SS: 123.3 ps where
+# the latest register sits at 454.2 ps). So the insertion of report_clock_latency with internal
+# latency replaces every clock tree path of the merged view. Derates are cleared here, since the
+# view's other delays are written without them and the annotated models scale their own. The report
+# reads only arrivals that the search has already found, and before a full update it left out the
+# negative-unate paths through the top's lane clock mux.
+unset_timing_derate
+sta::find_timing
+set clock_ports [dict create]
+foreach clock [all_clocks] {
+  dict set clock_ports [get_name $clock] [get_full_name [lindex [get_property $clock sources] 0]]
+}
+sta::redirect_string_begin
+report_clock_latency -include_internal_latency -digits 5
+set latency_report [sta::redirect_string_end]
+set insertion [dict create]
+foreach line [split $latency_report "\n"] {
+  if {[regexp {^Clock (\S+)$} $line -> clock_name]} {
+    set port [dict get $clock_ports $clock_name]
+  } elseif {[regexp {^(rise|fall) -> (rise|fall)$} $line -> clock_edge end_edge]} {
+    set sense [expr {$clock_edge eq $end_edge ? "positive_unate" : "negative_unate"}]
+  } elseif {[regexp {^([-0-9.]+) ([-0-9.]+) latency$} $line -> early late]} {
+    dict set insertion [list $port min_clock_tree_path $sense $end_edge] $early
+    dict set insertion [list $port max_clock_tree_path $sense $end_edge] $late
+  }
+}
+
 # VIEWS
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
@@ -75,6 +118,41 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $lib
 # the checks, and one with the early delays alone, for a second clock-to-output arc beside each.
 set sdf $views/${design}_$corner.sdf
 write_sdf -corner $corner -digits 4 $sdf
+
+# PARTITION ARC PAIRS
+# write_sdf gives a partition's clock-to-output arc and its early twin as two IOPATH lines without
+# their conditions, and read back, the second line (the nominal arc) lands on both arcs: the early
+# model carried the nominal delay, and the twin of scan_out[5] from ck_lf stood 32.8 ps after the
+# earliest arrival at SS. Each such pair becomes one line with the smaller early and the larger late
+# value, which the reader puts on the early and late side of both arcs.
+set channel [open $sdf]
+set sdf_lines {}
+set pairs 0
+foreach line [split [read $channel] "\n"] {
+  set iopath {^(\s*\(IOPATH \S+ \S+) ((?:\([-0-9.]+::[-0-9.]+\) ?)+)\)$}
+  if {[regexp $iopath $line -> head values] && [regexp $iopath [lindex $sdf_lines end] -> previous_head previous_values]
+      && $head eq $previous_head} {
+    set triples [regexp -all -inline {[-0-9.]+::[-0-9.]+} $values]
+    set previous_triples [regexp -all -inline {[-0-9.]+::[-0-9.]+} $previous_values]
+    if {[llength $triples] != [llength $previous_triples]} {
+      error "IOPATH pair with different values: $line"
+    }
+    set merged [lmap triple $triples previous $previous_triples {
+      lassign [split [string map {:: :} $triple] :] low high
+      lassign [split [string map {:: :} $previous] :] previous_low previous_high
+      format "(%s::%s)" [expr {$low < $previous_low ? $low : $previous_low}] [expr {$high > $previous_high ? $high : $previous_high}]
+    }]
+    lset sdf_lines end "$head [join $merged " "])"
+    incr pairs
+    continue
+  }
+  lappend sdf_lines $line
+}
+close $channel
+set channel [open $sdf w]
+puts -nonewline $channel [join $sdf_lines "\n"]
+close $channel
+stage_log "$sdf: $pairs IOPATH pairs merged"
 
 proc write_annotated_model {sdf early_scale late_from late_scale lib} {
   global corner design
@@ -207,3 +285,34 @@ puts -nonewline $channel [join $merged "\n"]
 close $channel
 file delete $lib.derated $lib.early
 stage_log "$lib: $checks check arcs derated, $edges clock-to-output arcs with an early twin"
+
+if {$design eq "frm_lane"} {
+  add_transition_limits $lib $transition_limits
+}
+
+# CLOCK TREE PATHS
+set pin ""
+set patched {}
+set insertions 0
+foreach group [timing_groups $lib] {
+  lassign $group type text
+  if {$type eq "text"} {
+    regexp {^\s*pin\("([^"]+)"\)} $text -> pin
+  } elseif {[string match *_clock_tree_path $type]} {
+    regexp {timing_sense : (\S+);} $text -> sense
+    foreach edge {rise fall} {
+      if {![regexp -indices [format {cell_%s\(scalar\) \{\s*values\("([^"]*)"} $edge] $text -> range]} continue
+      set key [list $pin $type $sense $edge]
+      if {![dict exists $insertion $key]} {
+        error "no clock latency for the $type $sense cell_$edge of $pin"
+      }
+      set text [string replace $text {*}$range [format %.5f [dict get $insertion $key]]]
+      incr insertions
+    }
+  }
+  lappend patched $text
+}
+set channel [open $lib w]
+puts -nonewline $channel [join $patched "\n"]
+close $channel
+stage_log "$lib: $insertions clock tree path tables from report_clock_latency"

@@ -25,7 +25,7 @@ FLOW_VIEWS_frm_top = build/frm_lane/views/views.stamp
 FLOW_CLOCK_LIB_frm_lane := flow/clocks.tcl
 FLOW_CLOCK_LIB_frm_top := flow/clocks.tcl
 FLOW_ECO_LIB_frm_lane := flow/extract.tcl flow/eco_repair.tcl flow/eco_shift.tcl
-FLOW_ECO_LIB_frm_top := flow/extract.tcl flow/eco_repair.tcl flow/eco_shift.tcl
+FLOW_ECO_LIB_frm_top := flow/extract.tcl flow/eco_repair.tcl flow/eco_shift.tcl flow/frm_top/shift_levels.tcl
 
 # CONTENT STAMPS
 # A stamp lists the hashes of a stage's inputs and is rewritten only when they change, so a stage
@@ -88,6 +88,7 @@ build/%/5_1_eco.stamp: build/%/5_route.odb $(FLOW_LIB) flow/eco.tcl $$(FLOW_ECO_
 	$(flow_stamp)
 build/%/5_1_eco.odb: build/%/5_1_eco.stamp
 	$(call flow_run,5_1_eco,$(OPENROAD_RUN) flow/eco.tcl)
+	$(if $(wildcard flow/$*/shift_levels.tcl),$(call flow_run,5_1_eco_shift_levels,$(OPENROAD_RUN) flow/$*/shift_levels.tcl))
 	$(call flow_run,5_1_eco_shift_hold,$(OPENROAD_RUN) flow/eco_shift.tcl)
 
 build/%/5_2_eco_setup.stamp: build/%/5_1_eco.odb $(FLOW_LIB) flow/eco_setup.tcl flow/eco_repair.tcl flow/extract.tcl flow/%/setup.tcl \
@@ -260,6 +261,10 @@ flow-test-floorplan-check:
 		cat build/tests/floorplan_bad_chains.log; echo "floorplan check passed bad scan chains"; exit 1; fi
 	@for fault in "mixes 2 clock trees" "ends on the synchronizer first stage" "chain 3 is not complete" "lane clock mux flops are scanned"; do \
 		grep -q "$$fault" build/tests/floorplan_bad_chains.log || { cat build/tests/floorplan_bad_chains.log; echo "floorplan check missed: $$fault"; exit 1; }; done
+	@if python3 scripts/floorplan_check.py frm_lane tests/cases/floorplan/bad_lane.def --final \
+		--settings tests/cases/floorplan/tight_utilization.tcl > build/tests/floorplan_bad_final.log 2>&1 \
+		|| ! grep -q "^FAIL final_utilization:" build/tests/floorplan_bad_final.log; then \
+		cat build/tests/floorplan_bad_final.log; echo "floorplan check passed a final utilization over its target"; exit 1; fi
 	@echo "floorplan check test: the bad layouts failed on every planted item"
 
 # PLACEMENT RECORD

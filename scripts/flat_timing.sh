@@ -39,19 +39,39 @@ run_session() {
 }
 
 # SELF-TEST
-# u_lane3 gets no SPEF, so the annotation check must fail and name it.
+# Two flat sessions side by side: u_lane3 without its SPEF must fail the annotation check, and a
+# 1 pF load on odu_valid must fail the capacitance check at the port's driver, which the other
+# session must not list.
 if [ $self_test = 1 ]; then
-  report=$out/self_test/flat_FUNC800_fast.txt
   mkdir -p "$out/self_test"
-  run_session "$report" "$out/logs/self_test_flat.log" FLAT_MODE=FUNC800 FLAT_CORNER=fast FLAT_SKIP_SPEF=u_lane3
+  spef_report=$out/self_test/flat_FUNC800_fast.txt
+  load_report=$out/self_test/flat_FUNC800_fast_load.txt
+  run_session "$spef_report" "$out/logs/self_test_flat.log" FLAT_MODE=FUNC800 FLAT_CORNER=fast FLAT_SKIP_SPEF=u_lane3 &
+  run_session "$load_report" "$out/logs/self_test_flat_load.log" FLAT_MODE=FUNC800 FLAT_CORNER=fast \
+    FLAT_TEST_LOAD="odu_valid 1000" &
+  wait
+  status=0
+
   limit=10
-  missing=$(sed -n 's/^annotation u_lane3: \([0-9]*\) drivers.*/\1/p' "$report")
-  if grep -q '^result fail' "$report" && grep -q '^FAIL annotation' "$report" && [ "${missing:-0}" -gt $limit ]; then
+  missing=$(sed -n 's/^annotation u_lane3: \([0-9]*\) drivers.*/\1/p' "$spef_report")
+  if grep -q '^result fail' "$spef_report" && grep -q '^FAIL annotation' "$spef_report" && [ "${missing:-0}" -gt $limit ]; then
     echo "flat_timing self-test: pass (u_lane3 without SPEF: $missing drivers not annotated, reported as a failure)"
-    exit 0
+  else
+    echo "flat_timing self-test: FAIL (a missing SPEF for u_lane3 was not reported)"
+    status=1
   fi
-  echo "flat_timing self-test: FAIL (a missing SPEF for u_lane3 was not reported)"
-  exit 1
+
+  driver=$(sed -n 's/^load of .* driven by \(\S*\) (self-test)$/\1/p' "$load_report")
+  listed="electrical max_capacitance $driver "
+  if [ -n "$driver" ] && grep -q '^result fail' "$load_report" && grep -q '^FAIL max_capacitance' "$load_report" &&
+    grep -qF "$listed" "$load_report" && ! grep -qF "$listed" "$spef_report" &&
+    grep -q '^electrical max_capacitance worst' "$spef_report"; then
+    echo "flat_timing self-test: pass (1 pF on odu_valid: $(grep -F "$listed" "$load_report" | cut -d' ' -f3-))"
+  else
+    echo "flat_timing self-test: FAIL (a 1 pF load on odu_valid was not reported at its driver${driver:+ $driver})"
+    status=1
+  fi
+  exit $status
 fi
 
 # RUNS
@@ -118,6 +138,11 @@ summary=$out/flat_summary.txt
             (flat[clock] == top[clock]) ? "" : " (differs)"
         }
       }' "$out/flat_$run.txt" "$out/work/top_$run.txt"
+  done
+  echo
+  echo "Slew and capacitance (flat)"
+  for run in "${runs[@]}"; do
+    sed -n "s/^electrical /$run /p" "$out/flat_$run.txt"
   done
   echo
   echo "Worst five paths (flat)"

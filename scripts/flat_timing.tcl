@@ -137,6 +137,15 @@ proc set_max_transition {args} {
 set ::clock_tree_built 1
 read_mode $mode
 note "constraints constraints/frm_top/$mode.sdc, clocks propagated"
+# Extra port load for the self-test
+if {[info exists ::env(FLAT_TEST_LOAD)]} {
+  lassign $::env(FLAT_TEST_LOAD) port load
+  set_load $load [get_ports $port]
+  set driver [lmap pin [get_pins -of_objects [get_nets $port]] {
+    expr {[sta::Pin_is_driver $pin] && ![sta::Pin_is_hierarchical $pin] ? [get_full_name $pin] : [continue]}
+  }]
+  note "load of $load fF added at $port, driven by [join $driver { }] (self-test)"
+}
 foreach sense $partition_senses {
   note "not applied flat: set_sense -stop_propagation of [join [lindex $sense 0] {, }] at [join [lindex $sense 1] { }]"
 }
@@ -380,6 +389,50 @@ foreach check $checks {
       [expr {$launch eq "" ? "none" : [get_name $launch]}] [expr {$capture eq "" ? "none" : [get_name $capture]}]]
   }
 }
+
+# SLEW AND CAPACITANCE
+# Every leaf pin is held to its Liberty pin limit or library default and to any SDC limit. Flat, a
+# partition pin is hierarchical, so the limits that the lane's views give their pins do not apply.
+note ""
+set listed 10
+report_check_types -max_slew -max_capacitance -violators -no_line_splits -max_count $listed > $work.electrical
+set file [open $work.electrical]
+set lines [split [string trimright [read $file] "\n"] "\n"]
+close $file
+set section ""
+set rows {max_slew {} max_capacitance {}}
+foreach line $lines {
+  if {[regexp {^\s*$|^-+$|^Pin\s+Limit\s+\S+\s+Slack$} $line]} continue
+  if {[regexp {^max (slew|capacitance)$} $line -> kind]} {
+    set section max_$kind
+    continue
+  }
+  if {$section ne "" && [regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+    dict lappend rows $section [list $pin $limit $value $slack]
+    continue
+  }
+  fail "electrical: unparsed line '$line'"
+}
+foreach {check unit} {max_slew ps max_capacitance fF} {
+  set limit [sta::${check}_check_limit]
+  set slack [sta::${check}_check_slack]
+  set count [sta::${check}_violation_count]
+  if {!($limit > 0 && $limit < 1e20)} {
+    fail "$check: no limit on any pin, so nothing was checked"
+    continue
+  }
+  note [format "electrical %s worst slack %.1f %s against %.1f %s, violations %d" $check $slack $unit $limit $unit $count]
+  foreach row [dict get $rows $check] {
+    lassign $row pin pin_limit value pin_slack
+    note [format "electrical %s %s %.1f %s, limit %.1f, slack %.1f" $check $pin $value $unit $pin_limit $pin_slack]
+  }
+  if {[llength [dict get $rows $check]] != min($count, $listed)} {
+    fail "$check: $count violations counted but [llength [dict get $rows $check]] listed"
+  }
+  if {$count > 0} {
+    fail "$check: $count pins over their limit, worst slack [format %.1f $slack] $unit"
+  }
+}
 close $channel
 
 # PATHS
@@ -388,7 +441,7 @@ foreach check $checks {
   report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -format end >> $report
   report_checks -path_delay $side -fields {slew cap fanout} -digits 1 >> $report
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 10 >> $report
+report_check_types -max_fanout -violators -max_count 10 >> $report
 
 set channel [open $report a]
 note ""

@@ -71,16 +71,19 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set top 0
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set top [expr {max($top, [[$shape getTechLayer] getRoutingLevel])}]
+# A routed layout is read for its cells alone.
+if {![info exists ::env(CHECK_CELLS_ONLY)]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set top 0
+    foreach shape [$wire getShapes] {
+      if {[$shape isVia]} continue
+      set top [expr {max($top, [[$shape getTechLayer] getRoutingLevel])}]
+    }
+    puts $out "WIRE\t[plain [$net getName]]\t$top"
   }
-  puts $out "WIRE\t[plain [$net getName]]\t$top"
 }
 close $out
 """
@@ -96,7 +99,7 @@ def read_settings(level):
     return settings
 
 
-def gather(level, source):
+def gather(level, source, cells_only=False):
     """Facts of the layout, read from a DEF or an odb by OpenROAD."""
     lefs = sorted(str(path) for path in PLATFORM.glob("lef/asap7sc7p5t_28_*_1x_220121a.lef"))
     if level == "frm_top":
@@ -109,6 +112,8 @@ def gather(level, source):
         script.write_text(FACTS_TCL)
         environment = dict(os.environ, CHECK_TECH_LEF=str(PLATFORM / "lef" / "asap7_tech_1x_201209.lef"),
                            CHECK_LEFS=" ".join(lefs), CHECK_INPUT=str(source), CHECK_FACTS=str(facts))
+        if cells_only:
+            environment["CHECK_CELLS_ONLY"] = "1"
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], env=environment,
                                 capture_output=True, text=True, timeout=900)
         if result.returncode != 0 or not facts.exists():
@@ -188,6 +193,16 @@ def check_utilization(report, layout, settings):
     target = 100 * float(settings["target_utilization"])
     report.item("utilization", abs(percent - target) <= UTILIZATION_TOLERANCE,
                 f"{percent:.1f}% of the core (target {target:.0f} +- {UTILIZATION_TOLERANCE:g})")
+
+
+def check_final_utilization(report, layout, settings):
+    # Routed layout: fill and decap cells are left out, taps, clock tree and hold cells count.
+    core = layout["core"]
+    used = sum(area(inst["box"]) for inst in layout["insts"] if not re.match(r"(FILLER|DECAP)", inst["master"]))
+    percent = 100 * used / area(core)
+    target = 100 * float(settings["target_utilization"])
+    report.item("final_utilization", percent <= target,
+                f"{percent:.2f}% of the core ({used:.0f} over {area(core):.0f} um2, at most {target:.0f}%)")
 
 
 def check_keepouts(report, layout, settings):
@@ -349,6 +364,7 @@ def main():
     parser.add_argument("layout", nargs="?", help="placed .odb or .def; default build/LEVEL/3_place.odb")
     parser.add_argument("--settings", help="setup.tcl to read in place of flow/LEVEL/setup.tcl")
     parser.add_argument("--pending", help="list of open items, such as signoff/pending")
+    parser.add_argument("--final", action="store_true", help="the routed layout's utilization alone")
     arguments = parser.parse_args()
     source = Path(arguments.layout or ROOT / "build" / arguments.level / "3_place.odb")
     if not source.exists():
@@ -358,8 +374,17 @@ def main():
     if arguments.settings:
         settings.update({key: value for key, value in (re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line).groups()
                         for line in Path(arguments.settings).read_text().splitlines() if re.match(r"\s*set\s+\w+\s+\S+\s*$", line))})
-    layout = gather(arguments.level, source.resolve())
+    layout = gather(arguments.level, source.resolve(), cells_only=arguments.final)
     report = Report(arguments.level, read_pending(arguments.pending))
+
+    if arguments.final:
+        if arguments.level != "frm_lane":
+            print("FLOORPLAN CHECK FAIL: --final applies to frm_lane")
+            return 1
+        check_final_utilization(report, layout, settings)
+        verdict = "FAIL" if report.failures else "OPEN" if report.open else "PASS"
+        print(f"FLOORPLAN CHECK {verdict}: {arguments.level} final, {report.failures} items missed, {report.open} open")
+        return 1 if report.failures else 0
 
     if arguments.level == "frm_lane":
         check_utilization(report, layout, settings)

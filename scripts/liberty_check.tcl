@@ -55,10 +55,10 @@ foreach clock [all_clocks] {
 }
 
 # OUTPUT LOADS
-# A session times one load on the outputs. With a set_load after read_spef, OpenSTA drops the
-# extracted wire of the output port nets (1.3 fF on ring_out_data[5]), and after the SDC's set_load
-# it keeps their parasitics reduced at the SDC's 10 fF. So the SDC's load is never set. The views'
-# output tables leave the port net out as well, and the tolerance covers it.
+# A session times one load on the outputs. After the SDC's set_load, OpenSTA keeps the parasitics of
+# the output port nets reduced at the SDC's 10 fF, so the SDC's load is never set. The views' output
+# tables leave the port net's wire out (its capacitance stands on the view's output pin), and the
+# tolerance covers its delay.
 set load [expr {[info exists ::env(LOAD)] ? $::env(LOAD) : 0}]
 set_load $load [all_outputs]
 
@@ -89,6 +89,10 @@ proc ps {seconds} {
 # LOAD SESSIONS
 if {[info exists ::env(LOAD)]} {
   unset_timing_derate
+  # The port nets' wire is set aside with a wire load of zero. A load on the port alone set it aside
+  # only where the load exceeded the wire's extracted capacitance: at 2.88 fF the driver of
+  # scan_out[3] still saw its 4.53 fF net at SS, with a slew 6.1 ps over the view's.
+  set_load 0 [get_nets [lmap port [all_outputs] {get_full_name $port}]]
 
   # CLOCK TO OUTPUT
   # Each output is timed at every load of the view's tables, so no table is interpolated. The arrivals
@@ -177,6 +181,10 @@ foreach port [get_ports *] {
 # and only paths that the same clock captures count. A setup arc is the data delay from the port minus
 # the capture clock's insertion plus the setup time, and a hold arc the insertion minus the data delay
 # plus the hold time, worst over the endpoints.
+# Each capture edge is searched on its own: with one path per endpoint, a second check at the same
+# endpoint stayed hidden (the partitions' hold of test_mode on the falling edge of ck_lf, behind the
+# one on the rising edge). The data delay is the path's own arrival, because for a hold check on the
+# other edge OpenSTA launches the data a period later and the path end's arrival includes that period.
 # Inputs whose fan-out cones share no endpoint are timed together in one search: each endpoint is then
 # reached from one input of the group only, and every path end must start at the input that owns it.
 set data_inputs [all_inputs -no_clocks]
@@ -230,10 +238,10 @@ foreach clock [all_clocks] {
   set_output_delay 0 -clock $clock [all_outputs]
   foreach group $groups {
     set names [lmap port $group {get_full_name $port}]
-    foreach rf {rise fall} {
-      foreach end [find_timing_paths -${rf}_from $group -to $clock -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1] {
-        if {[get_name [$end target_clk]] ne [get_name $clock]} {
-          error "$names: path end captured by [get_name [$end target_clk]] in a search to [get_name $clock]"
+    foreach {rf clock_edge} {rise rise rise fall fall rise fall fall} {
+      foreach end [find_timing_paths -${rf}_from $group -${clock_edge}_to $clock -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[get_name [$end target_clk]] ne [get_name $clock] || [[$end target_clk_edge] transition] ne [expr {$clock_edge eq "rise" ? "^" : "v"}]} {
+          error "$names: path end captured by [get_name [$end target_clk]] [[$end target_clk_edge] transition] in a search to [get_name $clock] $clock_edge"
         }
         set endpoint [get_full_name [$end pin]]
         set start [get_full_name [lindex [[$end path] pins] end]]
@@ -250,7 +258,7 @@ foreach clock [all_clocks] {
           dict set combinational [list $start $endpoint] 1
           continue
         }
-        set delay [$end data_arrival_time]
+        set delay [[$end path] arrival]
         set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
         if {[$end min_max] eq "max"} {
           set value [expr {$delay - [$end target_clk_delay] + [$end margin]}]

@@ -61,6 +61,7 @@ flat_timing scripts/flat_timing.sh
 view_compare scripts/view_compare.sh
 clock_metrics scripts/clock_metrics.sh
 liberty_check scripts/liberty_check.sh --level frm_lane --level frm_top
+lane_utilization python3 scripts/floorplan_check.py frm_lane build/frm_lane/6_final.odb --final
 EOF
 fi
 

@@ -35,8 +35,20 @@ for file in "$build/frm_top/6_final.odb" "$views/frm_lane_slow.lib" "$views/frm_
 done
 
 # SELF-TEST
-# A copy of the views whose setup arcs all read 50 ps better must fail on FUNC800 with the gaps file.
+# The gaps file must pass its own check, and a copy whose first explanation has one term 10 ps off
+# must fail it. Then a copy of the views whose setup arcs all read 50 ps better must fail on FUNC800.
 if [ $self_test = 1 ]; then
+  mkdir -p "$out/self_test"
+  python3 scripts/view_compare_table.py --gaps "$gaps" --check-gaps || { echo "view_compare self-test: FAIL (gaps file)"; exit 1; }
+  awk -F'|' '!done && !/^#/ && NF == 6 { match($5, /[-+][0-9]+\.[0-9]/)
+      $5 = substr($5, 1, RSTART - 1) sprintf("%+.1f", substr($5, RSTART, RLENGTH) + 10) substr($5, RSTART + RLENGTH); done = 1 }
+    { print }' OFS='|' "$gaps" > "$out/self_test/bad_gaps.txt"
+  if python3 scripts/view_compare_table.py --gaps "$out/self_test/bad_gaps.txt" --check-gaps > "$out/self_test/bad_gaps.log" 2>&1 \
+      || ! grep -q 'terms add up to' "$out/self_test/bad_gaps.log"; then
+    echo "view_compare self-test: FAIL (an explanation whose terms miss its gap by 10 ps was taken)"
+    exit 1
+  fi
+  echo "view_compare self-test: pass (a term 10 ps off is refused: $(sed 's/^FAIL //' "$out/self_test/bad_gaps.log"))"
   bad=$out/self_test/views
   mkdir -p "$bad"
   cp "$views"/frm_lane_fast.lib "$views"/frm_lane_*_latency.txt "$bad"/
@@ -68,8 +80,9 @@ session() {
   else
     set -- openroad -no_init -threads 1 -exit scripts/view_compare.tcl
   fi
+  # The constraints read the partition's latency files from LANE_VIEWS where they need them.
   env COMPARE_SIDE=$side COMPARE_MODE=$mode COMPARE_CORNER=$corner COMPARE_RESULT="$result" \
-    COMPARE_VIEWS="$views" COMPARE_BUILD="$build" FLOW_THREADS=1 "$@" > "$out/work/${side}_${mode}_$corner.log" 2>&1
+    COMPARE_VIEWS="$views" COMPARE_BUILD="$build" LANE_VIEWS="$views" FLOW_THREADS=1 "$@" > "$out/work/${side}_${mode}_$corner.log" 2>&1
   echo "view_compare: $side $mode $corner $((SECONDS - start)) s: $(tail -n 1 "$result" 2>/dev/null || echo 'no result')"
 }
 for mode in "${modes[@]}"; do

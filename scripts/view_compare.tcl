@@ -19,6 +19,26 @@ if {$side eq "flat"} {
   }
   source flow/clocks.tcl
   set latency_corner default
+
+  # The top stops a mode's unused clocks at the partitions' clock pins, which flat timing leaves out
+  # because the pins are hierarchical. Here they stop at the cells that each pin drives, as with the
+  # views, so that both sides time the same paths (flat alone timed rate_sel into the CK_LF enable
+  # synchronizer in FUNC600 and shift, release-views).
+  foreach sense $partition_senses {
+    lassign $sense clocks pins
+    set loads {}
+    foreach pin $pins {
+      set inside [lmap load [get_pins -quiet -of_objects [get_nets -quiet $pin]] {
+        expr {[sta::Pin_is_leaf $load] && [get_property $load direction] eq "input"
+          && [string match [file dirname $pin]/* [get_full_name $load]] ? $load : [continue]}
+      }]
+      if {![llength $inside]} {
+        error "the clock stop at $pin reaches no cell inside its partition"
+      }
+      lappend loads {*}$inside
+    }
+    sdc_set_sense -type clock -stop_propagation -clocks [get_clocks $clocks] $loads
+  }
 }
 
 # TOP WITH THE LANE'S VIEWS
@@ -66,6 +86,35 @@ set mode_clocks [dict create FUNC800 {CK_LF CK_RING} FUNC600 {CK_LS CK_RING} SCA
 set channel [open $result_file w]
 puts $channel "session $side $mode $corner"
 
+# BUDGET REFERENCE
+# A port budget counts from a register near the mean clock arrival, and the two sides can pick
+# registers tens of ps apart (49 ps in shift at SS, release-views, where flat picked a partition
+# flop). The arrival of the reference register is read from the worst path and written beside its
+# slack as the share of the slack that it makes, so that the table can take it out of the gap.
+sta::set_report_path_format full_clock_expanded
+proc reference_share {path check} {
+  sta::redirect_string_begin
+  sta::report_path_end $path
+  set text [split [sta::redirect_string_end] "\n"]
+  set edge ""
+  set pin_time ""
+  foreach line $text {
+    if {[regexp {([-0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> time]} {
+      set edge $time
+      set pin_time ""
+    } elseif {[regexp {(input|output) external delay} $line -> direction]} {
+      if {$pin_time eq "" || $edge eq ""} {
+        return 0.0
+      }
+      set sign [expr {($direction eq "input") == ($check eq "setup") ? -1 : 1}]
+      return [format %.1f [expr {$sign * ($pin_time - $edge)}]]
+    } elseif {[regexp {([-0-9.]+) [v^] \S} $line -> time]} {
+      set pin_time $time
+    }
+  }
+  return 0.0
+}
+
 # BOUNDARY SLACK
 # The worst path through any pin of the group. A view's input pin ends its paths, and a flat
 # partition pin is hierarchical, so the same -through reads both.
@@ -89,13 +138,14 @@ foreach {group patterns} $port_groups {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
+      set worst_path $path
       set where "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
     }
   }
   if {$worst eq ""} {
     puts $channel [join [list slack $group $check none] "\t"]
   } else {
-    puts $channel [join [list slack $group $check [format %.1f $worst] $where] "\t"]
+    puts $channel [join [list slack $group $check [format %.1f $worst] $where [reference_share $worst_path $check]] "\t"]
   }
 }
 

@@ -25,10 +25,11 @@ if {![info exists ::timing_view] || !$::timing_view} {
 }
 set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
+source constraints/frm_top/reference.sdc
 
 # PORTS AGAINST THE SCAN CLOCK
 # Every flop is on CK_SCAN, so the functional ports are timed against it with half a cycle outside.
-set scan_arrival [at_mean_arrival CK_SCAN]
+set scan_arrival [at_block_mean_arrival CK_SCAN]
 set shift_inputs [get_ports {line_data[*] line_valid[*] line_fs[*] odu_ready ring_in_data[*] ring_in_sop scan_in[*]}]
 set shift_outputs [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*] ring_out_data[*] ring_out_sop scan_out[*]}]
 set_input_delay {*}$scan_arrival -max 5000 $shift_inputs

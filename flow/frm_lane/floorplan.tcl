@@ -1,18 +1,18 @@
 # DIE SIZE
 # The die is 2.5:1 and its core holds the final cells (taps, clock tree and hold cells included) at
-# 54%. Those grow from the synthesized area by the factor that the routed lane showed, and the
-# height is a whole number of four-row groups, so small netlist changes keep the die.
+# 54%. Those grow from the synthesized area by the factor that the routed lane showed, and the core
+# height is a whole number of row pairs, so that both supply rails keep their order.
 set final_area [expr {[cell_area] * $final_growth}]
-set row_group [expr {4 * 0.27}]
+set row_pair [expr {2 * 0.27}]
 set core_target [expr {$final_area / $target_utilization}]
 
-# Die height h solves (aspect * h - 2 * margin) * (h - 2 * margin) = core area.
-set b [expr {2 * $core_margin * ($aspect_ratio + 1)}]
-set h [expr {($b + sqrt($b * $b - 4 * $aspect_ratio * (4 * $core_margin * $core_margin - $core_target))) / (2 * $aspect_ratio)}]
-set die_height [expr {2 * $core_margin + round(($h - 2 * $core_margin) / $row_group) * $row_group}]
+# Die height h solves (aspect * h - 2 * margin_x) * (h - 2 * margin_y) = core area.
+set b [expr {2 * $core_margin_x + 2 * $aspect_ratio * $core_margin_y}]
+set h [expr {($b + sqrt($b * $b - 4 * $aspect_ratio * (4 * $core_margin_x * $core_margin_y - $core_target))) / (2 * $aspect_ratio)}]
+set die_height [expr {2 * $core_margin_y + round(($h - 2 * $core_margin_y) / $row_pair) * $row_pair}]
 set die_width [expr {round($die_height * $aspect_ratio / 0.054) * 0.054}]
-set core_width [expr {$die_width - 2 * $core_margin}]
-set core_height [expr {$die_height - 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
 stage_log [format "die %.2f x %.2f um (%.0f um2) for %.0f um2 of synthesized cells, %.0f um2 final at %.1f%%" \
   $die_width $die_height [expr {$die_width * $die_height}] [cell_area] $final_area \
   [expr {100.0 * $final_area / ($core_width * $core_height)}]]
@@ -20,7 +20,7 @@ stage_log [format "die %.2f x %.2f um (%.0f um2) for %.0f um2 of synthesized cel
 # DIE AND ROWS
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 source $platform/openRoad/make_tracks.tcl
 
 # WEST EDGE: LINE BUS
@@ -54,7 +54,7 @@ place_edge_column [concat $ring $slice_b] east M4 [expr {$clock_start + 4 * $clo
 # CLOCK SELECTS
 # The lane clock mux and the ring clock select sit together beside the clock pins, so the mux's
 # inner nets stay short and the tree starts at the pins.
-set select_x [expr {$die_width - $core_margin - 3.0}]
+set select_x [expr {$die_width - $core_margin_x - 3.0}]
 cluster_instance u_lane_clk_mux $select_x $centre 4.32 1.08
 cluster_instance u_ring_clk_sel $select_x [expr {$centre + 1.35}] 2.16 0.54
 

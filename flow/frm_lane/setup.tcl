@@ -13,11 +13,15 @@ set synth_period_ps 889
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN*}
 
 # FLOORPLAN
-set core_margin 1.08
+# The margins hold the edge pins (M4, 0.19 um deep) east and west, and the M1 and M2 rails north and
+# south; there is no ring, and the M5 and M6 straps end at the core's edge.
+set core_margin_x 0.54
+set core_margin_y 0.27
 set target_utilization 0.54
 set aspect_ratio 2.5
-# Final cells over synthesized cells in the routed lane (lane-route-1): 4,060 over 3,912 um2.
-set final_growth 1.038
+# Final cells and taps over synthesized cells in the routed lane (release-lane-signoff): 4,163 over
+# 3,912 um2.
+set final_growth 1.064
 set top_signal_layer M6
 set top_supply_layer M6
 set tap_distance 25
