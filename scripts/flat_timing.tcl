@@ -49,7 +49,12 @@ source flow/common.tcl
 
 # LIBERTY
 # As the platform's suppressions: output-pin timing groups, and the arcs that the FF SIMPLE library lacks.
+# With the lane's views, the top's constraints read the lane's latency file by corner name, so the corner
+# is named as in the flow. Flat, the corner keeps the default name that view_compare.tcl reads.
 suppress_msg 1212 1111
+if {$view_run} {
+  define_corners $corner
+}
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 foreach file [liberty_files $kit_corner] {
   read_liberty $file
@@ -107,10 +112,106 @@ foreach k {0 1 2 3} {
 }
 note "link: [dict size $bound] cell types, [llength [get_cells -hierarchical *]] instances"
 
+# MODE SELECTION
+# The sign-off helper picks the port reference on the annotated layout with the mode's constants in
+# place, so the constants, the clock gates and the SPEF all come ahead of the SDC. The top's own
+# constants are set here from its mode file, and the SDC sets them again.
+proc case_lines {sdc} {
+  set file [open $sdc]
+  set lines [split [read $file] "\n"]
+  close $file
+  set found {}
+  foreach line $lines {
+    if {![regexp {^\s*set_case_analysis\s} $line]} continue
+    if {[regexp {^\s*set_case_analysis\s+([01])\s+\[get_(pins|ports)\s+([^\s\]]+)\]\s*$} $line -> value kind pattern]} {
+      lappend found [list $value $kind $pattern]
+    } else {
+      fail "unparsed case analysis in $sdc: $line"
+    }
+  }
+  return $found
+}
+
+set top_sdc constraints/frm_top/$mode.sdc
+foreach case [case_lines $top_sdc] {
+  lassign $case value kind pattern
+  set_case_analysis $value [get_$kind $pattern]
+  note "applied ahead of the SDC: set_case_analysis $value on $kind $pattern, from $top_sdc"
+}
+
+# PARTITION MODE SELECTION
+# The partitions' lane clock muxes take the case analysis of the partition's own constraints for the
+# mode, which the top's constraints leave to the views. Constants on the partitions' ports must reach
+# inside from the top's ports.
+set lane_constants {}
+if {!$view_run} {
+  set lane_sdc constraints/frm_lane/$mode.sdc
+  foreach case [case_lines $lane_sdc] {
+    lassign $case value kind pattern
+    if {$kind eq "ports"} {
+      lappend lane_constants $pattern $value
+      continue
+    }
+    foreach k {0 1 2 3} {
+      set_case_analysis $value [get_pins u_lane$k/$pattern]
+    }
+    note "applied flat: set_case_analysis $value on u_lane0..3/$pattern, from $lane_sdc"
+  }
+}
+
+# CLOCK GATES
+# OpenSTA passes no rising clock edge through an integrated clock gate whose test enable is held at 1,
+# which leaves the partitions' gated ring banks untimed in shift mode. Such a gate's test enable is set
+# to 0 here with its enable left free, so that the gate passes the clock through the same arc; sign-off
+# times the gates unaided. A generated clock at the gate's output served worse: OpenSTA then left the
+# latency ahead of the gate out of its arrivals.
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+  set test_enable [get_pins [get_full_name $gate]/SE]
+  if {[sta::pin_sim_logic_value $test_enable] ne "1"} continue
+  set_case_analysis 0 $test_enable
+  note "changed: [get_full_name $gate] test enable taken as 0 so that the gate passes the clock"
+}
+
+# PARASITICS
+# Where a SPEF gives a net the name of an instance, OpenSTA looks each of the net's nodes up as a pin
+# of that instance and warns once a node. The annotation check below counts the nets left incomplete.
+suppress_msg 1652
+# A SPEF written more than a minute before its level's final netlist belongs to an earlier layout.
+proc check_age {spef netlist} {
+  if {[file mtime $spef] < [file mtime $netlist] - 60} {
+    fail "stale input: $spef is older than $netlist"
+  }
+}
+
+set top_spef [build_file frm_top frm_top_$corner.spef handoff]
+check_age $top_spef $top_netlist
+if {!$view_run} {
+  set lane_spef [build_file frm_lane frm_lane_$corner.spef handoff]
+  check_age $lane_spef $lane_netlist
+}
+set skipped [expr {[info exists ::env(FLAT_SKIP_SPEF)] ? $::env(FLAT_SKIP_SPEF) : ""}]
+proc read_spefs {} {
+  global top_spef lane_spef view_run skipped
+  read_spef $top_spef
+  note "spef $top_spef"
+  if {$view_run} {
+    return
+  }
+  foreach k {0 1 2 3} {
+    if {"u_lane$k" eq $skipped} {
+      note "spef for u_lane$k left out (self-test)"
+      continue
+    }
+    read_spef -path u_lane$k $lane_spef
+    note "spef $lane_spef as u_lane$k"
+  }
+}
+read_spefs
+
 # CONSTRAINTS
 # The top's constraints stop a mode's unused clocks at the partitions' clock pins, for the views. Flat,
 # those pins are hierarchical, which OpenSTA does not take, so such a command is recorded and left out,
-# and the partitions' own mode selection below does its work.
+# and the partitions' own mode selection above does its work.
 set partition_senses {}
 rename set_sense sdc_set_sense
 proc set_sense {args} {
@@ -150,79 +251,28 @@ foreach sense $partition_senses {
   note "not applied flat: set_sense -stop_propagation of [join [lindex $sense 0] {, }] at [join [lindex $sense 1] { }]"
 }
 
-# Port delays count from the register nearest the mean clock arrival. Flat, the partitions' registers
-# take part in that mean, so the register can differ from the top's own run.
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  regexp {^([^,]+),(.*)$} $key -> clock pin
-  note "port reference $clock $pin"
+# PORT REFERENCE
+# Port delays count from the register nearest the sign-off helper's mean clock arrival, as the SDC picked
+# it on the annotated layout, widened to the block's mean where that differs. Flat, the partitions'
+# registers are leaf cells, so the two means are one.
+set referenced {}
+foreach key [array names ::clock_arrival::chosen] {
+  regexp {^([^,]+),(.*)$} $key -> clock label
+  set arrivals [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+  set arrival [lindex [dict values [dict get $arrivals $clock]] 0]
+  dict set referenced $clock [list $label [sta::time_sta_ui $arrival] [mean_clock_arrival $clock]]
+}
+foreach clock [lsort [dict keys $referenced]] {
+  lassign [dict get $referenced $clock] label arrival mean
+  set offset [expr {abs($arrival - $mean) < 0.05 ? 0.0 : $arrival - $mean}]
+  note [format "port reference %s %s arrival %.1f mean %.1f offset %.1f" $clock $label $arrival $mean $offset]
 }
 
-# PARTITION MODE SELECTION
-# The partitions' lane clock muxes take the case analysis of the partition's own constraints for the
-# mode, which the top's constraints leave to the views. Constants on the partitions' ports must reach
-# inside from the top's ports.
-set lane_constants {}
-if {!$view_run} {
-  set lane_sdc constraints/frm_lane/$mode.sdc
-  set file [open $lane_sdc]
-  set lines [split [read $file] "\n"]
-  close $file
-  foreach line $lines {
-    if {![regexp {^\s*set_case_analysis\s} $line]} continue
-    if {[regexp {^\s*set_case_analysis\s+([01])\s+\[get_pins\s+([^\s\]]+)\]\s*$} $line -> value pattern]} {
-      foreach k {0 1 2 3} {
-        set_case_analysis $value [get_pins u_lane$k/$pattern]
-      }
-      note "applied flat: set_case_analysis $value on u_lane0..3/$pattern, from $lane_sdc"
-    } elseif {[regexp {^\s*set_case_analysis\s+([01])\s+\[get_ports\s+([^\s\]]+)\]\s*$} $line -> value port]} {
-      lappend lane_constants $port $value
-    } else {
-      fail "unparsed case analysis in $lane_sdc: $line"
-    }
-  }
-}
-
-# CLOCK GATES
-# OpenSTA passes no rising clock edge through an integrated clock gate whose test enable is held at 1,
-# which leaves the partitions' gated ring banks untimed in shift mode. Such a gate's test enable is set
-# to 0 here with its enable left free, so that the gate passes the clock through the same arc; sign-off
-# times the gates unaided. A generated clock at the gate's output served worse: OpenSTA then left the
-# latency ahead of the gate out of its arrivals.
-foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
-  set test_enable [get_pins [get_full_name $gate]/SE]
-  if {[sta::pin_sim_logic_value $test_enable] ne "1"} continue
-  set_case_analysis 0 $test_enable
-  note "changed: [get_full_name $gate] test enable taken as 0 so that the gate passes the clock"
-}
-
-# PARASITICS
-# Where a SPEF gives a net the name of an instance, OpenSTA looks each of the net's nodes up as a pin
-# of that instance and warns once a node. The annotation check below counts the nets left incomplete.
-suppress_msg 1652
-# A SPEF written more than a minute before its level's final netlist belongs to an earlier layout.
-proc check_age {spef netlist} {
-  if {[file mtime $spef] < [file mtime $netlist] - 60} {
-    fail "stale input: $spef is older than $netlist"
-  }
-}
-
-set top_spef [build_file frm_top frm_top_$corner.spef handoff]
-check_age $top_spef $top_netlist
-read_spef $top_spef
-note "spef $top_spef"
-if {!$view_run} {
-  set lane_spef [build_file frm_lane frm_lane_$corner.spef handoff]
-  check_age $lane_spef $lane_netlist
-  set skipped [expr {[info exists ::env(FLAT_SKIP_SPEF)] ? $::env(FLAT_SKIP_SPEF) : ""}]
-  foreach k {0 1 2 3} {
-    if {"u_lane$k" eq $skipped} {
-      note "spef for u_lane$k left out (self-test)"
-      continue
-    }
-    read_spef -path u_lane$k $lane_spef
-    note "spef $lane_spef as u_lane$k"
-  }
-}
+# A load set after the SDC has asked for an arrival reaches the nets' reduced models only when the
+# SPEF is read again, which sign-off does too. The top's nets cross into the partitions, so the
+# partitions' SPEF is read again after it.
+note "spef read again after the SDC"
+read_spefs
 
 # ANNOTATION
 # Drivers without a load (the tree builder's dummy loads) need no parasitics.

@@ -187,12 +187,14 @@ def bit_of(name):
 
 
 def check_utilization(report, layout, settings):
+    # The core is sized for the final cells, which the clock tree and hold cells grow from the
+    # synthesized netlist by final_growth, so the placed design is held to the target over that.
     core = layout["core"]
     used = sum(area(inst["box"]) for inst in layout["insts"])
     percent = 100 * used / area(core)
-    target = 100 * float(settings["target_utilization"])
+    target = 100 * float(settings["target_utilization"]) / float(settings.get("final_growth", 1))
     report.item("utilization", abs(percent - target) <= UTILIZATION_TOLERANCE,
-                f"{percent:.1f}% of the core (target {target:.0f} +- {UTILIZATION_TOLERANCE:g})")
+                f"{percent:.1f}% of the core (target {target:.1f} +- {UTILIZATION_TOLERANCE:g})")
 
 
 def check_final_utilization(report, layout, settings):

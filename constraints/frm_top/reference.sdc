@@ -81,35 +81,35 @@ proc block_mean_arrival {clock} {
   return [list $name $pins $means $block_means]
 }
 
-# The words '-clock CLOCK -reference_pin PIN' for the top register nearest the block's mean at every
-# corner; '-clock CLOCK' before the tree. Both means are kept in ::port_reference for the reports.
-# A session that has its own at_block_mean_arrival keeps it: the check of the port budgets against the
-# sign-off helper's mean defines one first.
-if {[info procs at_block_mean_arrival] eq ""} {
-  proc at_block_mean_arrival {clock} {
+# Widening of the port delays in ps, {early late}: the block's mean less the helper's, where it is earlier
+# and where it is later, at the corners of the session. A check may time against one mean alone by
+# setting port_window_reference to block or top, or define its own port_window ahead of the constraints.
+if {![info exists ::port_window_reference]} {
+  set ::port_window_reference both
+}
+if {[info procs port_window] eq ""} {
+  proc port_window {clock} {
     lassign [block_mean_arrival $clock] name pins means block_means
-    if {![dict size $block_means]} {
-      return [list -clock $name]
-    }
-    set ranked {}
-    dict for {pin corners} $pins {
-      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      if {![dict exists $rising $name]} continue
-      set off 0
-      dict for {corner time} [dict get $rising $name] {
-        set off [expr {max($off, abs($time - [dict get $block_means $corner]))}]
-      }
-      lappend ranked [list $off [get_full_name $pin] $pin]
-    }
-    if {![llength $ranked]} {
-      error "at_block_mean_arrival: $name reaches no top register upright"
-    }
-    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
-    set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $name]
+    set early 0.0
+    set late 0.0
     dict for {corner mean} $block_means {
-      set ::port_reference($name,$corner) [list block [sta::time_sta_ui $mean] top [sta::time_sta_ui [dict get $means $corner]] \
-        pin $label arrival [sta::time_sta_ui [dict get $arrivals $corner]]]
+      set difference [sta::time_sta_ui [expr {$mean - [dict get $means $corner]}]]
+      switch $::port_window_reference {
+        both {
+          set early [expr {min($early, $difference)}]
+          set late [expr {max($late, $difference)}]
+        }
+        block {
+          set early $difference
+          set late $difference
+        }
+        top {}
+        default {
+          error "port_window_reference is both, block or top, not $::port_window_reference"
+        }
+      }
+      set ::port_reference($name,$corner) [list block [sta::time_sta_ui $mean] top [sta::time_sta_ui [dict get $means $corner]]]
     }
-    return [list -clock $name -reference_pin $pin]
+    list $early $late
   }
 }

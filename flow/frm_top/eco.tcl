@@ -41,9 +41,46 @@ set_max_fanout 32 [current_design]
 # Unbuffering is left out: with it, the incremental global router stopped with GRT-0703 on the first
 # move, at a register file's write pin behind its chain of hold cells.
 set eco_spef $build/reports/5_route.spef
+
+# LINE INPUT HOLD CELLS
+# The line inputs count from the top register nearest the block's mean lane clock arrival, which sits
+# 7 ps after that mean at SS, since the top's lane tree runs later than the partitions'. Hold repair at
+# the top's 20 ps margin put a hold cell beside some line ports, and four of them then missed setup by
+# 0.9 ps (top-signoff-13). On a line input with less than the floor of setup slack, the hold cell at the
+# port comes out where the floor of hold slack remains without it. The port's net is then kept from the
+# later hold repair in shift, which would put the cell back for the margin alone.
+proc release_line_hold_cells {floor} {
+  set block [ord::get_db_block]
+  set released 0
+  foreach port [get_ports {line_data[*] line_valid[*] line_fs[*]}] {
+    if {[get_property $port slack_max] >= $floor} continue
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set cells [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && [string match hold* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength $cells] != 1} continue
+    set cell [lindex $cells 0]
+    set delay [expr {[get_property [sta::find_pin [$cell getName]/Y] arrival_min_fall] \
+      - [get_property [sta::find_pin [$cell getName]/A] arrival_min_fall]}]
+    if {[get_property $port slack_min] - $delay < $floor} continue
+    set output [[$cell findITerm Y] getNet]
+    foreach iterm [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$cell findITerm A] disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    $net setDoNotTouch 1
+    incr released
+  }
+  stage_log "ECO: $released hold cells taken off line inputs with less than $floor ps of setup slack"
+}
+
 set eco_edits {
   repair_design -slew_margin 40 -cap_margin 20
   repair_timing -setup -setup_margin 30 -sequence "sizeup,swap,buffer,vt_swap"
   repair_hold
+  release_line_hold_cells 10.0
 }
 source flow/eco_repair.tcl
