@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before any design work by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
 Findings R1 to R11 came from that review, and a second review of the fixed plan found S1 to S5. Their fixes are part
-of the specification. Later design work found D1 to D3. D3 is fixed, and D1 and D2 are still open. Each row names the bench run
+of the specification. Later design work found D1 to D5. D3 to D5 are fixed, and D1 and D2 are still open. Each row names the bench run
 (``+test=...``, run bench-rtl-1), unit test (run unit-1), script or run that covers it.
 
 .. list-table::
@@ -155,3 +155,21 @@ of the specification. Later design work found D1 to D3. D3 is fixed, and D1 and 
      - low
      - Fixed. The writer holds the flag for 16 lane cycles after it sees the arm low, at least 18.9 ns in all.
      - ``+test=ready_stall`` (reads OVERFLOW after the stall)
+   * - D4
+     - The top counted its port budgets from the mean clock arrival at its own registers, while an integrator
+       counts from all of the block's registers, four fifths of which are the partitions'. In shift the
+       partitions' registers sat 28 ps before the top's at SS, and flat timing read hold at ``odu_ready`` 59.7 ps
+       lower than the top's own run (release-flat, -17.2 ps).
+     - high
+     - Fixed. The top's constraints count each budget from the mean at all of the block's registers and from the
+       sign-off helper's mean at the top's registers, whichever is tighter on each side, and the routed top puts
+       delay buffers at each partition's scan clock pin until the two means agree.
+     - ``scripts/flat_timing.sh`` (flat and port sessions against each mean), top sign-off
+   * - D5
+     - The partition's views gave its inputs no transition limit, so the top left a 204 um wire unbuffered into
+       ``u_lane0/scan_in[1]``. Its 340 ps edge made the view 42 ps optimistic, and flat timing missed setup by
+       19.3 ps (release-flat).
+     - medium
+     - Fixed. Every input pin of the views carries a ``max_transition`` at which the view's arcs move by 5 ps, or
+       lower where the first cells inside would pass 320 ps, and the top's repair buffers to it.
+     - ``scripts/flat_timing.sh`` (slew and capacitance), ``scripts/view_compare.sh``

@@ -240,8 +240,14 @@ have passed (see D2 under Known limits).
 Port budgets
 ============
 
-Port delays count from the mean clock arrival at the level's own registers, and the hand-off SDC names the register
-that each delay refers to. Minimum delays are 0 ps, so an input may change no earlier than that arrival. The SDC takes
+Port delays count from the mean clock arrival at all of the block's registers, the partitions' included, because
+that is the arrival that the chip's clock tree is balanced to. For the top this mean adds each partition's registers
+at the arrival on its clock pin plus the mean latency behind it, from the partition's latency file. The sign-off
+command's own mean leaves the partitions out, so the top's constraints count every delay from the sign-off register
+and widen it by the difference between the two means: an input's latest and an output's earliest edge count from
+the later mean, an input's earliest and an output's latest from the earlier one. Each budget then holds against
+both. The hand-off SDC gives each delay as a number against the clock's edge at the block's pin, with the window
+included. Minimum delays are 0 ps against that mean, so an input may change no earlier than that arrival. The SDC takes
 65 % of the lane period for the line inputs and 50 % for ``map_apply`` and the scan ports, and the tables round
 these to 0.1 ps. Setup
 uncertainty is 3 % of the period and hold uncertainty 8 ps. In SCAN_SHIFT every port that the tables list is timed

@@ -25,7 +25,7 @@ FLOW_VIEWS_frm_top = build/frm_lane/views/views.stamp
 FLOW_CLOCK_LIB_frm_lane := flow/clocks.tcl
 FLOW_CLOCK_LIB_frm_top := flow/clocks.tcl
 FLOW_ECO_LIB_frm_lane := flow/extract.tcl flow/eco_repair.tcl flow/eco_shift.tcl
-FLOW_ECO_LIB_frm_top := flow/extract.tcl flow/eco_repair.tcl flow/eco_shift.tcl flow/frm_top/shift_levels.tcl
+FLOW_ECO_LIB_frm_top := flow/extract.tcl flow/eco_repair.tcl flow/eco_shift.tcl flow/frm_top/shift_levels.tcl flow/clocks.tcl
 
 # CONTENT STAMPS
 # A stamp lists the hashes of a stage's inputs and is rewritten only when they change, so a stage

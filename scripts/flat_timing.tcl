@@ -258,6 +258,8 @@ foreach sense $partition_senses {
 set referenced {}
 foreach key [array names ::clock_arrival::chosen] {
   regexp {^([^,]+),(.*)$} $key -> clock label
+  # Path iterators read stored arrivals; asking for the pin's arrival brings them up to date first.
+  get_property $::clock_arrival::chosen($key) arrival_max_rise
   set arrivals [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
   set arrival [lindex [dict values [dict get $arrivals $clock]] 0]
   dict set referenced $clock [list $label [sta::time_sta_ui $arrival] [mean_clock_arrival $clock]]

@@ -1,3 +1,5 @@
+source flow/clocks.tcl
+
 # THRESHOLD SWAP
 # Setup repair at global route leaves the top just above the specification's 28% SLVT share. SLVT cells
 # with setup slack to spare go back to RVT, whose cells have the same footprint and pins, so the routing
@@ -36,51 +38,53 @@ report_worst_slack -min
 # odu_ready fan-out are cheapest as SLVT on the failing paths.
 speed_up_failing_paths 5.0 15.0 6
 
+# LANE TREE LEVEL
+# The tree levels the top's lane flops with the register files' write clocks, and both came out about 15 ps
+# after the partitions' flops at SS once routed (top-route-19), with no balance buffer to take out. The port
+# budgets then count from two means 15 ps apart, and the line inputs missed setup against the later one.
+# The level buffers ahead of the flops' tree take SLVT, one at a time, while that brings the mean at the
+# top's flops closer to the block's at both corners. The footprint stays, so the routing stands; taking a
+# buffer out stopped the incremental global router (GRT-0703). The write pins' hold is repaired afterwards.
+proc level_lane_tree {} {
+  set block [ord::get_db_block]
+  set spread [lane_tree_spread]
+  set swapped 0
+  foreach name [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match lane_level_buffer* [$inst getName]] ? [$inst getName] : [continue]}}]] {
+    set buffer [$block findInst $name]
+    set master [[$buffer getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} continue
+    $buffer swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    set trial [lane_tree_spread]
+    if {[tcl::mathfunc::max {*}[lmap value $trial {expr {abs($value)}}]] \
+        >= [tcl::mathfunc::max {*}[lmap value $spread {expr {abs($value)}}]]} {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      break
+    }
+    set spread $trial
+    incr swapped
+  }
+  stage_log [format "ECO: %d lane level buffers to SLVT, top flops %.1f and %.1f ps from the block's mean at SS and FF" \
+    $swapped {*}$spread]
+}
+
+# The mean at the top's lane flops less the block's, in ps, at SS and at FF.
+proc lane_tree_spread {} {
+  lassign [block_mean_arrival CK_LF] name pins means block_means
+  lmap corner {slow fast} {sta::time_sta_ui [expr {[dict get $means $corner] - [dict get $block_means $corner]}]}
+}
+
+level_lane_tree
+
 # REPAIR WITH INCREMENTAL ROUTING
 set_max_fanout 32 [current_design]
 # Unbuffering is left out: with it, the incremental global router stopped with GRT-0703 on the first
 # move, at a register file's write pin behind its chain of hold cells.
 set eco_spef $build/reports/5_route.spef
 
-# LINE INPUT HOLD CELLS
-# The line inputs count from the top register nearest the block's mean lane clock arrival, which sits
-# 7 ps after that mean at SS, since the top's lane tree runs later than the partitions'. Hold repair at
-# the top's 20 ps margin put a hold cell beside some line ports, and four of them then missed setup by
-# 0.9 ps (top-signoff-13). On a line input with less than the floor of setup slack, the hold cell at the
-# port comes out where the floor of hold slack remains without it. The port's net is then kept from the
-# later hold repair in shift, which would put the cell back for the margin alone.
-proc release_line_hold_cells {floor} {
-  set block [ord::get_db_block]
-  set released 0
-  foreach port [get_ports {line_data[*] line_valid[*] line_fs[*]}] {
-    if {[get_property $port slack_max] >= $floor} continue
-    set net [[$block findBTerm [get_full_name $port]] getNet]
-    set cells [lmap iterm [$net getITerms] {
-      expr {[$iterm isInputSignal] && [string match hold* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
-    }]
-    if {[llength $cells] != 1} continue
-    set cell [lindex $cells 0]
-    set delay [expr {[get_property [sta::find_pin [$cell getName]/Y] arrival_min_fall] \
-      - [get_property [sta::find_pin [$cell getName]/A] arrival_min_fall]}]
-    if {[get_property $port slack_min] - $delay < $floor} continue
-    set output [[$cell findITerm Y] getNet]
-    foreach iterm [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$cell findITerm A] disconnect
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
-    $net setDoNotTouch 1
-    incr released
-  }
-  stage_log "ECO: $released hold cells taken off line inputs with less than $floor ps of setup slack"
-}
-
 set eco_edits {
   repair_design -slew_margin 40 -cap_margin 20
   repair_timing -setup -setup_margin 30 -sequence "sizeup,swap,buffer,vt_swap"
   repair_hold
-  release_line_hold_cells 10.0
 }
 source flow/eco_repair.tcl
