@@ -25,7 +25,8 @@ FLOW_VIEWS_frm_top = build/frm_lane/views/views.stamp
 FLOW_CLOCK_LIB_frm_lane := flow/clocks.tcl
 FLOW_CLOCK_LIB_frm_top := flow/clocks.tcl
 FLOW_ECO_LIB_frm_lane := flow/extract.tcl flow/eco_repair.tcl flow/eco_shift.tcl
-FLOW_ECO_LIB_frm_top := flow/extract.tcl flow/eco_repair.tcl flow/eco_shift.tcl flow/frm_top/shift_levels.tcl flow/clocks.tcl
+FLOW_ECO_LIB_frm_top := flow/extract.tcl flow/eco_repair.tcl flow/eco_shift.tcl flow/frm_top/shift_levels.tcl flow/frm_top/func600_hold.tcl \
+	flow/clocks.tcl
 
 # CONTENT STAMPS
 # A stamp lists the hashes of a stage's inputs and is rewritten only when they change, so a stage
@@ -90,6 +91,7 @@ build/%/5_1_eco.odb: build/%/5_1_eco.stamp
 	$(call flow_run,5_1_eco,$(OPENROAD_RUN) flow/eco.tcl)
 	$(if $(wildcard flow/$*/shift_levels.tcl),$(call flow_run,5_1_eco_shift_levels,$(OPENROAD_RUN) flow/$*/shift_levels.tcl))
 	$(call flow_run,5_1_eco_shift_hold,$(OPENROAD_RUN) flow/eco_shift.tcl)
+	$(if $(wildcard flow/$*/func600_hold.tcl),$(call flow_run,5_1_eco_func600_hold,$(OPENROAD_RUN) flow/$*/func600_hold.tcl))
 
 build/%/5_2_eco_setup.stamp: build/%/5_1_eco.odb $(FLOW_LIB) flow/eco_setup.tcl flow/eco_repair.tcl flow/extract.tcl flow/%/setup.tcl \
 		$$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE

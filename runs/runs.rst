@@ -796,6 +796,116 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - 
      - 
      - ck_lf at the top 27.5 ps rising and 22.5 ps falling at SS (runs/clock_pin_slew.txt)
+   * - lane-route-5
+     - 9511e76
+     - frm_lane
+     - synthesis to GDS, core margins 0.54 um east and west and 0.27 um north and south
+     - +11.4 (flow)
+     - 0
+     - +10.0 (flow)
+     - none
+     - 0
+     - core 139.3 x 55.6 um in the same die; 1,668 hold cells (151.4 um2) against 1,856; utilization 53.47%
+   * - lane-signoff-8
+     - 9511e76, layout of lane-route-5
+     - frm_lane
+     - signoff run, all checks
+     - +12.4 (FUNC800), +81.8 (FUNC600), +322.4 (SCAN_SHIFT)
+     - 0
+     - +10.0 at FF, +7.7 (SCAN_SHIFT at SS)
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF PASS, 27 checks; IR 0.45%, 17.6 mW, utilization 53.47%
+   * - lane-views-5
+     - 9511e76, layout of lane-route-5
+     - frm_lane
+     - views with input transition limits and the port transitions of the release top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SS limits 35 to 38 ps on the line bus, 59 to 74 ps on other data inputs, 108 to 133 ps on the clocks; lane Liberty check passes at SS, TT and FF (own-lane-1)
+   * - top-route-17
+     - 9511e76 with the lane views before the release top's transitions
+     - frm_top
+     - floorplan to GDS with the block-wide reference and the partition scan clock levels
+     - 
+     - 
+     - 
+     - none
+     - 
+     - the levels left the partitions -5.6 ps from the top's scan mean at SS (from -27.7); top-signoff-12 stopped in every timing check: the constraints looked for a latency file named after sign-off's corner "default"
+   * - top-route-18
+     - 9511e76
+     - frm_top
+     - floorplan to GDS on lane-views-5
+     - -0.9 (sign-off)
+     - -2.3
+     - +19.9 (sign-off, FUNC800 at FF)
+     - none
+     - 0
+     - top-signoff-13: sdc fails, each delay counted from the register nearest the block's mean missed sign-off's own mean by 4.8 to 5.5 ps; setup fails on four line inputs
+   * - top-route-19
+     - eb0dbc5
+     - frm_top
+     - floorplan to GDS, budgets widened to hold against both means
+     - -4.5 (sign-off timing only)
+     - -50.3
+     - met (sign-off timing only)
+     - none
+     - 
+     - top19-timing (slack, sdc, clocks, electrical): sdc and clocks pass; 26 line inputs miss setup at SS, with the top's lane flops 12 to 15 ps after the block's mean
+   * - top-route-20
+     - 496d26f
+     - frm_top
+     - ECO stages again on the routes of top-route-19, the three lane level buffers to SLVT
+     - +7.8 (sign-off timing of top-signoff-14)
+     - 0
+     - -0.6 (FUNC600 at FF)
+     - none
+     - 
+     - top flops 3.3 and 4.8 ps from the block's mean lane clock arrival at SS and FF, from 12 to 15 ps; top-signoff-14 stopped after its timing checks: one line input missed FUNC600 hold at FF, which no flow stage repaired
+   * - top-route-21
+     - 496d26f with flow/frm_top/func600_hold.tcl, the commit after it
+     - frm_top
+     - ECO stages again, with a FUNC600 hold repair to 5 ps
+     - +7.8 (sign-off)
+     - 0
+     - +4.9 (sign-off, FUNC600 at FF)
+     - none
+     - 0
+     - 76 hold buffers in FUNC600; 19,775 placed cells; partitions' scan clocks 1 buffer at u_lane1 and u_lane2
+   * - top-signoff-15
+     - layout of top-route-21 on lane-route-5
+     - frm_top
+     - signoff run, all checks
+     - +7.8 (FUNC800), +17.3 (FUNC600), +320.6 (SCAN_SHIFT)
+     - 0
+     - +5.5 (FUNC800), +4.9 (FUNC600), +13.9 (SCAN_SHIFT) at FF
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF PASS, 29 checks, the lane's PASS (lane-signoff-8) read under levels; IR 1.33%, 222.6 mW; coverage 99.6% and 99.4%, mutants 90.0% and 85.0%
+   * - own-lane-1
+     - layout of lane-route-5
+     - frm_lane
+     - own checks: SLVT share, final utilization, scan shift, Liberty check at SS, TT and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - OWN PASS, 4 of 4; utilization 53.47%; Liberty 0 of 54,288 arcs failing at each corner
+   * - own-top-1
+     - layouts of lane-route-5 and top-route-21
+     - frm_lane, frm_top
+     - own checks: flat timing with port sessions, Liberty check of the top, views against flat, clock metrics, scan shift, SLVT share
+     - +7.0 (flat, FUNC800 at SS)
+     - 0
+     - +3.8 (flat, FUNC800 at FF), +10.0 (flat, shift)
+     - 
+     - 
+     - flat passes with no slew or capacitance violation and every port path passing against both means; top Liberty 0 of 129,274 arcs failing at SS, TT and FF; views against flat fail in 20 groups; FUNC800 pulse 442.0 ps at SS and 443.4 ps at FF
 
 Records
 -------
@@ -811,3 +921,5 @@ Records
 - `FUNC800 pulse width attempts <pulse_attempts.rst>`_
 - `Release run 1.0 <release.rst>`_
 - `Liberty views of the top against its layout <liberty_check_top.rst>`_
+- `Partition utilization at 54% <lane_utilization.rst>`_
+- `One clock reference for the block's ports <port_reference.rst>`_

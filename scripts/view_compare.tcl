@@ -89,27 +89,25 @@ puts $channel "session $side $mode $corner"
 # BUDGET REFERENCE
 # A port budget counts from a register near the mean clock arrival, and the two sides can pick
 # registers tens of ps apart (49 ps in shift at SS, release-views, where flat picked a partition
-# flop). The arrival of the reference register is read from the worst path and written beside its
-# slack as the share of the slack that it makes, so that the table can take it out of the gap.
+# flop). With the partitions as views the top's constraints also widen each budget to the block's
+# mean, which flat needs no widening for. So the external delay's own arrival is read from the worst
+# path, register and window together, and written beside its slack as the share of the slack that it
+# makes, so that the table can take it out of the gap.
 sta::set_report_path_format full_clock_expanded
 proc reference_share {path check} {
   sta::redirect_string_begin
   sta::report_path_end $path
   set text [split [sta::redirect_string_end] "\n"]
   set edge ""
-  set pin_time ""
   foreach line $text {
     if {[regexp {([-0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> time]} {
       set edge $time
-      set pin_time ""
-    } elseif {[regexp {(input|output) external delay} $line -> direction]} {
-      if {$pin_time eq "" || $edge eq ""} {
+    } elseif {[regexp {([-0-9.]+)\s+(?:[v^]\s+)?(input|output) external delay} $line -> external direction]} {
+      if {$edge eq ""} {
         return 0.0
       }
       set sign [expr {($direction eq "input") == ($check eq "setup") ? -1 : 1}]
-      return [format %.1f [expr {$sign * ($pin_time - $edge)}]]
-    } elseif {[regexp {([-0-9.]+) [v^] \S} $line -> time]} {
-      set pin_time $time
+      return [format %.1f [expr {$sign * ($external - $edge)}]]
     }
   }
   return 0.0

@@ -77,14 +77,28 @@ set_false_path -hold -from [get_clocks CK_RING] -to [get_clocks CK_LS] ;# unrela
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# PORT REFERENCE
+# Port budgets count from the mean clock arrival at all of the block's registers, the partitions'
+# included, since that is the arrival an integrator balances the chip's tree to. The sign-off helper's
+# own mean leaves hardened blocks out, so here each partition adds its registers at the arrival on its
+# clock pin plus the mean latency behind that pin, from the latency file written with the partition's
+# view. Flat, the partitions' registers are leaf cells and the two means are the same.
+# The reference pin is the top's register nearest that mean at every corner, as at_mean_arrival picks it.
+
+# The view's library is named after its corner. A session with one corner may call it otherwise
+# (sign-off's is "default"), and then the one library of the partition that it read names it.
+
+# Widening of the port delays in ps, {early late}: the block's mean less the helper's, where it is earlier
+# and where it is later, at the corners of the session. A check may time against one mean alone by
+# setting port_window_reference to block or top, or define its own port_window ahead of the constraints.
 
 # PORTS AGAINST THE SCAN CLOCK
 # Every flop is on CK_SCAN, so the functional ports are timed against it with half a cycle outside.
-# Delays count from the CK_SCAN edge at the ck_scan pin and include the clock's arrival at the registers, 284.8 ps late (max) and 248.1 ps early (min).
-set_input_delay -clock CK_SCAN -max 5284.825 [get_ports {line_data[*] line_valid[*] line_fs[*] odu_ready ring_in_data[*] ring_in_sop scan_in[*]}]
-set_input_delay -clock CK_SCAN -min 248.057 [get_ports {line_data[*] line_valid[*] line_fs[*] odu_ready ring_in_data[*] ring_in_sop scan_in[*]}]
-set_output_delay -clock CK_SCAN -max 4715.175 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*] ring_out_data[*] ring_out_sop scan_out[*]}]
-set_output_delay -clock CK_SCAN -min -248.057 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*] ring_out_data[*] ring_out_sop scan_out[*]}]
+# Delays count from the CK_SCAN edge at the ck_scan pin and include the clock's arrival at the registers, 270.5 ps late (max) and 234.5 ps early (min).
+set_input_delay -clock CK_SCAN -max 5270.5 [get_ports {line_data[*] line_valid[*] line_fs[*] odu_ready ring_in_data[*] ring_in_sop scan_in[*]}]
+set_input_delay -clock CK_SCAN -min 226.895 [get_ports {line_data[*] line_valid[*] line_fs[*] odu_ready ring_in_data[*] ring_in_sop scan_in[*]}]
+set_output_delay -clock CK_SCAN -max 4737.08 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*] ring_out_data[*] ring_out_sop scan_out[*]}]
+set_output_delay -clock CK_SCAN -min -234.475 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*] ring_out_data[*] ring_out_sop scan_out[*]}]
 
 # ASYNCHRONOUS INPUTS
 set_max_delay -ignore_clock_latency 888.9 -from [get_ports {rst_lane_n rst_core_n rst_ring_n}] ;# asynchronous pins, bounded for the synchronizers

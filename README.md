@@ -26,6 +26,29 @@ own checks, and add the clock port measurement. They change no RTL, constraint o
 pass on the same run, and five of them miss. Each miss has its row in `signoff/pending` and is
 listed under Open items with its figure and cause.
 
+## Since release 1.0
+
+The work toward release 1.1 is in the working build, not yet in a release run. The partition was rebuilt
+with narrower core margins (lane-route-5) and the top on the new partition views (top-route-21). Both pass
+`signoff run`: lane-signoff-8 with 27 checks and top-signoff-15 with 29. The own checks ran on the same
+layouts (own-lane-1, own-top-1), except the rate-switch test, which takes 2 h 40 min and was left to the
+release run.
+
+| item | release 1.0 | working build | run |
+|---|---|---|---|
+| partition utilization | 55.8% | 53.47% (core margins 0.54 and 0.27 um, same die) | lane-signoff-8 |
+| flat timing | FUNC800 setup -19.3 ps, shift hold -17.2 ps (SS) and -15.7 ps (FF) | passes: setup +7.0 ps at SS, hold +3.8 ps (FUNC800) and +4.1 ps (FUNC600) at FF, +10.0 ps in shift at SS and FF; no slew or capacitance over its limit | own-top-1 |
+| partition pin transitions | 340 ps on `u_lane0/scan_in[1]`, no limit | every input pin of the views has a limit; the top buffers to it | lane-views-5, own-top-1 |
+| port reference | the top's registers only | the mean at all of the block's registers, budgets held against the sign-off command's mean as well | top-signoff-15, own-top-1 |
+| top's released Liberty | 369 of 129,274 arcs fail at SS | 0 failing at SS, TT and FF | own-top-1 |
+| partition's released Liberty | passes | passes at SS, TT and FF | own-lane-1 |
+| views against flat | 21 groups beyond their explanations | 20 groups, most in SCAN_SHIFT | own-top-1 |
+| mux output pulse | 441.7 ps (SS), 443.6 ps (FF) | 442.0 ps (SS), 443.4 ps (FF) | own-top-1 |
+| top sign-off | setup +6.6 ps, hold +10.5 ps (shift at FF) | setup +7.8 ps, hold +4.9 ps (FUNC600 at FF); 222.6 mW, IR 1.33% | top-signoff-15 |
+
+Release 1.1 is the next full run from a clean checkout (`make -k -j2 signoff SIGNOFF_FLAGS=--release
+THREADS=6`). Until it passes, release 1.0 is the release and the table below gives its figures.
+
 ## Targets and results
 
 Lane figures are from release-lane-signoff and top figures from release-top-signoff, unless the row
@@ -60,7 +83,10 @@ The runs are listed in `runs/runs.rst` with a short record of each run that deci
 
 ## Open items
 
-Each item has its row in `signoff/pending`.
+The items below are those of release 1.0. In the working build flat timing, the released Liberty of both
+levels and the partition utilization pass (see Since release 1.0), and `signoff/pending` lists the three
+that remain open: the mux output pulse (`clock_metrics`), the rate-switch test on the netlists, which was
+not run on the new layouts, and the views against flat timing (`view_compare`).
 
 - Mux output pulse (`clock_metrics`). The FUNC800 minimum pulse at the lane clock mux outputs is
   441.7 ps at SS and 443.6 ps at FF against 444 ps, with CK_LF phases of 444.4 ps (release-clock). The
@@ -160,8 +186,9 @@ own checks on the final layouts through `scripts/own_final.sh`: the SLVT share (
 the scan shift simulation through every chain (`scripts/scan_shift_sim.sh`), flat timing, the views
 against flat timing and the clock metrics by STA (`scripts/flat_timing.sh`, `scripts/view_compare.sh`,
 `scripts/clock_metrics.sh`), the released Liberty of both levels against their layouts
-(`scripts/liberty_check.sh`) and the rate-switch test on the netlists with delays
-(`tests/rate_switch_netlist.sh`). The runner keeps going after a failure and passes only when every
+(`scripts/liberty_check.sh`), the partition's final utilization (`scripts/floorplan_check.py --final`)
+and the rate-switch test on the netlists with delays (`tests/rate_switch_netlist.sh`). Flat timing also
+judges slew and capacitance on every net and times the top's port paths against each of the two means. The runner keeps going after a failure and passes only when every
 failure has its row in `signoff/pending`. The IR drop split between the levels (`scripts/ir_split.py`)
 and the committed hand-off text views against a fresh copy (`make handoff-check`) follow. The release
 run took 3 h 37 min: 1 h 44 min to the end of both sign-off runs, and 2 h 11 min for the own checks,
