@@ -383,7 +383,9 @@ cycle of the clock of the tree that their chain runs on, even in function, where
 
 The partition's line inputs get 40 ps more than the top's, which the top's port buffers and the 3 um strip use.
 
-The mean arrivals that these budgets count from were measured from each clock pin at sign-off.
+The two means that the top's budgets hold against were measured on the layouts of lane-route-5 and top-route-21
+(run own-top-1), from each clock pin of the top. The CK_RING difference is that of the ring trunk, which reaches the
+partitions earlier than the top's ring tree, and the budgets' window covers it.
 
 .. list-table:: Mean clock arrival at the registers (ps)
    :header-rows: 1
@@ -391,42 +393,40 @@ The mean arrivals that these budgets count from were measured from each clock pi
 
    * - clock
      - mode
-     - top, SS
-     - top, FF
-     - partition, SS
-     - partition, FF
+     - block, SS
+     - block, FF
+     - top's registers, SS
+     - top's registers, FF
    * - CK_LF
      - FUNC800
-     - 441.4
-     - 257.7
-     - 300.0
-     - 165.6
+     - 453.7
+     - 269.0
+     - 454.2
+     - 271.7
    * - CK_LS
      - FUNC600
-     - 458.8
-     - 268.1
-     - 297.9
-     - 164.1
+     - 453.4
+     - 269.7
+     - 448.8
+     - 268.4
    * - CK_CORE
      - FUNC800
-     - 289.0
-     - 182.3
-     - not used
-     - not used
+     - 268.4
+     - 165.4
+     - 268.4
+     - 165.4
    * - CK_RING
      - FUNC800
-     - 417.2
-     - 239.6
-     - 281.0
-     - 141.2
+     - 390.0
+     - 217.0
+     - 425.7
+     - 243.1
    * - CK_SCAN
      - SCAN_SHIFT
-     - 436.9
-     - 265.9
-     - 269.2
-     - 152.0
-
-The top's figures are from run release-top-signoff and the partition's from run release-lane-signoff.
+     - 412.4
+     - 248.5
+     - 420.0
+     - 252.2
 
 
 Lane clock insertion and skew

@@ -167,34 +167,37 @@ script that cannot run counts as a failure.
        bad inputs (``--self-test``, 6 of 6 in release-scan).
    * - flat timing (``scripts/flat_timing.sh``)
      - Both levels linked flat with their parasitics, every mode at SS and FF, compared with the top read with
-       the lane's views. Covers R9.
-     - Fails (run release-flat). FUNC800 setup reads -19.3 ps at SS from ``scan_in[1]`` into one scan input of
-       ``u_lane0``, a scan port timed in function mode. SCAN_SHIFT hold reads -17.2 ps at SS (4 endpoints) and
-       -15.7 ps at FF (8 endpoints), the worst from ``odu_ready`` into the top's ODU stage. Flat, those port
-       delays count from a partition register, where the top's own run counts them from a register of the top.
-       Every other path passes, partition-to-macro writes included (function hold +10.0 ps at FF).
+       the lane's views. Max slew and capacitance on every net against the Liberty and SDC limits. The top's port
+       paths timed against the block's mean and against the sign-off command's mean alone. Covers R9, D4 and D5.
+     - Passes on lane-route-5 and top-route-21 (run own-top-1): setup +7.0 ps at SS, hold +3.8 ps (FUNC800) and
+       +4.1 ps (FUNC600) at FF and +10.0 ps in shift at SS and FF, no slew or capacitance over its limit, and every
+       port path passing against both means. Release 1.0 failed (release-flat: -19.3 ps setup behind an
+       unbuffered partition input, -17.2 ps shift hold). The self-test fails on a partition without its SPEF, a
+       1 pF load, a reference 159 ps before the mean and a missing latency file.
    * - skew, insertion and pulse width (``scripts/clock_metrics.sh``)
      - Lane clock insertion below 600 ps, skew within 100 ps over all five mux outputs and 80 ps within a partition,
        and minimum pulse width on both phases at the mux outputs at SS and FF. Covers R8.
-     - Fails (run release-clock). Insertion 492.8 ps (FUNC800) and 511.2 ps (FUNC600) at SS, skew 31.6 ps over
-       the five trees and 13.2 ps within a partition pass. The FUNC800 pulse width fails at every mux output at SS
-       (441.7 ps at least) and at four of five at FF (443.6 ps at least). FUNC600 reads 552.8 ps at least.
+     - Fails (run own-top-1) on the FUNC800 pulse width: 442.0 ps at SS and 443.4 ps at FF at least, against
+       441.7 and 443.6 ps in release-clock. Insertion and skew pass.
    * - views against flat (``scripts/view_compare.sh``)
      - The top timed with the partition's views against flat timing, for each port group of the partition and
        each mode, setup at SS and hold at FF, and the mean insertion delay. The two sides can count port budgets
        from different registers, so that register's arrival is taken out of each gap. A gap over 5 ps needs a
        listed explanation whose terms add up to it within 1 ps, and a listed explanation that matches no gap
        fails too.
-     - Fails (run release-views). 21 gaps exceed 5 ps beyond their explanations: ``scan_in[1]`` in FUNC800 setup
-       (+42.3 ps), CK_LF and CK_LS insertion (+6.2 and +6.1 ps), three FUNC600 hold gaps of 5.1 to 7.7 ps, and 15
-       in SCAN_SHIFT on the line, ring and scan ports, up to 52.8 ps. Six listed explanations match no gap. The
-       buffer writes agree within 5 ps or their explanation.
+     - Fails (run own-top-1). 20 gaps exceed 5 ps beyond their explanations, most in SCAN_SHIFT where the views
+       read up to 20.3 ps worse than flat and the CK_SCAN insertion 13.5 ps later at SS, and ``map_apply`` setup
+       reads 7.9 to 9.0 ps worse with views. The explanations of ``rate_sel`` and the resets were measured on the
+       release layouts. Release 1.0 had 21 gaps beyond their explanations (release-views).
    * - Liberty check (``scripts/liberty_check.sh``)
      - Each level's released Liberty against STA on its netlist and SPEF at SS, TT and FF: setup and hold,
        clock-to-output delay and slew, clock insertion and pin capacitance.
-     - Fails (run release-libcheck). The partition passes at SS, TT and FF, 54,288 arcs a corner and none
-       failing. The top was not measured: the check could not read a line of the top's clock latency report
-       (an internal clock latency), so it stopped with a failure at each corner.
+     - Passes at both levels (runs own-lane-1 and own-top-1): 0 of 54,288 arcs failing at each corner in the
+       partition and 0 of 129,274 in the top. Release 1.0 failed on the top (release-libcheck-top).
+   * - partition utilization (``scripts/floorplan_check.py --final``)
+     - Cells, taps, clock tree and hold cells over the partition's core, at most 54 %.
+     - 53.47 % on lane-route-5 (run own-lane-1). Fails on the release 1.0 partition (55.77 %) and on a bad case
+       with a tighter target.
    * - SLVT share (``scripts/vt_share.py``)
      - SLVT at most 28 % of the cells at each level.
      - Lane 13.0 % of 28,868 cells, top 12.2 % of 20,525 (run release-vt). Both pass.

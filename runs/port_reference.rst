@@ -56,3 +56,17 @@ Reference and fix
 - The lane clock showed the same on the routed top: the top's lane flops 12 to 15 ps after the partitions' at SS,
   with no balance buffer to remove. The top's routed ECO now takes out level buffers ahead of the flops' tree while
   that brings the two means together, and repairs the write pins' hold after it.
+
+Results
+-------
+
+On lane-route-5 and top-route-21 (runs top-signoff-15 and own-top-1) both means agree within 0.5 ps on CK_LF at
+SS and 7.6 ps on CK_SCAN, and flat timing passes: shift hold +10.0 ps at SS and FF, and every port path passes
+against each mean alone. The CK_RING means remain 35.7 ps apart at SS, covered by the window. The partitions'
+scan clocks, one buffer at a time, stay between -14 and +16 ps of the top's mean one by one.
+
+The flow's own timing sessions (``flow/timing.tcl`` and the ECO stages) read the constraints before the
+parasitics, so the reference register is chosen on unannotated arrivals. On top-route-21 the flow's report reads
+-54.8 ps of setup on the line inputs (``runs/frm_top_route_timing.txt``), where sign-off reads +7.8 ps and the same
+session with the SPEF read first reads +7.95 ps. The ECO stages repaired against that reading, 850 cells to SLVT
+in one round. Reading the SPEF ahead of the constraints in those sessions is the next change to the flow.

@@ -867,7 +867,7 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - 
      - top flops 3.3 and 4.8 ps from the block's mean lane clock arrival at SS and FF, from 12 to 15 ps; top-signoff-14 stopped after its timing checks: one line input missed FUNC600 hold at FF, which no flow stage repaired
    * - top-route-21
-     - 496d26f with flow/frm_top/func600_hold.tcl, the commit after it
+     - d650b7f
      - frm_top
      - ECO stages again, with a FUNC600 hold repair to 5 ps
      - +7.8 (sign-off)
@@ -905,7 +905,7 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - +3.8 (flat, FUNC800 at FF), +10.0 (flat, shift)
      - 
      - 
-     - flat passes with no slew or capacitance violation and every port path passing against both means; top Liberty 0 of 129,274 arcs failing at SS, TT and FF; views against flat fail in 20 groups; FUNC800 pulse 442.0 ps at SS and 443.4 ps at FF
+     - OWN OPEN, 4 passed and 2 failed; flat passes with no slew or capacitance violation and every port path passing against both means; scan shift 20 of 20 chains; top Liberty 0 of 129,274 arcs failing at SS, TT and FF; views against flat fail in 20 groups; FUNC800 pulse 442.0 ps at SS and 443.4 ps at FF
 
 Records
 -------

@@ -10,7 +10,7 @@ clock), FUNC600 (OTUC8-M, 900 MHz) and SCAN_SHIFT share one layout.
 <img src="runs/frm_top_route_small.png" alt="frm_top after routing" width="240">
 
 *frm_top after routing: the four partitions along the west edge, the write channel, the two macro columns
-and the core-side logic to the east (release-top-route).*
+and the core-side logic to the east (top-route-21).*
 
 ## Release 1.0
 
@@ -86,7 +86,10 @@ The runs are listed in `runs/runs.rst` with a short record of each run that deci
 The items below are those of release 1.0. In the working build flat timing, the released Liberty of both
 levels and the partition utilization pass (see Since release 1.0), and `signoff/pending` lists the three
 that remain open: the mux output pulse (`clock_metrics`), the rate-switch test on the netlists, which was
-not run on the new layouts, and the views against flat timing (`view_compare`).
+not run on the new layouts, and the views against flat timing (`view_compare`). The flow's own timing
+sessions read the constraints before the parasitics, so they choose the port reference register on
+unannotated arrivals: on top-route-21 the flow's report reads -54.8 ps on the line inputs where sign-off
+reads +7.8 ps (`runs/port_reference.rst`), and its ECO stages repaired against that reading.
 
 - Mux output pulse (`clock_metrics`). The FUNC800 minimum pulse at the lane clock mux outputs is
   441.7 ps at SS and 443.6 ps at FF against 444 ps, with CK_LF phases of 444.4 ps (release-clock). The
