@@ -143,8 +143,8 @@ summary=$out/flat_summary.txt
   printf '%-22s %-6s %9s %11s %8s %9s %11s %8s %8s\n' run check "flat wns" "flat tns" failing "top wns" "top tns" failing "delta"
   for run in "${runs[@]}"; do
     awk -v run="$run" '
-      FILENAME ~ /flat_/ && $1 == "figure" { flat[$2] = $4 " " $6 " " $8; order[++count] = $2 }
-      FILENAME ~ /top_/ && $1 == "figure" { top[$2] = $4 " " $6 " " $8 }
+      FILENAME ~ /(^|\/)flat_[^\/]*$/ && $1 == "figure" { flat[$2] = $4 " " $6 " " $8; order[++count] = $2 }
+      FILENAME ~ /(^|\/)top_[^\/]*$/ && $1 == "figure" { top[$2] = $4 " " $6 " " $8 }
       END {
         if (count == 0) printf "%-22s %-6s %9s\n", run, "-", "no figures (session stopped)"
         for (i = 1; i <= count; i++) {
@@ -160,8 +160,8 @@ summary=$out/flat_summary.txt
   echo "Worst slack by path group (flat, top with views)"
   for run in "${runs[@]}"; do
     awk -v run="$run" '
-      FILENAME ~ /flat_/ && $1 == "group" { key = $2 " " $3; flat[key] = $5; order[++count] = key }
-      FILENAME ~ /top_/ && $1 == "group" { top[$2 " " $3] = $5 }
+      FILENAME ~ /(^|\/)flat_[^\/]*$/ && $1 == "group" { key = $2 " " $3; flat[key] = $5; order[++count] = key }
+      FILENAME ~ /(^|\/)top_[^\/]*$/ && $1 == "group" { top[$2 " " $3] = $5 }
       END {
         for (i = 1; i <= count; i++) {
           key = order[i]
@@ -173,8 +173,8 @@ summary=$out/flat_summary.txt
   echo "Registers that the port delays count from, with their arrival and the mean in ps (flat, top with views in OpenSTA)"
   for run in "${runs[@]}"; do
     awk -v run="$run" '
-      FILENAME ~ /flat_/ && $1 == "port" { flat[$3] = sprintf("%s %s (mean %s)", $4, $6, $8); order[++count] = $3 }
-      FILENAME ~ /top_/ && $1 == "port" { top[$3] = sprintf("%s %s (mean %s)", $4, $6, $8) }
+      FILENAME ~ /(^|\/)flat_[^\/]*$/ && $1 == "port" { flat[$3] = sprintf("%s %s (mean %s)", $4, $6, $8); order[++count] = $3 }
+      FILENAME ~ /(^|\/)top_[^\/]*$/ && $1 == "port" { top[$3] = sprintf("%s %s (mean %s)", $4, $6, $8) }
       END {
         for (i = 1; i <= count; i++) {
           clock = order[i]
@@ -187,9 +187,9 @@ summary=$out/flat_summary.txt
   printf '%-22s %-8s %10s %10s  %s\n' run clock "block mean" "top mean" "block reference (arrival), helper reference (arrival)"
   for run in "${runs[@]}"; do
     awk -v run="$run" '
-      FILENAME ~ /ports_block_/ && $1 == "mean" { mean[$2] = sprintf("%10s %10s", $4, $6); order[++count] = $2 }
-      FILENAME ~ /ports_block_/ && $1 == "reference" { block[$2] = $3 " (" $5 ")" }
-      FILENAME ~ /ports_helper_/ && $1 == "reference" { helper[$2] = $3 " (" $5 ")" }
+      FILENAME ~ /(^|\/)ports_block_[^\/]*$/ && $1 == "mean" { mean[$2] = sprintf("%10s %10s", $4, $6); order[++count] = $2 }
+      FILENAME ~ /(^|\/)ports_block_[^\/]*$/ && $1 == "reference" { block[$2] = $3 " (" $5 ")" }
+      FILENAME ~ /(^|\/)ports_helper_[^\/]*$/ && $1 == "reference" { helper[$2] = $3 " (" $5 ")" }
       END {
         if (count == 0) printf "%-22s no references (session stopped)\n", run
         for (i = 1; i <= count; i++) {
@@ -203,8 +203,8 @@ summary=$out/flat_summary.txt
   printf '%-22s %-6s %-4s %14s %14s %8s\n' run check side block helper delta
   for run in "${runs[@]}"; do
     awk -v run="$run" '
-      FILENAME ~ /ports_block_/ && $1 == "port" { key = $2 " " $3; block[key] = $5 " " $7; order[++count] = key }
-      FILENAME ~ /ports_helper_/ && $1 == "port" { helper[$2 " " $3] = $5 " " $7 }
+      FILENAME ~ /(^|\/)ports_block_[^\/]*$/ && $1 == "port" { key = $2 " " $3; block[key] = $5 " " $7; order[++count] = key }
+      FILENAME ~ /(^|\/)ports_helper_[^\/]*$/ && $1 == "port" { helper[$2 " " $3] = $5 " " $7 }
       END {
         if (count == 0) printf "%-22s no port figures (session stopped)\n", run
         for (i = 1; i <= count; i++) {

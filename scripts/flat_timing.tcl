@@ -432,13 +432,15 @@ foreach check $checks {
     note [format "group %s %s wns %.1f" $check $group [get_property $path slack]]
   }
 
+  # An unclocked start (a port under set_max_delay) gives a NULL clock object, not an empty string: the
+  # top's shift session at SS stopped on it (own-top-1).
   set paths [lrange [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] 0 4]
   foreach path $paths {
     set launch [get_property $path startpoint_clock]
     set capture [get_property $path endpoint_clock]
     note [format "path %s %.1f ps %s -> %s (%s to %s)" $check [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
-      [expr {$launch eq "" ? "none" : [get_name $launch]}] [expr {$capture eq "" ? "none" : [get_name $capture]}]]
+      [expr {$launch in {"" NULL} ? "none" : [get_name $launch]}] [expr {$capture in {"" NULL} ? "none" : [get_name $capture]}]]
   }
 }
 
