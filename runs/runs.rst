@@ -825,7 +825,7 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - 
      - 
      - 
-     - SS limits 35 to 38 ps on the line bus, 59 to 74 ps on other data inputs, 108 to 133 ps on the clocks; lane Liberty check passes at SS, TT and FF (own-lane-1)
+     - SS limits 30 to 32 ps on the line bus, 59 to 74 ps on other data inputs, 74 ps on the line clocks, 145 ps on ck_ring and 129 ps on ck_scan (35 to 38, 44 to 61, 93 to 95, 319 and 153 ps at FF); lane Liberty check passes at SS, TT and FF (own-lane-1)
    * - top-route-17
      - 9511e76 with the lane views before the release top's transitions
      - frm_top
@@ -906,6 +906,176 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - 
      - 
      - OWN OPEN, 4 passed and 2 failed; flat passes with no slew or capacitance violation and every port path passing against both means; scan shift 20 of 20 chains; top Liberty 0 of 129,274 arcs failing at SS, TT and FF; views against flat fail in 20 groups; FUNC800 pulse 442.0 ps at SS and 443.4 ps at FF
+   * - view-edges-1
+     - a0859c0 with other port transitions in the views (scratch)
+     - frm_lane, frm_top
+     - views written again at the top-route-21 clock edges; view comparison on lane-route-5 and top-route-21
+     - 
+     - 
+     - 
+     - 
+     - 
+     - CK_SCAN insertion gap +1.7 ps at SS (from +13.5); 28 checks fail against 20; top not rebuilt (runs/view_edges.rst)
+   * - view-edges-2
+     - a0859c0 with a level buffer at every ck_scan pin and views at 15 ps (scratch)
+     - frm_top
+     - floorplan to GDS on the new views; view comparison and flat timing
+     - -16.2 (flat, FUNC800)
+     - -1172.2
+     - +0.8 (flat, FUNC800 at FF)
+     - none
+     - 
+     - views against flat: 13 checks fail, every insertion gap within 4.1 ps; flat fails on line inputs into u_lane3; partitions' scan clocks 14.8 to 30.9 ps after the top's mean; not taken to sign-off
+   * - release11-lane-route
+     - a0859c0, release run
+     - frm_lane
+     - synthesis to GDS from a clean checkout
+     - +12.4 (sign-off)
+     - 0
+     - +7.7 (sign-off, shift at SS)
+     - none
+     - 0
+     - final netlist equal to lane-route-5 (sha256 ca004f0418b4); 28,738 placed cells
+   * - release11-top-route
+     - a0859c0, release run
+     - frm_top
+     - floorplan to GDS on the release lane views
+     - +7.8 (sign-off)
+     - 0
+     - +4.9 (sign-off, FUNC600 at FF)
+     - none
+     - 0
+     - final netlist equal to top-route-21 (sha256 320c13e84c6a); 19,775 placed cells
+   * - release11-lane-signoff
+     - a0859c0, release run
+     - frm_lane
+     - signoff run --release, all checks, lock compared
+     - +12.4 (FUNC800), +81.8 (FUNC600), +322.4 (SCAN_SHIFT)
+     - 0
+     - +10.0 at FF, +7.7 (SCAN_SHIFT at SS)
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF PASS, 28 checks; IR 0.45%, 17.6 mW, utilization 53.47%; the run inside make signoff found no lock beside the clean checkout and passed 27 checks with the same figures
+   * - release11-top-signoff
+     - a0859c0, release run
+     - frm_top
+     - signoff run --release, all checks
+     - +7.8 (FUNC800), +17.3 (FUNC600), +320.6 (SCAN_SHIFT)
+     - 0
+     - +5.5 (FUNC800), +4.9 (FUNC600), +13.9 (SCAN_SHIFT) at FF
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF PASS, 30 checks, lock compared, the lane read under levels; IR 1.33%, 222.6 mW; coverage 99.6% and 99.4%, mutants 90.0% and 85.0%
+   * - release11-flat
+     - a0859c0, release run
+     - frm_top with four frm_lane
+     - flat timing and port sessions, SS and FF
+     - +7.0 (FUNC800), +17.0 (FUNC600), +320.6 (SCAN_SHIFT)
+     - 0
+     - +3.8 (FUNC800), +4.1 (FUNC600), +10.0 (SCAN_SHIFT) at FF; +10.0 (SCAN_SHIFT at SS)
+     - 
+     - 
+     - PASS; no slew or capacitance violation (worst slew slack 113.2 ps at SS); every port path passes against the block mean and the sign-off command's mean; the comparison session of the top with views in shift at SS stopped on an unclocked path (report only, fixed after the release)
+   * - release11-views
+     - a0859c0, release run
+     - frm_top with four frm_lane
+     - views against flat
+     - 
+     - 
+     - 
+     - 
+     - 
+     - FAIL: 20 checks in 17 port groups beyond their explanations; CK_SCAN insertion +13.5 ps at SS
+   * - release11-clock
+     - a0859c0, release run
+     - frm_top with four frm_lane
+     - clock metrics
+     - 
+     - 
+     - 
+     - 
+     - 
+     - insertion 515.4 ps (FUNC800) and 510.7 ps (FUNC600) at SS, skew 32.2 ps, 12.8 ps in a partition; FUNC800 pulse 442.0 ps at SS and 443.4 ps at FF (fail), FUNC600 552.7 ps or more
+   * - release11-libcheck
+     - a0859c0, release run
+     - frm_lane, frm_top
+     - released Liberty against the layout, SS, TT and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS: lane 54,288 arcs and top 129,274 arcs a corner, none failing at SS, TT or FF; 1,500 s
+   * - release11-scan
+     - a0859c0, release run
+     - frm_lane, frm_top
+     - scan shift simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 lane chains, 20 of 20 in the top's netlist; self-test passes
+   * - release11-vt
+     - a0859c0, release run
+     - frm_lane, frm_top
+     - SLVT share
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane 12.5%, top 13.9% (limit 28%)
+   * - release11-util
+     - a0859c0, release run
+     - frm_lane
+     - final utilization
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS: 53.47% of the core (4,144 over 7,749 um2, at most 54%)
+   * - release11-ir
+     - a0859c0, release run
+     - frm_lane, frm_top
+     - IR split from both sign-off reports
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS: 0.45% and 1.33%, 1.78% together (limit 3%)
+   * - release11-rate-gl
+     - a0859c0, release run
+     - frm_top with four frm_lane
+     - rate-switch test on the netlists with SDF, SS and FF, 8 parts each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - FAIL on pulses: lock after each of 16 switches at SS and FF and at each bring-up; shortest pulse 443.2 ps at SS (u_lane2, high) and 443.4 ps at FF (top mux, low); 134,743 instances, 134,687 annotated; 6,215 s
+   * - release11-clock-pins
+     - a0859c0, release layouts
+     - frm_lane, frm_top
+     - clock port transitions, SS, TT and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ck_lf at the top 27.4 ps rising and 22.5 ps falling at SS (runs/clock_pin_slew.txt)
+   * - flow-ref-1
+     - a0859c0 with the constraints read again after the SPEF in the routed-stage sessions (scratch)
+     - frm_top
+     - ECO stages again on the routes of release11-top-route; flat timing
+     - -15.4 (flat, FUNC800)
+     - -849.7
+     - +6.9 (flat, FUNC800 at FF)
+     - none
+     - 
+     - flow report -15.0 ps, within 0.4 ps of flat (release: -54.8 ps against +7.0); the first ECO saw line input hold at -7.9 ps and its repair cost their setup; 20,612 cells (runs/flow_reference.rst)
 
 Records
 -------
@@ -923,3 +1093,6 @@ Records
 - `Liberty views of the top against its layout <liberty_check_top.rst>`_
 - `Partition utilization at 54% <lane_utilization.rst>`_
 - `One clock reference for the block's ports <port_reference.rst>`_
+- `Release run 1.1 <release11.rst>`_
+- `Partition views at the routed top's clock edges <view_edges.rst>`_
+- `The flow's port reference on extracted parasitics <flow_reference.rst>`_
