@@ -211,6 +211,9 @@ On the release build folder, after the run had ended:
   ``release11_manifest_frm_top.json``) and found the 15 committed text views unchanged.
 - ``make flow-runs-route`` gave the same pictures and timing excerpts as those committed for lane-route-5
   and top-route-21, and new stage times in the layout excerpts.
+- ``scripts/flat_timing.sh`` of commit 2ef30f9 ran again on the release build, into a folder whose
+  name begins with ``flat_``: the same flat and port figures, the comparison session of shift at SS
+  complete (setup +320.6 ps, hold +32.8 ps), and no failure listed.
 - ``scripts/clock_pin_slew.sh`` (run release11-clock-pins, started during the run) gave the clock port
   transitions in ``clock_pin_slew.txt``. At SS ``ck_lf`` has 27.4 ps rising and 22.5 ps falling at
   the top's port.
