@@ -75,11 +75,12 @@ of the specification. Later design work found D1 to D5. D3 to D5 are fixed, and 
        low phase.
      - medium
      - Matched inverter pairs on both clock branches and a NAND-NAND output. The 444 ps limit is not eased.
-     - ``scripts/clock_metrics.sh`` on the release layouts: the FUNC800 pulse is 441.7 ps at SS and 443.6 ps at
-       FF (run release-clock, after an inverter trunk to the five muxes and a buffer at each mux output; 433.1 ps
-       in clock-2), so R8 stays open (``runs/pulse_attempts.rst``). ``tests/rate_switch.sh`` passes on the RTL.
-       ``tests/rate_switch_netlist.sh`` on the release netlists finds lock after every switch and fails on the
-       pulses, 441.8 ps at SS and 443.7 ps at FF (run release-rate-gl).
+     - ``scripts/clock_metrics.sh`` on the release 1.1 layouts: the FUNC800 pulse is 442.0 ps at SS and
+       443.4 ps at FF (run release11-clock, after an inverter trunk to the five muxes and a buffer at each mux
+       output; 441.7 ps in release-clock, 433.1 ps in clock-2), so R8 stays open (``runs/pulse_attempts.rst``).
+       ``tests/rate_switch.sh`` passes on the RTL. ``tests/rate_switch_netlist.sh`` on the release 1.1 netlists
+       finds lock after every switch and fails on the pulses, 443.2 ps at SS and 443.4 ps at FF (run
+       release11-rate-gl).
    * - R9
      - At FF a partition flop reaches a macro data pin 56 ps after its clock, against 55 ps of macro hold, 8 ps of
        uncertainty and about 25 ps of OCV between two trees. Slack is about -32 ps with matched trees, and planned
@@ -164,7 +165,8 @@ of the specification. Later design work found D1 to D5. D3 to D5 are fixed, and 
      - Fixed. The top's constraints count each budget from the mean at all of the block's registers and from the
        sign-off helper's mean at the top's registers, whichever is tighter on each side, and the routed top puts
        delay buffers at each partition's scan clock pin until the two means agree.
-     - ``scripts/flat_timing.sh`` (flat and port sessions against each mean), top sign-off
+     - ``scripts/flat_timing.sh`` (flat and port sessions against each mean), top sign-off; shift hold +10.0 ps
+       flat at SS and FF (run release11-flat)
    * - D5
      - The partition's views gave its inputs no transition limit, so the top left a 204 um wire unbuffered into
        ``u_lane0/scan_in[1]``. Its 340 ps edge made the view 42 ps optimistic, and flat timing missed setup by
@@ -172,4 +174,5 @@ of the specification. Later design work found D1 to D5. D3 to D5 are fixed, and 
      - medium
      - Fixed. Every input pin of the views carries a ``max_transition`` at which the view's arcs move by 5 ps, or
        lower where the first cells inside would pass 320 ps, and the top's repair buffers to it.
-     - ``scripts/flat_timing.sh`` (slew and capacitance), ``scripts/view_compare.sh``
+     - ``scripts/flat_timing.sh`` (slew and capacitance), ``scripts/view_compare.sh``; no slew or capacitance
+       violation flat (run release11-flat)

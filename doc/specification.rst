@@ -771,7 +771,8 @@ Partition
 
 ``frm_lane`` is sized from its synthesized cell area at 54 % utilization in 2.5:1, with the core height a whole
 number of four-row groups, and the die is 2.5:1 inside the locked die-area goal of 7,850 to 8,050 um2. The
-release layout's die is 140.40 x 56.16 um (7,884.9 um2) with 55.8 % final utilization (run release-lane-signoff);
+release 1.1 layout's die is 140.40 x 56.16 um (7,884.9 um2) with 53.47 % final utilization (run
+release11-lane-signoff), where release 1.0 had 55.8 %;
 the first placed die was 137.16 x 56.16 um at 53.2 % (run lane-place-1). Data flows from west to east. The capture registers sit at the west edge and the
 output registers at the east edge. Signals and supplies use layers up to M6, with the M6 supply straps as the
 partition's supply pins.
