@@ -690,11 +690,11 @@ standard cells and the register file's LEF and Liberty (``fakeregfile_64x64``).
        the placement of the partitions and register files.
    * - ``manifest.json``
      - Size and sha256 of each file, the commit of the checkout and whether its tree was clean, the runs that built
-       the layouts, and any flow source that changed after a stage was built. The release 1.0 folders name commit
-       8c1f38f and the runs release-lane-route and release-top-route. Their commit was given to make, so they
-       do not record the tree's state. The release 1.1 run assembled its folders without a manifest, and
-       ``make handoff`` with ``HANDOFF_COMMIT=a0859c0`` and the runs release11-lane-route and
-       release11-top-route adds one.
+       the layouts, and any flow source that changed after a stage was built. The release 1.1 folders name commit
+       a0859c0 and the runs release11-lane-route and release11-top-route (``make handoff`` on the release
+       build after the run, ``runs/release11_manifest_frm_lane.json`` and ``runs/release11_manifest_frm_top.json``).
+       Their commit was given to make, so they do not record the tree's state. No flow source changed after a
+       stage was built.
 
 The partition's Liberty views are written at the transitions that the release 1.0 top presented at the partitions'
 pins, as means over the four partitions. At SS these are 50 ps on ``ck_lf`` and ``ck_ls``, 99 ps on ``ck_ring``,

@@ -37,10 +37,9 @@ Release run
 -----------
 
 The release run was ``make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=6`` on a clean checkout of
-a0859c0, with the flow at 8 threads, from an empty build folder. It took 3 h 00 min: the lane's GDS was written after 24 min, the top's after
-1 h 12 min, the top's sign-off ended after 1 h 40 min, and the own checks, which started beside it,
-after 3 h 00 min. The run record is
-``runs/release11.rst``.
+a0859c0, with the flow at 8 threads, from an empty build folder. It took 3 h 00 min: the lane's GDS was
+written after 24 min, the top's after 1 h 12 min, the top's sign-off ended after 1 h 40 min, and the own
+checks, which started beside it, after 3 h 00 min. The run record is ``runs/release11.rst``.
 
 .. list-table::
    :header-rows: 1

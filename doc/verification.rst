@@ -170,8 +170,8 @@ script that cannot run counts as a failure.
      - Both levels linked flat with their parasitics, every mode at SS and FF, compared with the top read with
        the lane's views. Max slew and capacitance on every net against the Liberty and SDC limits. The top's port
        paths timed against the block's mean and against the sign-off command's mean alone. Covers R9, D4 and D5.
-     - Passes on the release 1.1 layouts (run release11-flat, as own-top-1 before it): setup +7.0 ps at SS, hold +3.8 ps (FUNC800) and
-       +4.1 ps (FUNC600) at FF and +10.0 ps in shift at SS and FF, no slew or capacitance over its limit, and every
+     - Passes on the release 1.1 layouts (run release11-flat, as own-top-1 before it): setup +7.0 ps at SS,
+       hold +3.8 ps (FUNC800) and +4.1 ps (FUNC600) at FF and +10.0 ps in shift at SS and FF, no slew or capacitance over its limit, and every
        port path passing against both means. Release 1.0 failed (release-flat: -19.3 ps setup behind an
        unbuffered partition input, -17.2 ps shift hold). The self-test fails on a partition without its SPEF, a
        1 pF load, a reference 159 ps before the mean and a missing latency file.
@@ -199,8 +199,8 @@ script that cannot run counts as a failure.
        partition and 0 of 129,274 in the top. Release 1.0 failed on the top (release-libcheck-top).
    * - partition utilization (``scripts/floorplan_check.py --final``)
      - Cells, taps, clock tree and hold cells over the partition's core, at most 54 %.
-     - 53.47 % on the release 1.1 partition (run release11-util). Fails on the release 1.0 partition (55.77 %) and on a bad case
-       with a tighter target.
+     - 53.47 % on the release 1.1 partition (run release11-util). Fails on the release 1.0 partition (55.77 %)
+       and on a bad case with a tighter target.
    * - SLVT share (``scripts/vt_share.py``)
      - SLVT at most 28 % of the cells at each level.
      - Lane 12.5 % of 28,738 cells, top 13.9 % of 19,775 (run release11-vt). Both pass.

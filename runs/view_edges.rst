@@ -101,8 +101,8 @@ View comparison on the rebuilt top (same script, same explanations):
 - 13 checks fail in 13 port groups, against 20 in 17 on top-route-21 (release11-views):
   ``map_apply`` setup in all three modes (-7.9 to -9.4 ps), ``ring_in`` setup (-6.0 to -7.2 ps),
   ``scan_in[2]`` setup (-5.8 to -7.6 ps), ``scan_in[3]`` setup in shift (-7.3 ps), and the three
-  ``rate_sel`` explanations, whose terms were measured on the release 1.0 layouts. The line bus, buffer writes and ``scan_out`` groups of
-  SCAN_SHIFT no longer fail.
+  ``rate_sel`` explanations, whose terms were measured on the release 1.0 layouts. The line bus, buffer
+  writes and ``scan_out`` groups of SCAN_SHIFT no longer fail.
 
 Flat timing of the rebuilt top (``scripts/flat_timing.sh``) fails: FUNC800 setup -16.2 ps at SS on 159
 endpoints, all line inputs into ``u_lane3``'s input flops (``line_data[798]`` to
