@@ -14,7 +14,20 @@ set_parasitic_estimates
 set timing_view 1
 set routed [expr {$stage in {5_route 6_final}}]
 set ::clock_tree_built [expr {$stage ni {2_floorplan 3_1_global_place 3_place}}]
-read_mode $main_mode
+
+# PARASITICS
+# The routed lane is extracted; earlier stages are estimated from placement.
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/${design}_$corner.spef
+  read_spef $views/${design}_$corner.spef
+  set parasitics "extracted parasitics of $stage"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+}
+read_mode $main_mode $parasitics
 
 source flow/view_ports.tcl
 set_port_transitions $corner
@@ -31,17 +44,6 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 create_clock -name CK_SCAN -period 10000 [get_ports ck_scan]
 if {$::clock_tree_built} {
   set_propagated_clock [get_clocks CK_SCAN]
-}
-
-# PARASITICS
-# The routed lane is extracted; earlier stages are estimated from placement.
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $views/${design}_$corner.spef
-  read_spef $views/${design}_$corner.spef
-} else {
-  estimate_parasitics -placement
 }
 
 # INSERTION DELAY

@@ -12,7 +12,7 @@ proc fail {text} {
 
 # CONSTRAINTS
 # Every object that the SDC names must exist: OpenSTA only warns about a name that matches nothing.
-tee -variable sdc_log [list read_mode $mode]
+tee -variable sdc_log [list read_mode $mode "ideal clocks"]
 foreach line [split $sdc_log "\n"] {
   if {[regexp -nocase {warning.*(not found|no valid|matches nothing|ignored|unknown)} $line]} {
     fail "$mode: $line"

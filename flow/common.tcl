@@ -59,10 +59,10 @@ proc set_parasitic_estimates {} {
 }
 
 # STAGES
-proc load_stage {name} {
+proc load_stage {name {corners {slow fast}}} {
   global build
   read_physical
-  read_libraries
+  read_libraries $corners
   read_db $build/$name.odb
   set_parasitic_estimates
   set_routing_limits
@@ -81,20 +81,31 @@ proc apply_dont_use {} {
   set_dont_use [get_lib_cells $dont_use_cells]
 }
 
-# One SDC per session; the flow times every mode in turn.
-proc read_mode {mode} {
+# One SDC per session; the flow times every mode in turn. The port budgets count from a register that
+# the constraints pick by its clock arrival when they are read, so a session reads them once its
+# parasitics are in, and its log names the parasitics that the pick rests on.
+proc read_mode {mode parasitics} {
   global level
   read_sdc constraints/$level/$mode.sdc
+  stage_log "constraints of $mode read on $parasitics"
 }
 
 # The stages read the main mode with scan_en left free, so that repair buffers its net and sees the
 # paths from each scan flop to the next. test_mode keeps its functional value: left free, it would put
 # the scan clock on every flop beside the functional clock, and the bounds between the two would stop
 # hold repair on paths that no mode has. Shift mode gets a hold repair of its own after the tree.
-proc read_flow_constraints {} {
+proc read_flow_constraints {parasitics} {
   global main_mode
-  read_mode $main_mode
+  read_mode $main_mode $parasitics
   unset_case_analysis [get_ports scan_en]
+}
+
+# Extracted parasitics of a routed stage at both corners, from the stage's SPEF.
+proc read_extracted {stage {corners {slow fast}}} {
+  global build
+  foreach corner $corners {
+    read_spef -corner $corner $build/reports/$stage.spef
+  }
 }
 
 # Hold repair with the level's hold buffers only: their delay grows less from FF to SS than that of

@@ -1,6 +1,7 @@
 source flow/common.tcl
 load_stage 3_place
-read_flow_constraints
+estimate_parasitics -placement
+read_flow_constraints "ideal clocks and placement estimates"
 
 # CLOCK TREE
 source flow/$level/clock.tcl
@@ -10,8 +11,8 @@ detailed_placement
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again with propagated clocks.
 set ::clock_tree_built 1
-read_flow_constraints
 estimate_parasitics -placement
+read_flow_constraints "the built tree and placement estimates"
 repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_hold
 detailed_placement

@@ -1,15 +1,14 @@
 source flow/common.tcl
 load_stage 5_route
 set ::clock_tree_built 1
-read_flow_constraints
 
 # EXTRACTED PARASITICS
 # Extraction runs in a session of its own, since it drops the router's patches from its database.
 file mkdir $build/reports
 exec -ignorestderr env LEVEL=$level STAGE=5_route openroad -no_init -no_splash -threads $::env(FLOW_THREADS) \
   -exit flow/extract.tcl > $build/logs/5_1_eco_extract.log
-read_spef -corner slow $build/reports/5_route.spef
-read_spef -corner fast $build/reports/5_route.spef
+read_extracted 5_route
+read_flow_constraints "extracted parasitics of 5_route"
 report_worst_slack -max
 report_worst_slack -min
 

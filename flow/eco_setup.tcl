@@ -1,14 +1,13 @@
 source flow/common.tcl
 load_stage 5_1_eco
 set ::clock_tree_built 1
-read_flow_constraints
 
 # EXTRACTED PARASITICS
 file mkdir $build/reports
 exec -ignorestderr env LEVEL=$level STAGE=5_1_eco openroad -no_init -no_splash -threads $::env(FLOW_THREADS) \
   -exit flow/extract.tcl > $build/logs/5_2_eco_setup_extract.log
-read_spef -corner slow $build/reports/5_1_eco.spef
-read_spef -corner fast $build/reports/5_1_eco.spef
+read_extracted 5_1_eco
+read_flow_constraints "extracted parasitics of 5_1_eco"
 report_worst_slack -max
 report_worst_slack -min
 

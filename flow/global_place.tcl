@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/scan.tcl
 load_stage 2_floorplan
-read_flow_constraints
+read_flow_constraints "ideal clocks before placement"
 
 # PORT BUFFERS
 # Every port but the clocks gets a buffer of its own.

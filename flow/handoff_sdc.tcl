@@ -11,5 +11,5 @@ set_parasitic_estimates
 read_spef -corner slow $handoff/${design}_slow.spef
 read_spef -corner fast $handoff/${design}_fast.spef
 set ::clock_tree_built 1
-read_mode $mode
+read_mode $mode "extracted parasitics of the hand-off"
 write_sdc -no_timestamp $handoff/${design}_$mode.sdc

@@ -1,7 +1,7 @@
 source flow/common.tcl
 load_stage 3_1_global_place
-read_flow_constraints
 estimate_parasitics -placement
+read_flow_constraints "ideal clocks and placement estimates"
 
 # ELECTRICAL REPAIR
 repair_design

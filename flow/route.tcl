@@ -1,12 +1,12 @@
 source flow/common.tcl
 load_stage 4_cts
 set ::clock_tree_built 1
-read_flow_constraints
 
 # GLOBAL ROUTE
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/5_congestion.rpt
 estimate_parasitics -global_routing
+read_flow_constraints "global routing estimates"
 
 # REPAIR ON ROUTED ESTIMATES
 # The extracted top read 20 to 30 ps worse than its global-route estimate on the odu_ready fan-out, and

@@ -9,7 +9,7 @@ read_libraries [list $corner]
 read_db $build/6_final.odb
 read_spef -corner $corner $build/handoff/${design}_$corner.spef
 set ::clock_tree_built 1
-read_mode FUNC800
+read_mode FUNC800 "the hand-off SPEF"
 set ports [expr {$level eq "frm_top" ? {ck_lf ck_ls ck_core ck_ring ck_scan} : {ck_lf ck_ls ck_ring ck_scan}}]
 foreach name $ports {
   set port [get_ports $name]

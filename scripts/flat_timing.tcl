@@ -236,7 +236,7 @@ proc set_max_transition {args} {
 }
 
 set ::clock_tree_built 1
-read_mode $mode
+read_mode $mode "extracted parasitics"
 note "constraints constraints/frm_top/$mode.sdc, clocks propagated"
 # Extra port load for the self-test
 if {[info exists ::env(FLAT_TEST_LOAD)]} {

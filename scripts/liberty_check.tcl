@@ -37,7 +37,7 @@ foreach command {set_input_delay set_output_delay set_load} {
   rename ::$command ::view_$command
   proc ::$command {args} {}
 }
-read_mode $main_mode
+read_mode $main_mode "the hand-off SPEF"
 foreach command {set_input_delay set_output_delay set_load} {
   rename ::$command {}
   rename ::view_$command ::$command

@@ -104,7 +104,7 @@ if {[info exists ::env(PORT_TEST_REFERENCE)]} {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_mode $mode
+read_mode $mode "extracted parasitics"
 note "constraints constraints/frm_top/$mode.sdc, clocks propagated"
 
 # MEANS

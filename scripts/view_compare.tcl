@@ -59,7 +59,7 @@ if {$side eq "views"} {
   read_db $::env(COMPARE_BUILD)/frm_top/6_final.odb
   read_spef -corner $corner $::env(COMPARE_BUILD)/frm_top/handoff/frm_top_$corner.spef
   set ::clock_tree_built 1
-  read_mode $mode
+  read_mode $mode "the hand-off SPEF"
   set latency_corner $corner
 }
 

@@ -1,12 +1,13 @@
 source flow/common.tcl
 load_stage 5_1_eco
 set ::clock_tree_built 1
-read_mode FUNC600
 
 # EXTRACTED PARASITICS
 file mkdir $build/reports
 exec -ignorestderr env LEVEL=$level STAGE=5_1_eco openroad -no_init -no_splash -threads $::env(FLOW_THREADS) \
   -exit flow/extract.tcl > $build/logs/5_1_eco_func600_extract.log
+read_extracted 5_1_eco
+read_mode FUNC600 "extracted parasitics of 5_1_eco"
 
 # HOLD IN FUNC600
 # The other hold repairs read FUNC800 and shift. In FUNC600 the partitions' flops sit further before the

@@ -2,13 +2,14 @@ source flow/common.tcl
 source flow/clocks.tcl
 load_stage 5_1_eco
 set ::clock_tree_built 1
-read_mode SCAN_SHIFT
-unset_case_analysis [get_ports scan_en]
 
 # EXTRACTED PARASITICS
 file mkdir $build/reports
 exec -ignorestderr env LEVEL=$level STAGE=5_1_eco openroad -no_init -no_splash -threads $::env(FLOW_THREADS) \
   -exit flow/extract.tcl > $build/logs/5_1_eco_levels_extract.log
+read_extracted 5_1_eco
+read_mode SCAN_SHIFT "extracted parasitics of 5_1_eco"
+unset_case_analysis [get_ports scan_en]
 
 # PARTITION SCAN CLOCKS
 # The port budgets in shift count from the mean scan clock arrival at all of the block's registers, four
