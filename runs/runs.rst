@@ -1077,6 +1077,17 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - 
      - flow report -15.0 ps, within 0.4 ps of flat (release: -54.8 ps against +7.0); the first ECO saw line input hold at -7.9 ps and its repair cost their setup; 20,612 cells (runs/flow_reference.rst)
 
+   * - flow-ref-2
+     - 8d1fe7d, flow report only, on the working build of lane-route-5 and top-route-21
+     - both
+     - final report, one session a corner, against release11-lane-signoff and release11-top-signoff
+     - +12.4 / +7.8
+     - 0.0
+     - +10.0 / +5.5
+     - none
+     - 
+     - all 24 rows (setup and hold WNS at SS and FF, three modes, two levels) within 1 ps of sign-off; they were -54.8 ps against +7.8 ps on the top's FUNC800 setup (runs/flow_reference.rst)
+
 Records
 -------
 
