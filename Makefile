@@ -62,23 +62,23 @@ runs/frm_top_route_small.png: runs/frm_top_route.png
 	convert $< -resize 360x $@
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the command at each level (partition first), then the
-# project's own checks on the final layouts (scripts/own_final.sh, which runs every one and passes only
-# when each failure has its row in signoff/pending) and the committed hand-off text views against a
-# fresh copy. A failing sign-off run stops the target.
+# Every level from a clean checkout to GDS with its hand-off views, the command at each level (partition
+# first), which also compares the committed hand-off text views with the fresh copy, then the project's
+# own checks on the final layouts (scripts/own_final.sh, which runs every one and passes only when each
+# failure has its row in signoff/pending). A failing sign-off run stops the target.
 .PHONY: signoff signoff-lane signoff-top own-final
 
-signoff-lane: flow-lane flow-handoff-lane
+signoff-lane: flow-lane flow-handoff-lane build/handoff/frm_lane/views.stamp
 	$(SIGNOFF) run signoff/frm_lane.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/frm_lane
 
-signoff-top: signoff-lane flow-top flow-handoff-top
+signoff-top: signoff-lane flow-top flow-handoff-top build/handoff/frm_top/views.stamp
 	$(SIGNOFF) run signoff/frm_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/frm_top
 
 own-final: flow-lane flow-top flow-handoff
 	scripts/own_final.sh --rate-switch-args "$(RATE_SWITCH_ARGS)"
 
 # The IR split reads both sign-off reports, so it waits for them; the own checks need only the layouts.
-signoff: signoff-top own-final handoff-check
+signoff: signoff-top own-final
 	python3 scripts/ir_split.py build/signoff/frm_lane/report.json build/signoff/frm_top/report.json
 
 # SCAN SHIFT SIMULATION

@@ -4,7 +4,7 @@ YOSYS ?= yosys
 FLOW_MODES := FUNC800 FUNC600 SCAN_SHIFT
 LANE_VIEW_STAGE ?= 6_final
 
-.PHONY: flow-lane flow-top flow-handoff flow-handoff-lane flow-handoff-top handoff handoff-check flow-ci flow-early-inputs flow-lane-views flow-lane-hier flow-images flow-reports-place \
+.PHONY: flow-lane flow-top flow-handoff flow-handoff-lane flow-handoff-top handoff flow-ci flow-early-inputs flow-lane-views flow-lane-hier flow-images flow-reports-place \
 	flow-check-floorplan flow-test-floorplan-check flow-runs-place flow-runs-route
 .SECONDEXPANSION:
 .SECONDARY:
@@ -155,7 +155,8 @@ build/%/handoff/handoff.stamp: build/%/6_final.gds build/%/6_final.odb flow/abst
 # HAND-OFF FOLDERS
 # One folder a level for the integrator: the hand-off views under corner names, the pin order, the
 # constraints of each mode rewritten with port delays as numbers for SS and for FF, and a manifest.
-# The small text views are kept in handoff/ as well, which handoff-check compares with a fresh copy.
+# The small text views are kept in handoff/ as well, and each level's sign-off run compares them with a
+# fresh copy ([[rebuilt]] in signoff/).
 HANDOFF_DIR ?= handoff
 HANDOFF_COMMIT ?=
 HANDOFF_RUN_frm_lane ?=
@@ -192,17 +193,6 @@ handoff: build/handoff/frm_lane/manifest.json build/handoff/frm_top/manifest.jso
 	python3 scripts/pin_order_check.py frm_top build/handoff/frm_top/frm_top_pins.txt --lane build/handoff/frm_lane/frm_lane_pins.txt
 	@for file in $(HANDOFF_TEXT); do mkdir -p $(HANDOFF_DIR)/$$(dirname $$file); cp build/handoff/$$file $(HANDOFF_DIR)/$$file; done
 	@echo "handoff: build/handoff/frm_lane and build/handoff/frm_top assembled, $(words $(HANDOFF_TEXT)) text views copied to $(HANDOFF_DIR)/"
-
-# The committed text views against a fresh copy from the current build: each must be there and equal.
-handoff-check: build/handoff/frm_lane/views.stamp build/handoff/frm_top/views.stamp
-	@status=0; \
-	for file in $(HANDOFF_TEXT); do \
-		if [ ! -f $(HANDOFF_DIR)/$$file ]; then echo "handoff-check: $(HANDOFF_DIR)/$$file is missing"; status=1; \
-		elif ! cmp -s build/handoff/$$file $(HANDOFF_DIR)/$$file; then echo "handoff-check: $(HANDOFF_DIR)/$$file differs from a fresh copy"; \
-			diff build/handoff/$$file $(HANDOFF_DIR)/$$file | head -n 6; status=1; fi; done; \
-	for file in $$(cd $(HANDOFF_DIR) && ls */*); do \
-		case " $(HANDOFF_TEXT) " in *" $$file "*) ;; *) echo "handoff-check: $(HANDOFF_DIR)/$$file is not generated"; status=1;; esac; done; \
-	[ $$status -eq 0 ] && echo "handoff-check: $(words $(HANDOFF_TEXT)) committed text views equal a fresh copy"; exit $$status
 
 # REPORTS
 # One target stands for the three modes' reports, which one recipe writes, a session for each corner.

@@ -19,6 +19,13 @@ sdc = ["constraints/frm_lane/FUNC600.sdc"]
 name = "SCAN_SHIFT"
 sdc = ["constraints/frm_lane/SCAN_SHIFT.sdc"]
 
+# HAND-OFF TEXT VIEWS
+# The pattern picks the LEF, each mode's constraints and the pin order from the fresh copy,
+# and leaves out the GDS, netlist, Liberty and SPEF beside them.
+[[rebuilt]]
+committed = "handoff/frm_lane/*"
+built = "build/handoff/frm_lane/frm_lane[._][lFSp]*"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -29,6 +29,13 @@ lef = "build/frm_lane/views/frm_lane.lef"
 gds = "build/frm_lane/6_final.gds"
 lib = { slow = "build/frm_lane/views/frm_lane_slow.lib", typical = "build/frm_lane/views/frm_lane_typical.lib", fast = "build/frm_lane/views/frm_lane_fast.lib" }
 
+# HAND-OFF TEXT VIEWS
+# The pattern picks each mode's constraints and the pin order from the fresh copy,
+# and leaves out the LEF, GDS, netlist, Liberty and SPEF beside them.
+[[rebuilt]]
+committed = "handoff/frm_top/*"
+built = "build/handoff/frm_top/frm_top_[FSp]*"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -207,7 +207,8 @@ if [ "$self_test" -eq 1 ]; then
 fi
 
 # CHECKS PER CORNER
-# Every run of a corner must end within its time limit, and the corner's figures are taken over all of them.
+# Every run of a corner must end within its time limit and give the switches that it made, and the
+# corner's figures are taken over all of them.
 expected=$(awk '$1 == "NETLIST" && $6 == "design_instances" { print $7 }' "$build/prepare_netlist.log")
 for corner in $corners; do
   mapfile -t logs < <(part_logs "$corner")
@@ -216,8 +217,12 @@ for corner in $corners; do
     [ -f "$log" ] || touch "$log"
     run_status=$(cat "$log.status" 2> /dev/null || echo 124)
     [ "$run_status" -ne 124 ] || status=124
-    echo "RUN $log: exit status $run_status, $(grep -c "^LOCK " "$log") locks," \
-      "$(grep "^PROGRESS" "$log" | tail -n 1 | cut -d' ' -f2-)"
+    made=$(awk '$1 == "FIGURE" && $2 == "switches" { count = $3; seen++ }
+      END { if (seen == 1 && count ~ /^[0-9]+$/) print count }' "$log")
+    echo "RUN $log: exit status $run_status, ${made:-no count} of $((2 * switches / parts)) switches," \
+      "$(grep -c "^LOCK " "$log") locks, progress" \
+      "$(grep "^PROGRESS" "$log" | tail -n 1 | sed 's/^PROGRESS \([0-9]* ns\), [0-9]* switches done/\1/')"
+    [ -n "$made" ] || record "rate_switch_gl_$(basename "$log" .log)" 1 "$log gives no switch count"
   done
 
   # Every cell of the prepared SDF must be found, and the mux outputs must lag CK_LF.

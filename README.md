@@ -127,7 +127,7 @@ LEF, Liberty at SS, TT and FF with the clock insertion at each, the final netlis
 constraints of FUNC800, FUNC600 and SCAN_SHIFT written for an integrator at SS and FF, the pin order,
 and `manifest.json` with each file's checksum and the commit and runs it comes from. The integration
 notes (`doc/integration.rst`) describe each file. The text views small enough to read are kept in
-`handoff/`, and `make handoff-check` fails when one differs from a fresh copy. The manifests of release
+`handoff/`, and each level's sign-off run fails its `rebuilt` check when one differs from a fresh copy. The manifests of release
 1.1 are `runs/release11_manifest_frm_lane.json` and `runs/release11_manifest_frm_top.json`, and those
 of release 1.0 `runs/release_manifest_frm_lane.json` and `runs/release_manifest_frm_top.json`.
 
@@ -191,7 +191,7 @@ against flat timing and the clock metrics by STA (`scripts/flat_timing.sh`, `scr
 and the rate-switch test on the netlists with delays (`tests/rate_switch_netlist.sh`). Flat timing also
 judges slew and capacitance on every net and times the top's port paths against each of the two means. The runner keeps going after a failure and passes only when every
 failure has its row in `signoff/pending`. The IR drop split between the levels (`scripts/ir_split.py`)
-and the committed hand-off text views against a fresh copy (`make handoff-check`) follow. The release
+follows. The release
 1.1 run took 3 h 00 min: 1 h 40 min to the end of the top's sign-off, and 1 h 44 min for the own
 checks, which started beside the top's sign-off and spent most of that time in the rate-switch test.
 `signoff run` compares the lock only where the checkout's parent folder holds one, so a release clone
