@@ -84,7 +84,7 @@ if {[info exists ::env(PORT_TEST_REFERENCE)]} {
     error "PORT_TEST_REFERENCE needs PORT_REFERENCE=helper"
   }
   lassign $::env(PORT_TEST_REFERENCE) test_clock test_pin
-  proc port_window {clock} {
+  proc port_window {clock direction} {
     if {$clock ne $::test_clock} {
       return {0.0 0.0}
     }

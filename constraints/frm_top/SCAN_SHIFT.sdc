@@ -30,11 +30,12 @@ source constraints/frm_top/reference.sdc
 # PORTS AGAINST THE SCAN CLOCK
 # Every flop is on CK_SCAN, so the functional ports are timed against it with half a cycle outside.
 set scan_arrival [at_mean_arrival CK_SCAN]
-lassign [port_window CK_SCAN] early late
 set shift_inputs [get_ports {line_data[*] line_valid[*] line_fs[*] odu_ready ring_in_data[*] ring_in_sop scan_in[*]}]
 set shift_outputs [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*] ring_out_data[*] ring_out_sop scan_out[*]}]
+lassign [port_window CK_SCAN input] early late
 set_input_delay {*}$scan_arrival -max [expr {5000 + $late}] $shift_inputs
 set_input_delay {*}$scan_arrival -min $early $shift_inputs
+lassign [port_window CK_SCAN output] early late
 set_output_delay {*}$scan_arrival -max [expr {5000 - $early}] $shift_outputs
 set_output_delay {*}$scan_arrival -min [expr {-$late}] $shift_outputs
 

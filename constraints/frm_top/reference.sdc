@@ -84,32 +84,52 @@ proc block_mean_arrival {clock} {
 # Widening of the port delays in ps, {early late}: the block's mean less the helper's, where it is earlier
 # and where it is later, at the corners of the session. A check may time against one mean alone by
 # setting port_window_reference to block or top, or define its own port_window ahead of the constraints.
+# The flow's repair sessions hold the slow and the fast corner together, and the widest window of the two
+# put the line inputs' hold at FF 7 ps under sign-off's, which times one corner at a time. There the
+# setup side of a port's window (late for an input, early for an output) comes from the slow corner and
+# the hold side from the fast one.
 if {![info exists ::port_window_reference]} {
   set ::port_window_reference both
 }
 if {[info procs port_window] eq ""} {
-  proc port_window {clock} {
+  proc port_window {clock direction} {
     lassign [block_mean_arrival $clock] name pins means block_means
-    set early 0.0
-    set late 0.0
+    set windows {}
     dict for {corner mean} $block_means {
       set difference [sta::time_sta_ui [expr {$mean - [dict get $means $corner]}]]
       switch $::port_window_reference {
         both {
-          set early [expr {min($early, $difference)}]
-          set late [expr {max($late, $difference)}]
+          dict set windows $corner [list [expr {min(0.0, $difference)}] [expr {max(0.0, $difference)}]]
         }
         block {
-          set early $difference
-          set late $difference
+          dict set windows $corner [list $difference $difference]
         }
-        top {}
+        top {
+          dict set windows $corner {0.0 0.0}
+        }
         default {
           error "port_window_reference is both, block or top, not $::port_window_reference"
         }
       }
       set ::port_reference($name,$corner) [list block [sta::time_sta_ui $mean] top [sta::time_sta_ui [dict get $means $corner]]]
     }
-    list $early $late
+    if {![dict size $windows]} {
+      return {0.0 0.0}
+    }
+    if {[dict exists $windows slow] && [dict exists $windows fast]} {
+      switch $direction {
+        input {
+          return [list [lindex [dict get $windows fast] 0] [lindex [dict get $windows slow] 1]]
+        }
+        output {
+          return [list [lindex [dict get $windows slow] 0] [lindex [dict get $windows fast] 1]]
+        }
+        default {
+          error "port_window: direction is input or output, not $direction"
+        }
+      }
+    }
+    list [tcl::mathfunc::min {*}[lmap window [dict values $windows] {lindex $window 0}]] \
+      [tcl::mathfunc::max {*}[lmap window [dict values $windows] {lindex $window 1}]]
   }
 }
