@@ -44,11 +44,14 @@ proc iterm_centre {iterm} {
   list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A port's trunk to the four partitions and the top's own selects: a buffer at the port, which drives
-# one buffer midway between the four partition pins, whose wires fan out as an H to them, and one
-# buffer beside each select. Every branch has two buffers, and each can be delayed on its own later.
+# A port's trunk to the four partitions and the top's own selects: a buffer at the port drives one
+# buffer midway between the four partition pins and one buffer beside each select. From the middle an
+# H of equal arms reaches a buffer between each pair of pins, and from there a driver of its own beside
+# every pin, so that each pin sees the same cell over a wire of a few microns and every partition the
+# same number of stages and the same wire length from the port. On one net to all four pins the edges
+# were 14 to 65 ps at SS, and the partitions' scan clocks 30 ps apart (top-route-21).
 # Returns the branches: "partitions" and each select's name, with the buffer that starts the branch.
-proc build_trunk {port x master} {
+proc build_trunk {port x master pin_master} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]
   set partition_pins {}
@@ -63,7 +66,8 @@ proc build_trunk {port x master} {
   if {[llength $partition_pins] != 4} {
     error "$port reaches [llength $partition_pins] partition pins"
   }
-  set ys [lmap pair [lsort -real -index 1 $partition_pins] {lindex $pair 1}]
+  set partition_pins [lsort -real -index 1 $partition_pins]
+  set ys [lmap pair $partition_pins {lindex $pair 1}]
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set port_y [ord::dbu_to_microns [$box yMin]]
 
@@ -72,9 +76,21 @@ proc build_trunk {port x master} {
   new_clock_buffer ${port}_trunk_root_buffer $master $x [expr {$port_y - 2.0}] $port_net $root_net
   set centre_y [expr {([lindex $ys 1] + [lindex $ys 2]) / 2}]
   set branches [dict create partitions [new_clock_buffer ${port}_trunk_buffer $master $x $centre_y $root_net $centre_net]]
-  foreach pair $partition_pins {
-    [lindex $pair 0] disconnect
-    [lindex $pair 0] connect $centre_net
+
+  # H to the pin drivers
+  foreach {arm first} {south 0 north 2} {
+    set pair [lrange $partition_pins $first [expr {$first + 1}]]
+    set arm_y [expr {([lindex $pair 0 1] + [lindex $pair 1 1]) / 2}]
+    set arm_net [odb::dbNet_create $block ${port}_trunk_$arm]
+    new_clock_buffer ${port}_trunk_${arm}_buffer $master $x $arm_y $centre_net $arm_net
+    foreach pin $pair {
+      set iterm [lindex $pin 0]
+      set partition [[$iterm getInst] getName]
+      set pin_net [odb::dbNet_create $block ${partition}_$port]
+      $iterm disconnect
+      new_clock_buffer ${partition}_${port}_driver $pin_master $x [lindex $pin 1] $arm_net $pin_net
+      $iterm connect $pin_net
+    }
   }
 
   dict for {select pins} $local_pins {
@@ -86,8 +102,9 @@ proc build_trunk {port x master} {
       $iterm connect $local_net
     }
   }
-  stage_log [format "%s trunk: partition pins at y %s, centre buffer at y %.1f, branches to %s" $port \
-    [join [lmap y $ys {format %.1f $y}] " "] $centre_y [join [lrange [dict keys $branches] 1 end] ", "]]
+  stage_log [format "%s trunk: partition pins at y %s, centre buffer at y %.1f, arms at y %.1f and %.1f, %s beside each pin, branches to %s" \
+    $port [join [lmap y $ys {format %.1f $y}] " "] $centre_y [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}] \
+    [expr {([lindex $ys 2] + [lindex $ys 3]) / 2}] $pin_master [join [lrange [dict keys $branches] 1 end] ", "]]
   return $branches
 }
 
@@ -307,4 +324,43 @@ proc read_lane_latency {corner clock} {
     error "no $clock latency in the lane's $corner view"
   }
   return $found
+}
+
+# Delay cells ahead of a clock pin, for a finer step than one balance buffer. Each round tries every
+# candidate ahead of the pin in turn and keeps the one that leaves the smallest error, and the rounds
+# stop when no candidate makes the error smaller. The error is a command that returns ps. It must not
+# call estimate_parasitics: each trial cell is taken out by hand, and after a new estimate the resizer
+# stops with EST-0104 on its next insertion. The resizer estimates the nets that it makes itself.
+# Returns the count of cells kept and the error left.
+proc level_with_delay_cells {iterm location prefix candidates error_command {limit 8}} {
+  set error [uplevel #0 $error_command]
+  for {set count 0} {$count < $limit} {incr count} {
+    set best ""
+    foreach master $candidates {
+      insert_buffer -buffer_cell $master -load_pins [list [iterm_pin $iterm]] -location $location \
+        -buffer_name ${prefix}$count -net_name ${prefix}net$count
+      set trial [uplevel #0 $error_command]
+      remove_delay_cell $iterm
+      if {$best eq "" || $trial < [lindex $best 1]} {
+        set best [list $master $trial]
+      }
+    }
+    if {[lindex $best 1] >= $error} break
+    insert_buffer -buffer_cell [lindex $best 0] -load_pins [list [iterm_pin $iterm]] -location $location \
+      -buffer_name ${prefix}$count -net_name ${prefix}net$count
+    set error [uplevel #0 $error_command]
+  }
+  list $count $error
+}
+
+# The cell that drives a pin comes out, and the pin goes back on the cell's input net. Done by hand:
+# remove_buffers with a name that matches nothing removes every buffer.
+proc remove_delay_cell {iterm} {
+  set cell [[[$iterm getNet] getFirstOutput] getInst]
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  $iterm connect $input
 }

@@ -41,7 +41,7 @@ foreach port {ck_lf ck_ls} {
 }
 set trunks {}
 foreach port {ck_ring ck_scan} {
-  dict set trunks $port [build_trunk $port $channel_x $trunk_buffer]
+  dict set trunks $port [build_trunk $port $channel_x $trunk_buffer $partition_pin_driver]
   set channel_x [expr {$channel_x + 0.6}]
 }
 
@@ -187,44 +187,48 @@ stage_log [format "write ports: %d hold cells on %d pins, worst hold slack there
 # SHIFT MODE LEVELS
 # In shift the scan clock reaches every tree, and the trees meet on paths that only cross clock domains
 # in function. The scan trunk's branches are therefore delayed until the partitions' flops and each of
-# the top's trees see the scan clock at the same mean latency, that of the latest. Shift has 300 ps of
-# setup to spare and binds on hold, so the trees are levelled at FF. Levelled at SS, the partitions' flops
-# came about 60 ps after the core tree's at FF, and the line inputs into them missed hold (top-signoff-4).
+# the top's trees see the scan clock at the same mean latency, that of the latest at FF. Levelled at SS
+# alone, the partitions' flops came about 60 ps after the core tree's at FF, and the line inputs into
+# them missed hold (top-signoff-4). Each branch gets delay cells of several sizes and thresholds, a finer
+# step than one balance buffer, and the error is the worse of the two corners. Levelled mainly at FF,
+# the top's trees ended 22 to 40 ps after the partitions at SS, and the shift hold repair put 801 hold
+# cells on the line inputs (clock-drive-2).
 unset_case_analysis [get_ports test_mode]
 set scan_branches [dict get $trunks ck_scan]
 set scan_sinks [dict create]
 foreach {select root} [list u_lane_clk_mux lane_clock u_core_clk_sel core_clock u_ring_clk_sel ring_clock] {
   dict set scan_sinks $select [lmap iterm [tree_sinks [$block findNet $root]] {iterm_pin $iterm}]
 }
-set scan_lane_latency [lindex [read_lane_latency fast CK_SCAN] 1]
-set scan_gain 10.0 ;# one balance buffer at FF
-proc scan_branch_mean {branch} {
-  global scan_sinks scan_lane_latency
+proc scan_branch_mean {branch corner} {
+  global scan_sinks
   if {$branch eq "partitions"} {
-    set arrivals [lmap k {0 1 2 3} {clock_latency_ps [sta::find_pin u_lane$k/ck_scan] CK_SCAN fast}]
-    return [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + $scan_lane_latency}]
+    set arrivals [lmap k {0 1 2 3} {clock_latency_ps [sta::find_pin u_lane$k/ck_scan] CK_SCAN $corner}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + [lindex [read_lane_latency $corner CK_SCAN] 1]}]
   }
-  lindex [latency_spread [dict get $scan_sinks $branch] CK_SCAN fast] 1
+  lindex [latency_spread [dict get $scan_sinks $branch] CK_SCAN $corner] 1
 }
-# The target is fixed before the first buffer: chased from round to round, it rose with each overshoot.
+proc scan_branch_error {branch targets} {
+  tcl::mathfunc::max {*}[lmap corner {fast slow} {expr {abs([scan_branch_mean $branch $corner] - [dict get $targets $corner])}}]
+}
+# The targets are those of the latest branch at FF, fixed before the first cell: chased from round to
+# round, they rose with each overshoot.
+set means [dict map {branch buffer} $scan_branches {scan_branch_mean $branch fast}]
+set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
+set targets [dict create fast [dict get $means $latest] slow [scan_branch_mean $latest slow]]
 set added 0
-set means [dict map {branch buffer} $scan_branches {scan_branch_mean $branch}]
-set target [tcl::mathfunc::max {*}[dict values $means]]
-for {set round 0} {$round < 40} {incr round} {
-  set means [dict map {branch buffer} $scan_branches {scan_branch_mean $branch}]
-  set late 0
-  dict for {branch mean} $means {
-    if {$mean + $scan_gain / 2 >= $target} continue
-    set buffer [dict get $scan_branches $branch]
-    insert_buffer -buffer_cell $balance_buffer -load_pins [list [iterm_pin [$buffer findITerm A]]] \
-      -location [iterm_centre [$buffer findITerm A]] -buffer_name scan_level_buffer$added -net_name scan_level$added
-    incr added
-    incr late
-  }
-  if {!$late} break
-  estimate_parasitics -placement
+dict for {branch buffer} $scan_branches {
+  if {$branch eq $latest} continue
+  set input [$buffer findITerm A]
+  lassign [level_with_delay_cells $input [iterm_centre $input] scan_level_${branch}_ $level_cells \
+    [list scan_branch_error $branch $targets] 12] count error
+  incr added $count
 }
-stage_log "shift mode: $added buffers on the scan trunk, mean latencies (FF) [dict map {branch mean} $means {format %.1f $mean}]"
+estimate_parasitics -placement
+stage_log [format "shift mode: %d delay cells on the scan trunk, targets %.1f ps at FF and %.1f ps at SS (%s)" \
+  $added [dict get $targets fast] [dict get $targets slow] $latest]
+foreach corner {fast slow} {
+  stage_log "shift mode: mean latencies at $corner [dict map {branch buffer} $scan_branches {format %.1f [scan_branch_mean $branch $corner]}]"
+}
 
 # RING INPUTS IN SHIFT
 # In shift the ring inputs are timed against the scan clock's mean arrival, which the core tree sets,

@@ -43,6 +43,10 @@ set line_trunk_first_inverter INVx5_ASAP7_75t_L
 # Its input (0.98 fF) is like that of the NAND2x1 before it in the lane clock mux.
 set mux_output_buffer BUFx4f_ASAP7_75t_L
 set balance_buffer BUFx4_ASAP7_75t_L
+# Every partition clock pin of the ring and scan trunks gets this driver beside it.
+set partition_pin_driver BUFx4_ASAP7_75t_L
+# Delay cells for the finer level steps, 4 to 13 ps each at FF.
+set level_cells [concat {*}[lmap size {2 3 4 6f} {lmap vt {SL L R} {string cat BUFx $size _ASAP7_75t_ $vt}}]]
 set write_clock_buffer BUFx12_ASAP7_75t_L
 # Hold cells for the register files' write inputs and their delay at FF, light load.
 set hold_cell HB4xp67_ASAP7_75t_SL
