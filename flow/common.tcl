@@ -110,12 +110,23 @@ proc read_extracted {stage {corners {slow fast}}} {
 
 # Hold repair with the level's hold buffers only: their delay grows less from FF to SS than that of
 # the other buffers, so a hold fix at FF costs setup at SS as little as possible.
+# A level may give some input ports a margin of their own (port_hold_margins, port pattern and ps). Their
+# paths are left out of the first repair and repaired alone to their margin afterwards.
 proc repair_hold {} {
-  global hold_margin hold_buffers
+  global hold_margin hold_buffers port_hold_margins
   set others [get_lib_cells -quiet {BUF* HB*}]
   set_dont_use $others
   unset_dont_use [get_lib_cells $hold_buffers]
+  set own_margins [expr {[info exists port_hold_margins] ? $port_hold_margins : {}}]
+  dict for {pattern margin} $own_margins {
+    set_false_path -hold -from [get_ports $pattern]
+  }
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  dict for {pattern margin} $own_margins {
+    unset_path_exceptions -hold -from [get_ports $pattern]
+    stage_log "hold repair of $pattern to $margin ps"
+    repair_timing -hold -hold_margin [expr {min($margin, $hold_margin)}] -max_buffer_percent 40
+  }
   unset_dont_use $others
   apply_dont_use
 }

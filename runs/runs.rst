@@ -1076,6 +1076,56 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - none
      - 
      - flow report -15.0 ps, within 0.4 ps of flat (release: -54.8 ps against +7.0); the first ECO saw line input hold at -7.9 ps and its repair cost their setup; 20,612 cells (runs/flow_reference.rst)
+   * - line-window-1
+     - a0859c0, release layouts, SPEF read before the constraints
+     - frm_lane, frm_top
+     - line input window, flat and with views
+     - +7.0 (flat, FUNC800 line inputs)
+     -
+     - +3.8 (flat, FUNC800 line inputs at FF)
+     -
+     -
+     - derates on the whole lane clock take 84 to 88 ps of setup and 50 to 56 ps of hold; S + 2.07 H 24.8 to 34.5 ps with views (runs/line_window.rst)
+   * - lane-line-cts-3
+     - a0859c0 with the line capture leaves (scratch)
+     - frm_lane
+     - clock tree, from release11-lane-route's placement
+     - +34.2
+     -
+     - +10.0
+     -
+     -
+     - line flops 33.1 ps before the other flops at SS and 16.1 ps at FF; 1,089 hold cells from the repair against 1,578; 28,948 instances against 29,426
+   * - lane-line-route-1
+     - as lane-line-cts-3
+     - frm_lane
+     - first ECO
+     - +35.8
+     -
+     - +10.0
+     -
+     -
+     - CK_LF 273.1 to 320.6 ps behind the pin at SS; views written from the routed database
+   * - top-line-eco-0
+     - a0859c0 with the SPEF read first (scratch)
+     - frm_top
+     - first ECO on release11-top-route's routes, release 1.1 views
+     - -1.0 (views, line inputs)
+     -
+     - +8.8 (views, line inputs at FF)
+     -
+     -
+     - 840 cells new or resized, as flow-ref-1
+   * - top-line-eco-1
+     - as top-line-eco-0, views of lane-line-route-1
+     - frm_top
+     - first ECO on release11-top-route's routes
+     - -2.8 (views, line inputs)
+     -
+     - +14.7 (views, line inputs at FF)
+     -
+     -
+     - 1,842 cells new or resized; S + 2.07 H of the line inputs 27.6 ps against 17.8 ps in top-line-eco-0
 
    * - flow-ref-2
      - 8d1fe7d, flow report only, on the working build of lane-route-5 and top-route-21
@@ -1107,3 +1157,4 @@ Records
 - `Release run 1.1 <release11.rst>`_
 - `Partition views at the routed top's clock edges <view_edges.rst>`_
 - `The flow's port reference on extracted parasitics <flow_reference.rst>`_
+- `The line input window <line_window.rst>`_

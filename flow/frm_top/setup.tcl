@@ -53,6 +53,10 @@ set hold_cell HB4xp67_ASAP7_75t_SL
 set hold_cell_delay 30.0
 # The top's hold is read against the partitions' views, which flat timing may read a few ps apart.
 set hold_margin 20
+# The line inputs take 5 ps, the gap that the view comparison allows between the views and flat timing.
+# Each hold cell on them costs about twice its FF delay in SS setup, and with the port reference on the
+# session's own parasitics the full margin left their FUNC800 setup 7 to 17 ps short (line-window-1).
+set port_hold_margins [dict create {line_data[*] line_valid[*] line_fs[*]} 5]
 set hold_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 
 # MACROS
