@@ -310,16 +310,60 @@ proc latency_spread {pins clock corner} {
     [tcl::mathfunc::max {*}$values] [llength $values]
 }
 
-# Minimum, mean and maximum latency in ps of a lane clock behind the partition's pin, from the lane's view run.
-proc read_lane_latency {corner clock} {
-  set file [open build/frm_lane/views/frm_lane_${corner}_latency.txt]
+# Transition in ps at a pin at one corner, the mean of its late rise and fall.
+proc pin_transition_ps {pin corner} {
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
+  set scene [list [sta::find_scene $corner]]
+  set total 0.0
+  foreach rf {rise fall} {
+    set total [expr {$total + [sta::time_ui_sta [sta::Vertex_slew_scenes_string $vertex $rf $scene max 0 5]]}]
+  }
+  expr {$total / 2 * 1e12}
+}
+
+# Minimum, mean and maximum latency in ps of a clock in a latency file of the lane's view run, at one
+# pin transition. The file lists them at each step of the view's tables, and the figures between two
+# steps are interpolated and beyond the last ones extrapolated, as the view's clock tree path tables are.
+proc latency_at_transition {file clock transition} {
+  set channel [open $file]
+  set steps {}
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex $line 0] eq "transition" && [lindex $line 1] eq $clock} {
+      lappend steps [lrange $line 2 5]
+    }
+  }
+  close $channel
+  if {[llength $steps] < 2} {
+    error "no $clock latency over transition steps in $file"
+  }
+  set steps [lsort -real -index 0 $steps]
+  set lower [lindex $steps 0]
+  set upper [lindex $steps 1]
+  foreach step [lrange $steps 2 end] {
+    if {$transition <= [lindex $upper 0]} break
+    set lower $upper
+    set upper $step
+  }
+  set weight [expr {($transition - [lindex $lower 0]) / double([lindex $upper 0] - [lindex $lower 0])}]
+  lmap low [lrange $lower 1 3] high [lrange $upper 1 3] {expr {$low + $weight * ($high - $low)}}
+}
+
+# Minimum, mean and maximum latency in ps of a lane clock behind the partition's pin, from the lane's view
+# run: at the pin's own transition where a partition pin is given, else at the view's default edge.
+proc read_lane_latency {corner clock {pin ""}} {
+  set file build/frm_lane/views/frm_lane_${corner}_latency.txt
+  if {$pin ne ""} {
+    return [latency_at_transition $file $clock [pin_transition_ps $pin $corner]]
+  }
+  set channel [open $file]
   set found ""
-  foreach line [split [read $file] "\n"] {
+  foreach line [split [read $channel] "\n"] {
     if {[lindex $line 0] eq $clock} {
       set found [lrange $line 1 3]
     }
   }
-  close $file
+  close $channel
   if {$found eq ""} {
     error "no $clock latency in the lane's $corner view"
   }

@@ -126,25 +126,33 @@ build/%/6_final.gds: build/%/6_final.odb $$(FLOW_GDS_DEPS_$$*)
 
 # LANE VIEWS FOR THE TOP
 # One session per corner, so that each view keeps its own corner's clock-to-output. The views come from
-# the routed and extracted lane, with the insertion delay that the top's lane tree is balanced to.
+# the routed and extracted lane, with the insertion delay that the top's lane tree is balanced to. A view's
+# tables take some 20 minutes of one thread, so the three corners run side by side.
 build/frm_lane/views/views.stamp: build/frm_lane/$(LANE_VIEW_STAGE).odb flow/abstract.tcl flow/view_ports.tcl flow/clocks.tcl $(FLOW_LIB) \
 		$(FLOW_SDC_frm_lane)
 	@mkdir -p build/frm_lane/logs build/frm_lane/views
-	@for corner in slow fast typical; do echo "flow: frm_lane views $$corner"; \
+	@pids=""; for corner in slow fast typical; do echo "flow: frm_lane views $$corner"; \
 		LEVEL=frm_lane STAGE=$(LANE_VIEW_STAGE) CORNER=$$corner FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) flow/abstract.tcl \
-			> build/frm_lane/logs/views_$$corner.log 2>&1 || { tail -n 30 build/frm_lane/logs/views_$$corner.log; exit 1; }; done
+			> build/frm_lane/logs/views_$$corner.log 2>&1 & pids="$$pids $$!:$$corner"; done; \
+	status=0; for pair in $$pids; do wait $${pair%%:*} || { corner=$${pair#*:}; tail -n 30 build/frm_lane/logs/views_$$corner.log; \
+		echo "flow: frm_lane views $$corner failed"; status=1; }; done; exit $$status
 	@sha256sum build/frm_lane/views/frm_lane.lef build/frm_lane/views/frm_lane_*.lib build/frm_lane/views/frm_lane_*_latency.txt > $@
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, a Liberty view and the extracted SPEF per corner (one session each, as for the
 # lane's views), the final netlist and each mode's SDC as the final layout resolves it.
+# The lane's hand-off views are the views that the top reads, written from the same final layout, and
+# are copied rather than written again.
+FLOW_HANDOFF_COPY_frm_lane = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),build/frm_lane/views/views.stamp)
 build/%/handoff/handoff.stamp: build/%/6_final.gds build/%/6_final.odb flow/abstract.tcl flow/view_ports.tcl flow/clocks.tcl \
-		flow/handoff_sdc.tcl $(FLOW_LIB) $$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*)
+		flow/handoff_sdc.tcl $(FLOW_LIB) $$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) $$(FLOW_HANDOFF_COPY_$$*)
 	@mkdir -p build/$*/handoff build/$*/logs
-	@for corner in slow fast typical; do echo "flow: $* hand-off views $$corner"; \
+	@if [ -n "$(FLOW_HANDOFF_COPY_$*)" ]; then echo "flow: $* hand-off views copied from build/$*/views"; \
+		cp build/$*/views/$*.lef build/$*/views/$*_*.lib build/$*/views/$*_*.spef build/$*/views/$*_*_latency.txt build/$*/handoff/; \
+	else for corner in slow fast typical; do echo "flow: $* hand-off views $$corner"; \
 		LEVEL=$* STAGE=6_final CORNER=$$corner VIEWS_DIR=build/$*/handoff FLOW_THREADS=$(FLOW_THREADS) \
 			$(OPENROAD_RUN) flow/abstract.tcl > build/$*/logs/handoff_$$corner.log 2>&1 \
-			|| { tail -n 30 build/$*/logs/handoff_$$corner.log; exit 1; }; done
+			|| { tail -n 30 build/$*/logs/handoff_$$corner.log; exit 1; }; done; fi
 	@for mode in $(FLOW_MODES); do echo "flow: $* hand-off constraints $$mode"; \
 		LEVEL=$* MODE=$$mode FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD_RUN) flow/handoff_sdc.tcl \
 			> build/$*/logs/handoff_$$mode.log 2>&1 || { tail -n 30 build/$*/logs/handoff_$$mode.log; exit 1; }; done

@@ -66,10 +66,10 @@ if {!$placed} {
     lassign $spread low mean high count
     set partitions [get_pins -quiet "u_lane*/[string tolower [string map {CK_ ck_} $clock]]"]
     if {[llength $partitions] && $clock in {CK_LF CK_LS CK_RING CK_SCAN}} {
-      lassign [read_lane_latency $corner $clock] inside_low inside_mean inside_high
       foreach pin $partitions {
         set arrival [clock_latency_ps $pin $clock $corner]
         if {$arrival eq ""} continue
+        lassign [read_lane_latency $corner $clock $pin] inside_low inside_mean inside_high
         set low [expr {min($low, $arrival + $inside_low)}]
         set high [expr {max($high, $arrival + $inside_high)}]
       }

@@ -1,11 +1,13 @@
 # PORT TRANSITIONS
-# The ports take the transitions that the top's routed layout presents at the partitions' pins, the
-# mean over the four partitions in the release 1.0 top, rather than ideal edges: a view's check arcs
-# are scalar, and its insertion delay is measured behind these pins. The line clocks reach the pins
-# through the inverter trunk at about 50 ps at SS and the ring clock at about 99 ps, so the two take
-# separate figures (one mean of 75 ps put the lane clocks' insertion 6 ps late, release-views). The mean
-# of the other inputs leaves out the unbuffered scan_in[1] of u_lane0 (346 ps) and scan_en, which is
-# held in every mode. The views and the check of the views read them from here.
+# A view's arcs are tables over the edges at its pins: the clock-to-output and clock tree path arcs
+# over the clock pin's transition, and the setup and hold arcs over the clock pin's and the data pin's
+# transition, at the steps below. The top reads them at the edges that it drives, so the four
+# partitions may see different edges on one clock (ck_scan 14 to 65 ps at SS on the release 1.1 top).
+# The figures here are the default edge, the mean over the four partitions of the release 1.0 top: the
+# latency file's first columns are measured at it, and the limits' view term counts from it. The line
+# clocks reach the pins through the inverter trunk at about 50 ps at SS and the ring clock at about
+# 99 ps. The mean of the other inputs leaves out the unbuffered scan_in[1] of u_lane0 (346 ps) and
+# scan_en, which is held in every mode.
 proc set_port_transitions {corner} {
   global design
   if {$design ne "frm_lane"} {
@@ -22,21 +24,32 @@ proc set_port_transitions {corner} {
 }
 
 # INPUT TRANSITION LIMITS
-# A view's check arcs and insertion delay are scalars taken at the transitions above, so a much slower
-# edge at a partition pin leaves the view optimistic (scan_in[1] of u_lane0 read 42 ps better than flat
-# behind a 340 ps top wire). Every input pin therefore gets the lower of two transitions: the one at
-# which the cells on its net reach their own Liberty max_transition, less the slew that the partition's
-# wire adds, and the one at which the worst setup or hold slack behind the pin, or a clock's mean
-# latency at the flops, has moved by 5 ps, the gap that the view comparison accepts.
-# On the release lane at SS the error grows by about 0.2 ps per ps of edge (scan_in 7 ps at 80 ps and
-# 41 ps at 320 ps), so the view term binds at 30 to 32 ps on the line bus, 59 to 74 ps on the other
-# data inputs, 75 ps on the line clocks, 146 ps on ck_ring and 129 ps on ck_scan. At FF the figures
-# are 36 to 38, 44 to 61, 95, 319 and 153 ps, since ck_ring moves less than 5 ps up to the end of the
-# tables. The wire term binds at 307 ps on test_mode, whose net to the clock selects adds 13 ps, and at
-# 319 ps on scan_en. A faster edge than the written one moves the view too, by about 0.2 ps per ps
-# on the line clocks, and no limit bounds that side.
+# Every input pin gets the lower of two transitions: the one at which the cells on its net reach their
+# own Liberty max_transition, less the slew that the partition's wire adds, and the one at which the
+# worst setup or hold slack behind the pin, or a clock's mean latency at the flops, has moved by 5 ps
+# from the default edge. The second term dates from scalar views written at one edge (scan_in[1] of
+# u_lane0 read 42 ps better than flat behind a 340 ps top wire) and stays as a bound on the tables.
+# On the release lane it binds at 30 to 32 ps on the line bus, 59 to 74 ps on the other data inputs,
+# 74 ps on the line clocks, 145 ps on ck_ring and 129 ps on ck_scan at SS, and at 35 to 38, 44 to 61,
+# 93 to 95 and 153 ps at FF. The wire term binds at 312 ps on test_mode, whose net to the clock selects
+# adds 13 ps, at 319 ps on scan_en, and at 319 ps on ck_ring at FF.
 set view_error_limit 5.0
 set transition_steps {20 40 60 80 100 120 160 200 240 280 320}
+
+# TABLE STEPS
+# One list for the clock pins and one for the data pins. At each corner a list is cut at the largest
+# limit of its pins, which ends the table there, and each pin's max_transition is its own limit or
+# the table's end, whichever is lower.
+set clock_table_steps {5 20 40 70 100 150}
+set data_table_steps {5 20 40 75 150 320}
+
+proc table_steps {steps limit} {
+  set cut [lmap step $steps {expr {$step < $limit ? $step : [continue]}}]
+  if {[llength $cut] < [llength $steps]} {
+    lappend cut $limit
+  }
+  return $cut
+}
 
 proc input_port_nets {} {
   set nets {}

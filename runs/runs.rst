@@ -1158,3 +1158,5 @@ Records
 - `Partition views at the routed top's clock edges <view_edges.rst>`_
 - `The flow's port reference on extracted parasitics <flow_reference.rst>`_
 - `The line input window <line_window.rst>`_
+- `Partition views as tables over the pin transitions <view_tables.rst>`_
+- `Partition clock pins driven alike <clock_drive.rst>`_

@@ -206,17 +206,22 @@ def liberty_arcs(library, design):
             for table in timing.groups:
                 if table.kind not in TABLES:
                     raise LibertyError(f"line {table.line}: table {table.kind} of {name} is not read by the check")
-                values = numbers(table.complex.get("values", [[]])[0], table.line)
+                values = numbers([item for row in table.complex.get("values", [[]]) for item in row], table.line)
                 if table.arguments == ["scalar"]:
                     if len(values) != 1:
                         raise LibertyError(f"line {table.line}: scalar table of {name} holds {len(values)} values")
                     loads = ["-"]
-                else:
-                    if set(table.complex) != {"index_1", "values"}:
-                        raise LibertyError(f"line {table.line}: table {table.kind} of {name} is not a table over load alone")
+                elif set(table.complex) == {"index_1", "values"}:
                     loads = [f"{load:.5f}" for load in numbers(table.complex["index_1"][0], table.line)]
-                    if len(loads) != len(values):
-                        raise LibertyError(f"line {table.line}: table {table.kind} of {name} has {len(loads)} loads and {len(values)} values")
+                elif set(table.complex) == {"index_1", "index_2", "values"}:
+                    # Rows over the first index (the clock pin's transition), columns over the second.
+                    first = numbers(table.complex["index_1"][0], table.line)
+                    second = numbers(table.complex["index_2"][0], table.line)
+                    loads = [f"{row:.5f}/{column:.5f}" for row in first for column in second]
+                else:
+                    raise LibertyError(f"line {table.line}: table {table.kind} of {name} has {sorted(table.complex)}")
+                if len(loads) != len(values):
+                    raise LibertyError(f"line {table.line}: table {table.kind} of {name} has {len(loads)} index points and {len(values)} values")
                 for load, value in zip(loads, values):
                     key = (name, related, kind, table.kind, load)
                     if key in arcs:
@@ -230,7 +235,11 @@ def liberty_arcs(library, design):
 
 
 # STA ARCS
-def sta_arcs(measured, latency):
+def index_text(text):
+    return "-" if text == "-" else "/".join(f"{float(part):.5f}" for part in text.split("/"))
+
+
+def sta_arcs(measured, latencies):
     arcs = {}
     endpoints = {}
     clocks = {}
@@ -244,7 +253,7 @@ def sta_arcs(measured, latency):
         if kind == "clock":
             clocks[pin] = related
             continue
-        load = "-" if load == "-" else f"{float(load):.5f}"
+        load = index_text(load)
         if kind == "capacitance":
             arc = "capacitance"
         key = (pin, related, arc, table, load)
@@ -265,7 +274,17 @@ def sta_arcs(measured, latency):
 
     # CLOCK INSERTION
     # report_clock_latency prints one block per clock and pair of edges; a block whose sink edge is
-    # the opposite of the clock's edge is the view's negative-unate clock tree path.
+    # the opposite of the clock's edge is the view's negative-unate clock tree path. There is one
+    # report per clock step of a view with tables.
+    found = 0
+    for step, latency in latencies:
+        found += read_latency(latency, step, clocks, arcs)
+    if found == 0:
+        raise LibertyError(f"{measured}: no clock latency read")
+    return arcs, endpoints
+
+
+def read_latency(latency, step, clocks, arcs):
     clock = None
     edges = None
     found = 0
@@ -282,7 +301,7 @@ def sta_arcs(measured, latency):
         elif len(words) == 3 and words[2] == "latency" and edges:
             sense = "positive_unate" if edges[0] == edges[1] else "negative_unate"
             for side, value in zip(("min", "max"), words[:2]):
-                arcs[(clocks[clock], "-", f"{side}_clock_tree_path/{sense}", f"cell_{edges[1]}", "-")] = float(value)
+                arcs[(clocks[clock], "-", f"{side}_clock_tree_path/{sense}", f"cell_{edges[1]}", step)] = float(value)
             found += 1
             edges = None
         elif len(words) == 4 and words[2:] == ["source", "latency"]:
@@ -300,7 +319,7 @@ def sta_arcs(measured, latency):
             raise LibertyError(f"{latency}:{number}: cannot read {line.strip()!r}")
     if found == 0:
         raise LibertyError(f"{latency}: no clock latency read")
-    return arcs, endpoints
+    return found
 
 
 def supply_pins(lef, design):
@@ -319,8 +338,17 @@ def supply_pins(lef, design):
 def compare(arguments):
     library = parse_liberty(Path(arguments.liberty).read_text())
     liberty, directions, conditions = liberty_arcs(library, arguments.design)
-    sta, endpoints = sta_arcs(arguments.measured, arguments.measured + ".latency")
+    latencies = [("-", arguments.measured + ".latency")] if Path(arguments.measured + ".latency").exists() else \
+        sorted((f"{float(path.name.rsplit('_', 1)[1]):.5f}", str(path))
+               for path in Path(arguments.measured).parent.glob(Path(arguments.measured).name + ".latency_*"))
+    sta, endpoints = sta_arcs(arguments.measured, latencies)
     supplies = supply_pins(arguments.lef, arguments.design)
+    # A view with tables has its check arcs timed at a few points of their grid; the others are counted
+    # and left out.
+    points = {index_text(point) for point in arguments.points.split()}
+    unmeasured = [key for key in liberty if key[2].startswith(("setup", "hold")) and key[4] not in points]
+    for key in unmeasured:
+        del liberty[key]
     rows = []
     for key in sorted(set(liberty) | set(sta)):
         pin, related, arc, table, load = key
@@ -355,7 +383,7 @@ def compare(arguments):
     for pin, direction in directions.items():
         if (pin, "-", "capacitance", "-", "-") not in sta and pin not in supplies:
             raise LibertyError(f"Liberty pin {pin} is no port of the netlist")
-    return rows
+    return rows, len(unmeasured)
 
 
 def text_value(value, digits=3):
@@ -417,7 +445,7 @@ def summarize(rows):
 
 def command_compare(arguments):
     try:
-        rows = compare(arguments)
+        rows, unmeasured = compare(arguments)
     except (LibertyError, OSError, ValueError) as error:
         print(f"liberty_check: {arguments.level} {arguments.corner}: cannot check: {error}")
         Path(arguments.summary).write_text(json.dumps({"error": str(error)}))
@@ -428,7 +456,8 @@ def command_compare(arguments):
     failing = [row for row in rows if row["status"] not in ("pass", "supply")]
     digest = hashlib.sha256(Path(arguments.liberty).read_bytes()).hexdigest()[:12]
     summary = {"level": arguments.level, "corner": arguments.corner, "liberty": arguments.liberty,
-               "sha256": digest, "groups": groups, "failing": failing, "arcs": len(rows)}
+               "sha256": digest, "groups": groups, "failing": failing, "arcs": len(rows),
+               "points": arguments.points, "unmeasured": unmeasured}
     Path(arguments.summary).write_text(json.dumps(summary, indent=1))
     for name, group in sorted(groups.items()):
         worst = group["worst"]
@@ -436,46 +465,90 @@ def command_compare(arguments):
         print(f"liberty_check: {arguments.level} {arguments.corner} {name}: {group['arcs']} arcs, {group['failed']} over "
               f"tolerance, {group['unmatched']} unmatched, worst {text_value(worst and worst['difference'])} at {where}")
     verdict = "PASS" if not failing else "FAIL"
-    print(f"liberty_check: {arguments.level} {arguments.corner}: {verdict}, {len(rows)} arcs, {len(failing)} failing")
+    print(f"liberty_check: {arguments.level} {arguments.corner}: {verdict}, {len(rows)} arcs, {len(failing)} failing, "
+          f"{unmeasured} check table entries off the timed points ({arguments.points})")
     return 0 if not failing else 1
+
+
+def read_arcs(arguments):
+    library = parse_liberty(Path(arguments.liberty).read_text())
+    liberty, _, _ = liberty_arcs(library, arguments.design)
+    return liberty
+
+
+def output_arc(key):
+    return key[2].split("/")[0] in EDGES or key[2] == "combinational"
 
 
 def command_loads(arguments):
     try:
-        library = parse_liberty(Path(arguments.liberty).read_text())
-        liberty, _, _ = liberty_arcs(library, arguments.design)
+        liberty = read_arcs(arguments)
     except (LibertyError, OSError) as error:
         print(f"liberty_check: cannot read {arguments.liberty}: {error}", file=sys.stderr)
         return 1
-    loads = sorted({float(key[4]) for key in liberty if key[4] != "-"})
+    loads = sorted({float(key[4].split("/")[-1]) for key in liberty if output_arc(key) and key[4] != "-"})
     print(" ".join(f"{load:.5f}" for load in loads))
     return 0
 
 
+# The clock steps of a view's tables, none for a view written at one edge.
+def command_steps(arguments):
+    try:
+        liberty = read_arcs(arguments)
+    except (LibertyError, OSError) as error:
+        print(f"liberty_check: cannot read {arguments.liberty}: {error}", file=sys.stderr)
+        return 1
+    steps = sorted({float(key[4].split("/")[0]) for key in liberty if output_arc(key) and key[4].count("/") == 1})
+    print(" ".join(f"{step:g}" for step in steps))
+    return 0
+
+
+# The grid points at which the input constraints are timed: the first clock and data step, the last clock
+# step with the first data step, and the last of both. A transposed table or a derating that drifts
+# along the data steps shows at one of them.
+def command_points(arguments):
+    try:
+        liberty = read_arcs(arguments)
+    except (LibertyError, OSError) as error:
+        print(f"liberty_check: cannot read {arguments.liberty}: {error}", file=sys.stderr)
+        return 1
+    grid = {key[4] for key in liberty if key[2].startswith(("setup", "hold"))}
+    if grid <= {"-"}:
+        print("-")
+        return 0
+    clocks = sorted({float(point.split("/")[0]) for point in grid})
+    data = sorted({float(point.split("/")[1]) for point in grid})
+    print(" ".join(f"{clock:g}/{datum:g}" for clock, datum in ((clocks[0], data[0]), (clocks[-1], data[0]), (clocks[-1], data[-1]))))
+    return 0
+
+
 # SELF-TEST COPY
+# The first value of the table is shifted, the one at the first index point of a table.
 def command_shift(arguments):
     text = Path(arguments.liberty).read_text()
+    table_head = r'\(\w+\)\s*\{((?:\s*index_\d\("[^"]*"\);)*)\s*values\("'
     if arguments.arc == "setup":
         match = re.search(r'(pin\("([^"]+)"\)\s*\{[^{}]*?timing\(\)\s*\{\s*related_pin\s*:\s*"([^"]+)";\s*'
-                          r'timing_type\s*:\s*(setup_rising);\s*rise_constraint\(scalar\)\s*\{\s*values\(")([-0-9.]+)', text)
+                          r'timing_type\s*:\s*(setup_rising);\s*rise_constraint' + table_head + r')([-0-9.]+)', text)
         table = "rise_constraint"
     else:
         # The early twin follows its nominal arc, the first rising_edge group of an output pin. Its slew is
         # shifted rather than its delay, which may already fail in the view under check.
         match = re.search(r'(pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*output;\s*capacitance\s*:\s*[0-9.]+;\s*'
                           r'timing\(\)\s*\{\s*related_pin\s*:\s*"([^"]+)";\s*timing_type\s*:\s*rising_edge;(?:\s*when\s*:\s*"[^"]*scan_en[^"]*";)?'
-                          r'(?:\s*\w+\(template_\d+\)\s*\{[^{}]*\})+\s*\}\s*'
+                          r'(?:\s*\w+\(\w+\)\s*\{[^{}]*\})+\s*\}\s*'
                           r'timing\(\)\s*\{\s*related_pin\s*:\s*"\3";\s*timing_type\s*:\s*(rising_edge);(?:\s*when\s*:\s*"[^"]*test_mode[^"]*";)?'
-                          r'\s*cell_rise\(template_\d+\)\s*\{[^{}]*\}\s*rise_transition\(template_\d+\)\s*\{\s*index_1\("[^"]*"\);'
-                          r'\s*values\(")([-0-9.]+)', text)
+                          r'\s*cell_rise\(\w+\)\s*\{[^{}]*\}\s*rise_transition' + table_head + r')([-0-9.]+)', text)
         table = "rise_transition"
     if not match:
         print(f"liberty_check: no {arguments.arc} arc found to shift", file=sys.stderr)
         return 1
-    shifted = float(match.group(5)) + 20.0
-    Path(arguments.output).write_text(text[:match.start(5)] + f"{shifted:.5f}" + text[match.end(5):])
+    first = [numbers([value], 0)[0] for value in re.findall(r'index_\d\("([^"]*)"\)', match.group(5))]
+    index = "/".join(f"{value:.5f}" for value in first) or "-"
+    shifted = float(match.group(6)) + 20.0
+    Path(arguments.output).write_text(text[:match.start(6)] + f"{shifted:.5f}" + text[match.end(6):])
     kind = match.group(4) + ("/early" if arguments.arc == "early" else "")
-    print(f"{match.group(2)}\t{match.group(3)}\t{kind}\t{table}")
+    print(f"{match.group(2)}\t{match.group(3)}\t{kind}\t{table}\t{index}")
     return 0
 
 
@@ -506,6 +579,12 @@ def command_record(arguments):
         "derivation of the tolerance stands in scripts/liberty_check.py. Full tables are written to",
         "build/liberty_check/.",
         "",
+        "A view with tables over the transitions at its pins is timed at its own steps, so no table is",
+        "interpolated. The clock-to-output arcs and the insertion are timed at every clock step and load.",
+        "The check arcs are timed at three points of their grid: the first clock and data step, the last",
+        "clock step with the first data step, and the last of both. Their entries at the other points are",
+        "counted and not compared.",
+        "",
         "The view builds each output table from the arrival at the port in the session that writes it,",
         "plus the port driver's own table at each load less its delay into the port net. A constant",
         "difference over the loads of an output table therefore points at the arrival that the view",
@@ -523,7 +602,9 @@ def command_record(arguments):
         failing = summary["failing"]
         lines += [title, "-" * len(title), "",
                   f"View {summary['liberty']} (sha256 {summary['sha256']}), {summary['arcs']} arcs, "
-                  f"{'all within tolerance' if not failing else f'{len(failing)} failing'}.", "",
+                  f"{'all within tolerance' if not failing else f'{len(failing)} failing'}"
+                  + (f", check arcs timed at {summary['points']} (clock/data ps) and {summary['unmeasured']} "
+                     f"check table entries left out." if summary.get("points", "-") != "-" else "."), "",
                   ".. list-table::", "   :header-rows: 1", "",
                   "   * - arcs", "     - compared", "     - over tolerance", "     - unmatched",
                   "     - difference from, to (ps, fF)", "     - change over loads (ps)", "     - largest at"]
@@ -557,11 +638,12 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     compare_parser = commands.add_parser("compare")
-    for name in ("liberty", "measured", "lef", "design", "level", "corner", "table", "summary"):
+    for name in ("liberty", "measured", "lef", "design", "level", "corner", "table", "summary", "points"):
         compare_parser.add_argument(f"--{name}", required=True)
-    loads_parser = commands.add_parser("loads")
-    loads_parser.add_argument("--liberty", required=True)
-    loads_parser.add_argument("--design", required=True)
+    for name in ("loads", "steps", "points"):
+        view_parser = commands.add_parser(name)
+        view_parser.add_argument("--liberty", required=True)
+        view_parser.add_argument("--design", required=True)
     shift_parser = commands.add_parser("shift")
     shift_parser.add_argument("--liberty", required=True)
     shift_parser.add_argument("--output", required=True)
@@ -574,7 +656,8 @@ def main():
     record_parser.add_argument("--elapsed", type=int, required=True)
     record_parser.add_argument("summaries", nargs="+")
     arguments = parser.parse_args()
-    handlers = {"compare": command_compare, "loads": command_loads, "shift": command_shift, "record": command_record}
+    handlers = {"compare": command_compare, "loads": command_loads, "steps": command_steps, "points": command_points,
+                "shift": command_shift, "record": command_record}
     return handlers[arguments.command](arguments)
 
 

@@ -31,22 +31,22 @@ view_dir() {
 command -v openroad > /dev/null || { echo "liberty_check: FAIL, openroad not found"; exit 1; }
 
 # MEASUREMENT
-# Per level and corner, one OpenROAD session for the inputs and the clock insertion, then one session
-# per load of the view's tables for the outputs, two at a time on one thread each.
+# Per level and corner, OpenROAD sessions for the input constraints, then one session per load of the
+# view's tables for the outputs and the clock insertion, on one thread each. A view with tables over
+# transitions has its inputs timed at three points of its grid: the first clock and data step, the last
+# clock step with the first data step, and the last of both. Its outputs and insertion are timed at
+# every clock step.
 session() {
-  local level=$1 corner=$2 output=$3 load=${4:-}
+  local level=$1 corner=$2 output=$3
+  shift 3
   local lane_views=()
   if [ "$level" = frm_top ]; then
     lane_views=(LANE_VIEWS="$database/frm_lane/views")
   fi
-  local load_setting=()
-  if [ -n "$load" ]; then
-    load_setting=(LOAD="$load")
-  fi
-  env LEVEL="$level" CORNER="$corner" DATABASE="$database/$level" "${load_setting[@]}" "${lane_views[@]}" \
+  env LEVEL="$level" CORNER="$corner" DATABASE="$database/$level" "$@" "${lane_views[@]}" \
     OUTPUT="$output" FLOW_THREADS=1 \
     timeout 3600 openroad -no_init -no_splash -threads 1 -exit scripts/liberty_check.tcl > "$output.log" 2>&1 \
-    || { echo "liberty_check: $level $corner ${load:+load $load }: OpenROAD failed, see $output.log"; tail -n 5 "$output.log"; return 1; }
+    || { echo "liberty_check: $level $corner $*: OpenROAD failed, see $output.log"; tail -n 5 "$output.log"; return 1; }
   # A log with an error is no measurement.
   ! grep -q '^\[ERROR' "$output.log" || { echo "liberty_check: $level $corner: errors in $output.log"; return 1; }
 }
@@ -54,17 +54,40 @@ session() {
 measure() {
   local level=$1 corner=$2
   local output=$work/${level}_$corner.tsv
-  local loads
-  loads=$("$python" scripts/liberty_check.py loads --liberty "$(view_dir "$level")/${level}_$corner.lib" --design "$level") || return 1
-  rm -f "$output" "$output".*
-  session "$level" "$corner" "$output" || return 1
-  local status=0 pids=() load
-  for load in $loads; do
-    session "$level" "$corner" "${output}_load$load" "$load" &
+  local liberty loads steps points
+  liberty=$(view_dir "$level")/${level}_$corner.lib
+  loads=$("$python" scripts/liberty_check.py loads --liberty "$liberty" --design "$level") || return 1
+  steps=$("$python" scripts/liberty_check.py steps --liberty "$liberty" --design "$level") || return 1
+  points=$("$python" scripts/liberty_check.py points --liberty "$liberty" --design "$level") || return 1
+  rm -f "$output" "$output".* "$output"_*
+  local status=0 pids=() point count=0
+  for point in $points; do
+    if [ "$point" = - ]; then
+      session "$level" "$corner" "${output}_in$count" &
+    else
+      session "$level" "$corner" "${output}_in$count" CLOCK_TRANSITION="${point%/*}" DATA_TRANSITION="${point#*/}" &
+    fi
     pids+=($!)
-    if [ ${#pids[@]} -eq 2 ]; then
-      wait "${pids[0]}" || status=1
-      wait "${pids[1]}" || status=1
+    count=$((count + 1))
+  done
+  for pid in "${pids[@]}"; do
+    wait "$pid" || status=1
+  done
+  [ $status -eq 0 ] || return 1
+  cp "${output}_in0" "$output"
+  cp "${output}_in0.combinational" "$output.combinational"
+  for ((index = 1; index < count; index++)); do
+    grep -v '^#\|^clock	\|^capacitance	' "${output}_in$index" >> "$output"
+  done
+  pids=()
+  local load
+  for load in $loads; do
+    session "$level" "$corner" "${output}_load$load" LOAD="$load" CLOCK_STEPS="$steps" &
+    pids+=($!)
+    if [ ${#pids[@]} -eq 3 ]; then
+      for pid in "${pids[@]}"; do
+        wait "$pid" || status=1
+      done
       pids=()
     fi
   done
@@ -75,13 +98,18 @@ measure() {
   for load in $loads; do
     grep -v '^#\|^clock	' "${output}_load$load" >> "$output" || { echo "liberty_check: $level $corner: no outputs timed at $load fF"; return 1; }
   done
-  cp "${output}_load${loads%% *}.latency" "$output.latency"
-  grep -q '^Clock ' "$output.latency" || { echo "liberty_check: $level $corner: no clock latency written"; return 1; }
+  local latency
+  for latency in "${output}_load${loads%% *}".latency*; do
+    cp "$latency" "$output${latency#${output}_load${loads%% *}}"
+    grep -q '^Clock ' "$latency" || { echo "liberty_check: $level $corner: no clock latency in $latency"; return 1; }
+  done
+  echo "$points" > "$output.points"
 }
 
 compare() {
   local level=$1 corner=$2 liberty=$3 name=$4
   "$python" scripts/liberty_check.py compare --liberty "$liberty" --measured "$work/${level}_$corner.tsv" \
+    --points "$(cat "$work/${level}_$corner.tsv.points")" \
     --lef "$(view_dir "$level")/$level.lef" --design "$level" --level "$level" --corner "$corner" \
     --table "$work/$name.txt" --summary "$work/$name.json"
 }
@@ -114,7 +142,7 @@ import json
 import sys
 released, shifted, arc = json.load(open(sys.argv[1])), json.load(open(sys.argv[2])), sys.argv[3].split("\t")
 def matches(row):
-    return [row["pin"], row["related"], row["arc"], row["table"]] == arc and row["load"] in ("-", "2.88000")
+    return [row["pin"], row["related"], row["arc"], row["table"], row["load"]] == arc
 before = [row for row in released["failing"] if matches(row)]
 after = [row for row in shifted["failing"] if matches(row)]
 extra = len(shifted["failing"]) - len(released["failing"])

@@ -52,10 +52,14 @@ if [ $self_test = 1 ]; then
   bad=$out/self_test/views
   mkdir -p "$bad"
   cp "$views"/frm_lane_fast.lib "$views"/frm_lane_*_latency.txt "$bad"/
+  # Every value of a setup table moves, the rows after the first included, and its index stays.
   awk '/timing_type : setup_/ { setup = 1 } /timing\(\)/ { setup = 0 }
-    setup && /values\("/ { match($0, /"[-0-9.]+"/); value = substr($0, RSTART + 1, RLENGTH - 2)
-      sub(/"[-0-9.]+"/, "\"" sprintf("%.5f", value - 50) "\"") } { print }' \
-    "$views/frm_lane_slow.lib" > "$bad/frm_lane_slow.lib"
+    setup && (/values\("/ || /^[ \t]*"/) { line = $0; text = ""
+      while (match(line, /-?[0-9]+\.[0-9]+/)) {
+        text = text substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) - 50); line = substr(line, RSTART + RLENGTH) }
+      $0 = text line; moved++ }
+    { print } END { if (!moved) exit 1 }' \
+    "$views/frm_lane_slow.lib" > "$bad/frm_lane_slow.lib" || { echo "view_compare self-test: FAIL (no setup table to move)"; exit 1; }
   bash "$0" --build "$build" --views "$bad" --out "$out/self_test" --gaps "$gaps" --jobs "$jobs" --mode FUNC800 \
     > "$out/self_test/view_compare.log" 2>&1
   status=$?

@@ -149,7 +149,7 @@ foreach {group patterns} $port_groups {
 
 # INSERTION DELAY
 # The mean latency at the partitions' flops: flat, at the flops themselves; with views, the arrival at
-# each partition's pin plus the mean behind it that the view run measured.
+# each partition's pin plus the mean behind it that the view run measured at the pin's transition.
 foreach clock [dict get $mode_clocks $mode] {
   set values {}
   set pin_name [string tolower [string map {CK_ ck_} $clock]]
@@ -163,23 +163,14 @@ foreach clock [dict get $mode_clocks $mode] {
       }
     }
   } else {
-    set inside ""
-    set file [open $lane_views/frm_lane_${corner}_latency.txt]
-    foreach line [split [read $file] "\n"] {
-      if {[lindex $line 0] eq $clock} {
-        set inside [lindex $line 2]
-      }
-    }
-    close $file
-    if {$inside eq ""} {
-      error "no $clock latency in $lane_views/frm_lane_${corner}_latency.txt"
-    }
     foreach k {0 1 2 3} {
-      set arrival [clock_latency_ps [sta::find_pin u_lane$k/$pin_name] $clock $latency_corner]
+      set pin [sta::find_pin u_lane$k/$pin_name]
+      set arrival [clock_latency_ps $pin $clock $latency_corner]
       if {$arrival eq ""} {
         error "$clock reaches no arrival at u_lane$k/$pin_name"
       }
-      lappend values [expr {$arrival + $inside}]
+      set inside [latency_at_transition $lane_views/frm_lane_${corner}_latency.txt $clock [pin_transition_ps $pin $latency_corner]]
+      lappend values [expr {$arrival + [lindex $inside 1]}]
     }
   }
   if {![llength $values]} {

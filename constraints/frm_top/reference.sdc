@@ -2,8 +2,8 @@
 # Port budgets count from the mean clock arrival at all of the block's registers, the partitions'
 # included, since that is the arrival an integrator balances the chip's tree to. The sign-off helper's
 # own mean leaves hardened blocks out, so here each partition adds its registers at the arrival on its
-# clock pin plus the mean latency behind that pin, from the latency file written with the partition's
-# view. Flat, the partitions' registers are leaf cells and the two means are the same.
+# clock pin plus the mean latency behind that pin at the pin's transition, from the latency file written
+# with the partition's view. Flat, the partitions' registers are leaf cells and the two means are the same.
 # The reference pin is the top's register nearest that mean at every corner, as at_mean_arrival picks it.
 set partition_clock_pins {CK_LF ck_lf CK_LS ck_ls CK_RING ck_ring CK_SCAN ck_scan}
 set partition_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/frm_lane/views"}]
@@ -29,7 +29,10 @@ proc partition_library {master corner} {
   error "port reference: no view of $master for the $corner corner among [join $names {, }]"
 }
 
-proc partition_latency {master corner clock} {
+# The mean latency behind a partition's clock pin at the transition that the pin sees, between the steps
+# that the view's latency file lists (the view's clock tree path tables use the same steps), and the
+# count of registers behind the pin.
+proc partition_latency {master corner clock pin} {
   global partition_views
   set file $partition_views/[partition_library $master $corner]_latency.txt
   if {![file exists $file]} {
@@ -38,13 +41,35 @@ proc partition_latency {master corner clock} {
   set channel [open $file]
   set lines [split [read $channel] "\n"]
   close $channel
+  set count ""
+  set steps {}
   foreach line $lines {
     if {[lindex $line 0] eq $clock} {
-      lassign $line name minimum mean maximum count
-      return [list [expr {$mean * 1e-12}] $count]
+      set count [lindex $line 4]
+    } elseif {[lindex $line 0] eq "transition" && [lindex $line 1] eq $clock} {
+      lappend steps [list [lindex $line 2] [lindex $line 4]]
     }
   }
-  error "port reference: $file has no line for $clock"
+  if {$count eq "" || [llength $steps] < 2} {
+    error "port reference: $file has no line for $clock or no transition steps"
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set scene [list [sta::find_scene $corner]]
+  set transition 0.0
+  foreach rf {rise fall} {
+    set transition [expr {$transition + 0.5e12 * [sta::time_ui_sta [sta::Vertex_slew_scenes_string $vertex $rf $scene max 0 5]]}]
+  }
+  set steps [lsort -real -index 0 $steps]
+  lassign [lrange $steps 0 1] lower upper
+  foreach step [lrange $steps 2 end] {
+    if {$transition <= [lindex $upper 0]} break
+    set lower $upper
+    set upper $step
+  }
+  lassign $lower low_transition low_mean
+  lassign $upper high_transition high_mean
+  set mean [expr {$low_mean + ($transition - $low_transition) / double($high_transition - $low_transition) * ($high_mean - $low_mean)}]
+  return [list [expr {$mean * 1e-12}] $count]
 }
 
 proc block_mean_arrival {clock} {
@@ -71,7 +96,7 @@ proc block_mean_arrival {clock} {
       set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
       if {![dict exists $arrivals $name]} continue
       dict for {corner time} [dict get $arrivals $name] {
-        lassign [partition_latency $cell $corner $name] latency count
+        lassign [partition_latency $cell $corner $name $pin] latency count
         dict set sums $corner [expr {[dict get $sums $corner] + $count * ($time + $latency)}]
         dict incr counts $corner $count
       }

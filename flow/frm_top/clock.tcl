@@ -114,9 +114,11 @@ for {set added 0} {$added < 4} {incr added} {
 stage_log [format "lane tree: %d buffers level the flops (mean %.1f ps) and the write clocks (mean %.1f ps) at SS" \
   $added $flop_mean $write_mean]
 
-set lane_latency [read_lane_latency slow CK_LF]
-set pin_arrivals [lmap k {0 1 2 3} {clock_latency_ps [sta::find_pin u_lane$k/ck_lf] CK_LF slow}]
-set target [expr {[tcl::mathop::+ {*}$pin_arrivals] / 4.0 + [lindex $lane_latency 1]}]
+set partition_means [lmap k {0 1 2 3} {
+  set pin [sta::find_pin u_lane$k/ck_lf]
+  expr {[clock_latency_ps $pin CK_LF slow] + [lindex [read_lane_latency slow CK_LF $pin] 1]}
+}]
+set target [expr {[tcl::mathop::+ {*}$partition_means] / 4.0}]
 set top_sinks [concat $flop_sinks $write_sinks]
 lassign [iterm_centre [$lane_root getFirstOutput]] mux_x mux_y
 for {set added 0} {$added < 20} {incr added} {
@@ -140,9 +142,11 @@ set ring_select_output [[$block findInst "u_ring_clk_sel\\/u_out_nand"] findITer
 set ring_select_buffer [[lindex [lmap iterm [[$ring_select_output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
 set ring_root [[$ring_select_buffer findITerm Y] getNet]
 set ring_sinks [lmap iterm [tree_sinks $ring_root] {iterm_pin $iterm}]
-set ring_lane_latency [read_lane_latency slow CK_RING]
-set ring_pin_arrivals [lmap k {0 1 2 3} {clock_latency_ps [sta::find_pin u_lane$k/ck_ring] CK_RING slow}]
-set ring_target [expr {[tcl::mathop::+ {*}$ring_pin_arrivals] / 4.0 + [lindex $ring_lane_latency 1]}]
+set ring_partition_means [lmap k {0 1 2 3} {
+  set pin [sta::find_pin u_lane$k/ck_ring]
+  expr {[clock_latency_ps $pin CK_RING slow] + [lindex [read_lane_latency slow CK_RING $pin] 1]}
+}]
+set ring_target [expr {[tcl::mathop::+ {*}$ring_partition_means] / 4.0}]
 lassign [iterm_centre [$ring_select_buffer findITerm Y]] ring_x ring_y
 set gain 35.0 ;# one balance buffer at SS, until measured
 for {set added 0} {$added < 20} {incr added} {
@@ -202,8 +206,11 @@ foreach {select root} [list u_lane_clk_mux lane_clock u_core_clk_sel core_clock 
 proc scan_branch_mean {branch corner} {
   global scan_sinks
   if {$branch eq "partitions"} {
-    set arrivals [lmap k {0 1 2 3} {clock_latency_ps [sta::find_pin u_lane$k/ck_scan] CK_SCAN $corner}]
-    return [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + [lindex [read_lane_latency $corner CK_SCAN] 1]}]
+    set means [lmap k {0 1 2 3} {
+      set pin [sta::find_pin u_lane$k/ck_scan]
+      expr {[clock_latency_ps $pin CK_SCAN $corner] + [lindex [read_lane_latency $corner CK_SCAN $pin] 1]}
+    }]
+    return [expr {[tcl::mathop::+ {*}$means] / 4.0}]
   }
   lindex [latency_spread [dict get $scan_sinks $branch] CK_SCAN $corner] 1
 }

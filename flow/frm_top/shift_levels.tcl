@@ -20,8 +20,8 @@ unset_case_analysis [get_ports scan_en]
 # closest to the mean of the top's registers at both corners, judged on the extracted layout. The driver
 # beside the pin stays as built, so the four pins keep the same edge.
 proc partition_scan_mean {k corner} {
-  set pin_arrival [clock_latency_ps [sta::find_pin u_lane$k/ck_scan] CK_SCAN $corner]
-  expr {$pin_arrival + [lindex [read_lane_latency $corner CK_SCAN] 1]}
+  set pin [sta::find_pin u_lane$k/ck_scan]
+  expr {[clock_latency_ps $pin CK_SCAN $corner] + [lindex [read_lane_latency $corner CK_SCAN $pin] 1]}
 }
 
 proc partition_scan_error {k top_means} {
