@@ -1,13 +1,14 @@
 source flow/common.tcl
-load_stage 5_1_eco
+load_stage 5_15_recover
 set ::clock_tree_built 1
 
 # EXTRACTED PARASITICS
+# The SPEF is read ahead of the constraints, because the top's port reference is picked from the arrivals.
 file mkdir $build/reports
-exec -ignorestderr env LEVEL=$level STAGE=5_1_eco openroad -no_init -no_splash -threads $::env(FLOW_THREADS) \
+exec -ignorestderr env LEVEL=$level STAGE=5_15_recover openroad -no_init -no_splash -threads $::env(FLOW_THREADS) \
   -exit flow/extract.tcl > $build/logs/5_2_eco_setup_extract.log
-read_extracted 5_1_eco
-read_flow_constraints "extracted parasitics of 5_1_eco"
+read_extracted 5_15_recover
+read_flow_constraints "extracted parasitics of 5_15_recover"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -121,7 +122,7 @@ proc buffer_slow_sinks {slow_sinks} {
   }
 }
 if {[dict size $slow_sinks]} {
-  set eco_spef $build/reports/5_1_eco.spef
+  set eco_spef $build/reports/5_15_recover.spef
   set eco_edits {buffer_slow_sinks $slow_sinks}
   source flow/eco_repair.tcl
 }

@@ -93,7 +93,14 @@ build/%/5_1_eco.odb: build/%/5_1_eco.stamp
 	$(call flow_run,5_1_eco_shift_hold,$(OPENROAD_RUN) flow/eco_shift.tcl)
 	$(if $(wildcard flow/$*/func600_hold.tcl),$(call flow_run,5_1_eco_func600_hold,$(OPENROAD_RUN) flow/$*/func600_hold.tcl))
 
-build/%/5_2_eco_setup.stamp: build/%/5_1_eco.odb $(FLOW_LIB) flow/eco_setup.tcl flow/eco_repair.tcl flow/extract.tcl flow/%/setup.tcl \
+# Leakage recovery on the repaired layout, ahead of the final ECO.
+build/%/5_15_recover.stamp: build/%/5_1_eco.odb $(FLOW_LIB) flow/recover.tcl flow/recover_mode.tcl flow/power.tcl flow/eco_repair.tcl \
+		flow/extract.tcl flow/%/setup.tcl $$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE
+	$(flow_stamp)
+build/%/5_15_recover.odb: build/%/5_15_recover.stamp
+	$(call flow_run,5_15_recover,$(OPENROAD_RUN) flow/recover.tcl)
+
+build/%/5_2_eco_setup.stamp: build/%/5_15_recover.odb $(FLOW_LIB) flow/eco_setup.tcl flow/eco_repair.tcl flow/extract.tcl flow/%/setup.tcl \
 		$$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE
 	$(flow_stamp)
 build/%/5_2_eco_setup.odb: build/%/5_2_eco_setup.stamp
@@ -300,7 +307,7 @@ runs/%_route_layout.txt: build/%/6_final.odb flow/layout_report.tcl flow/flow.mk
 	 $$(grep -c 'violation type' build/$*/reports/5_route_drc.rpt) markers in the router's report"; \
 	if [ -s build/$*/reports/5_congestion.rpt ]; then echo "global route: $$(grep -c 'violation type' build/$*/reports/5_congestion.rpt) overflowed edges in its congestion report"; \
 	else echo "global route: no overflow (no congestion report written)"; fi; \
-	echo "stage times (s), last run of each: $$(awk '/ done in /{time[$$3]=$$6} END{n=split("1_synth 2_floorplan 3_1_global_place 3_place 4_cts 4_cts_shift_hold 5_route 5_1_eco 5_1_eco_shift_hold 5_2_eco_setup 6_final",order," "); for(i=1;i<=n;i++) if(order[i] in time) printf "%s=%s ", order[i], time[order[i]]}' build/$*/logs/times.txt)"; } > $@
+	echo "stage times (s), last run of each: $$(awk '/ done in /{time[$$3]=$$6} END{n=split("1_synth 2_floorplan 3_1_global_place 3_place 4_cts 4_cts_shift_hold 5_route 5_1_eco 5_1_eco_shift_hold 5_15_recover 5_2_eco_setup 6_final",order," "); for(i=1;i<=n;i++) if(order[i] in time) printf "%s=%s ", order[i], time[order[i]]}' build/$*/logs/times.txt)"; } > $@
 
 flow-runs-route: $(foreach level,frm_lane frm_top,runs/$(level)_route.png runs/$(level)_route_timing.txt runs/$(level)_route_layout.txt)
 flow-images: runs/frm_lane_place.png runs/frm_top_place.png
