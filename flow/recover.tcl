@@ -119,6 +119,46 @@ proc fixed_cell {inst} {
   return 0
 }
 
+# A partition's port paths are budgeted by the top, which sees its own wire in them: the lane's scan_in[1]
+# had 165 ps of setup in the lane and 28 ps at the top, and its hold cells taken to RVT cost the top
+# 60 ps there. So in a partition the cells between an input port and the first register, and between the
+# last register and an output port, keep their threshold.
+proc port_path_cells {} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    lappend nets [list $net [$bterm getIoType]]
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net direction
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $found [$inst getName]] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
+          || [[$inst getMaster] isBlock]} continue
+      if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+        dict set found [$inst getName] 1
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend nets [list [$other getNet] INPUT]
+          }
+        }
+      } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+        dict set found [$inst getName] 1
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+            lappend nets [list [$other getNet] OUTPUT]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc signal_pins {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -397,10 +437,12 @@ set leakage [leakage_table]
 set block [ord::get_db_block]
 set hold_buffer_removal 0
 set candidates {}
+set port_cells [expr {$level eq "frm_lane" ? [port_path_cells] : {}}]
+stage_log "recovery: [dict size $port_cells] cells on the partition's port paths keep their threshold"
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $master] || [$inst isDoNotTouch] \
-      || [fixed_cell $inst]} continue
+      || [fixed_cell $inst] || [dict exists $port_cells [$inst getName]]} continue
   set pins [checked_pins $inst]
   if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base] && [dict exists $leakage $master] \
       && [dict exists $leakage ${base}_ASAP7_75t_R]} {
