@@ -5,7 +5,9 @@ Design review
 The plan was reviewed before any design work by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
 Findings R1 to R11 came from that review, and a second review of the fixed plan found S1 to S5. Their fixes are part
-of the specification. Later design work found D1 to D5. D3 to D5 are fixed, and D1 and D2 are still open. Each row names the bench run
+of the specification. Later design work found D1 to D9. D3 to D9 are fixed, and D1 and D2 are still open. D6 to D9
+are fixed in the flow for release 1.2 and covered so far by the candidate runs (``runs/candidate12.rst``); the
+release run of 1.2 has not been made. Each row names the bench run
 (``+test=...``, run bench-rtl-1), unit test (run unit-1), script or run that covers it.
 
 .. list-table::
@@ -176,3 +178,37 @@ of the specification. Later design work found D1 to D5. D3 to D5 are fixed, and 
        lower where the first cells inside would pass 320 ps, and the top's repair buffers to it.
      - ``scripts/flat_timing.sh`` (slew and capacitance), ``scripts/view_compare.sh``; no slew or capacitance
        violation flat (run release11-flat)
+   * - D6
+     - The flow's routed-stage sessions read the constraints before the parasitics, so the port budgets counted
+       from a register picked on unannotated arrivals, and sessions with both corners widened every port window
+       by the worse corner. The top's final report read FUNC800 setup -54.8 ps where sign-off read +7.8 ps, and
+       the ECO stages repaired against it, about 850 cells to SLVT in one round.
+     - high
+     - Fixed. Every session reads its parasitics first and logs what the pick rests on, the final report runs one
+       corner a session, and a two-corner session takes each port's setup side at SS and its hold side at FF.
+     - ``scripts/flow_signoff_table.py``: 24 of 24 rows within 1 ps of sign-off on the release 1.1 layouts (run
+       flow-ref-2) and on cand12-2
+   * - D7
+     - The partition's views held scalar arcs written at the release 1.0 top's clock edges, and the 1.1 top drove
+       the four ``ck_scan`` pins at 14 to 65 ps and ``ck_ring`` at 54 to 97 ps. The view comparison failed 20
+       checks, ``map_apply`` setup read 7.9 to 9.0 ps worse with the views, and the top's FF hold fell to +4.9 ps.
+     - medium
+     - Fixed. The views are tables over the pins' transitions, and every ring and scan pin of a partition has a
+       driver of its own beside it, levelled upstream by delay cells of a few ps.
+     - ``scripts/view_compare.sh`` (run view-tables-1: every port group and insertion within 1.6 ps of flat on
+       the release 1.1 layouts), clock-drive-1, cand12-2
+   * - D8
+     - The line inputs' window is squeezed by the derates on the whole lane clock, since a port path gets no
+       reconvergence credit, and by the hold cells that pay that back at 2.1 ps of SS setup per ps of FF hold.
+       Repaired to the top's 20 ps hold margin, their FUNC800 setup ends 7 to 17 ps short.
+     - high
+     - Fixed. The line capture flops clock one buffer stage early on leaves of their own, and the top repairs
+       the line inputs' hold to 5 ps, the view comparison's allowance.
+     - line-window-1, lane-line-cts-3, cand12-2
+   * - D9
+     - The ECO stages' false reading of D6 left SLVT cells that no check needs, 12.5% of the lane's cells and
+       13.9% of the top's. A partition's own recovery can also spend slack that the top needs on its port paths.
+     - medium
+     - Fixed. A recovery stage before the final ECO takes cells back to RVT or LVT while every mode keeps its
+       margins, and leaves a partition's port-path cells alone. Hold buffer removal is built and switched off.
+     - recover-lane-1, cand12-1 (port paths), cand12-2

@@ -757,6 +757,8 @@ sign-off, read the partitions through the partition's views, so the gaps between
 Known limits apply at the partition boundary.
 
 The pin order, the integrator's constraints and the partition's LEF are also kept in ``handoff/`` in the repository.
+Since the release 1.2 candidate (cand12-2, ``runs/candidate12.rst``) the kept files are those of that build, which the
+release run of 1.2 must reproduce; the files of release 1.1 are those of commit a0859c0.
 ``make handoff`` rewrites them, and the sign-off run of each level (its ``rebuilt`` check, listed in
 ``signoff/frm_lane.toml`` and ``signoff/frm_top.toml``) fails when the kept copy differs from one made from the current layouts. In the release 1.1 run all 15 kept text views equal a fresh copy.
 ``make pin-order-check`` runs in CI and checks each kept pin order against the port tables of the interface document

@@ -1138,6 +1138,57 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - 
      - all 24 rows (setup and hold WNS at SS and FF, three modes, two levels) within 1 ps of sign-off; they were -54.8 ps against +7.8 ps on the top's FUNC800 setup (runs/flow_reference.rst)
 
+   * - view-tables-1
+     - eb2dff1's view writer, release 1.1 layouts (scratch)
+     - frm_lane views
+     - views as tables, view comparison on release11-lane-route and release11-top-route
+     -
+     -
+     -
+     -
+     -
+     - every port group and insertion within 1.6 ps of flat; 3 checks fail, the stale rate_sel and reset explanations (+88.6 / +72.8 / +251.7 ps against +29.0 / +27.1 / +257.1); views take about 20 min a corner (runs/view_tables.rst)
+   * - clock-drive-1
+     - 7307d55 with the pin drivers of 1232937, release 1.1 placement and views (scratch)
+     - frm_top
+     - tree to final, signoff --only timing groups
+     - -14.3
+     -
+     - +10.1 (FUNC800 at FF)
+     - none
+     -
+     - ck_scan edges 12.2 to 13.8 ps and ck_ring 14.5 to 15.3 ps at SS; partitions within 3 ps of the block's mean on CK_SCAN; setup lost on line inputs to CTS-stage shift hold cells (runs/clock_drive.rst)
+   * - recover-lane-1
+     - 5_15_recover of 5ece028 on release11-lane-route (scratch)
+     - frm_lane
+     - recovery, final ECO, final
+     - +10.0
+     - 0.0
+     - +10.0
+     - none
+     -
+     - SLVT 3,583 to 803 cells, SS leakage 381.0 to 217.0 uW; buffer removal switched off after a router crash (runs/leakage_recovery.rst)
+   * - cand12-1
+     - 5ece028
+     - both
+     - GDS, flow reports
+     - -32.3 (top, FUNC800)
+     - -37.0
+     - +9.3 (top, FF)
+     - none
+     -
+     - the lane's recovery took the hold cells of its scan_in[1] to RVT and the top's path through them missed setup (runs/candidate12.rst)
+   * - cand12-2
+     - 6f717bc
+     - both
+     - GDS, signoff run at both levels, own checks without the rate-switch test
+     - +11.0 / +5.9
+     - 0.0
+     - +10.0 / +7.5
+     - none
+     - 0
+     - lane 28,286 cells, 971 SLVT; top 20,479 cells, 530 SLVT; SIGNOFF PASS lane (28 checks) and top (30 checks) (runs/candidate12.rst)
+
 Records
 -------
 
@@ -1160,3 +1211,5 @@ Records
 - `The line input window <line_window.rst>`_
 - `Partition views as tables over the pin transitions <view_tables.rst>`_
 - `Partition clock pins driven alike <clock_drive.rst>`_
+- `Leakage recovery <leakage_recovery.rst>`_
+- `Release 1.2 candidate runs <candidate12.rst>`_

@@ -104,54 +104,62 @@ set_load 10 [all_outputs]
 # Port budgets count from the mean clock arrival at all of the block's registers, the partitions'
 # included, since that is the arrival an integrator balances the chip's tree to. The sign-off helper's
 # own mean leaves hardened blocks out, so here each partition adds its registers at the arrival on its
-# clock pin plus the mean latency behind that pin, from the latency file written with the partition's
-# view. Flat, the partitions' registers are leaf cells and the two means are the same.
+# clock pin plus the mean latency behind that pin at the pin's transition, from the latency file written
+# with the partition's view. Flat, the partitions' registers are leaf cells and the two means are the same.
 # The reference pin is the top's register nearest that mean at every corner, as at_mean_arrival picks it.
 
 # The view's library is named after its corner. A session with one corner may call it otherwise
 # (sign-off's is "default"), and then the one library of the partition that it read names it.
 
+# The mean latency behind a partition's clock pin at the transition that the pin sees, between the steps
+# that the view's latency file lists (the view's clock tree path tables use the same steps), and the
+# count of registers behind the pin.
+
 # Widening of the port delays in ps, {early late}: the block's mean less the helper's, where it is earlier
 # and where it is later, at the corners of the session. A check may time against one mean alone by
 # setting port_window_reference to block or top, or define its own port_window ahead of the constraints.
+# The flow's repair sessions hold the slow and the fast corner together, and the widest window of the two
+# put the line inputs' hold at FF 7 ps under sign-off's, which times one corner at a time. There the
+# setup side of a port's window (late for an input, early for an output) comes from the slow corner and
+# the hold side from the fast one.
 
 # LINE BUS
 # The FEC decoder's last stage and the route across the die take 65% of the lane period.
-# Delays count from the CK_LS edge at the ck_ls pin and include the clock's arrival at the registers, 492.7 ps late (max) and 405.1 ps early (min).
-set_input_delay -clock CK_LS -max 1219.532 [get_ports {line_data[*] line_valid[*] line_fs[*]}]
-set_input_delay -clock CK_LS -min 405.137 [get_ports {line_data[*] line_valid[*] line_fs[*]}]
+# Delays count from the CK_LS edge at the ck_ls pin and include the clock's arrival at the registers, 494.5 ps late (max) and 405.5 ps early (min).
+set_input_delay -clock CK_LS -max 1216.672 [get_ports {line_data[*] line_valid[*] line_fs[*]}]
+set_input_delay -clock CK_LS -min 395.142 [get_ports {line_data[*] line_valid[*] line_fs[*]}]
 
 # ODU PORT
-# Delays count from the CK_CORE edge at the ck_core pin and include the clock's arrival at the registers, 290.2 ps late (max) and 246.8 ps early (min).
-set_output_delay -clock CK_CORE -max 159.751 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*]}]
-set_output_delay -clock CK_CORE -min -246.799 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*]}]
-set_input_delay -clock CK_CORE -max 740.249 [get_ports odu_ready]
-set_input_delay -clock CK_CORE -min 246.799 [get_ports odu_ready]
+# Delays count from the CK_CORE edge at the ck_core pin and include the clock's arrival at the registers, 296.0 ps late (max) and 252.8 ps early (min).
+set_output_delay -clock CK_CORE -max 153.976 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*]}]
+set_output_delay -clock CK_CORE -min -252.82 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*]}]
+set_input_delay -clock CK_CORE -max 746.024 [get_ports odu_ready]
+set_input_delay -clock CK_CORE -min 252.82 [get_ports odu_ready]
 
 # RING
-# Delays count from the CK_RING edge at the ck_ring pin and include the clock's arrival at the registers, 455.8 ps late (max) and 395.8 ps early (min).
-set_input_delay -clock CK_RING -max 2955.839 [get_ports {ring_in_data[*] ring_in_sop}]
-set_input_delay -clock CK_RING -min 360.067 [get_ports {ring_in_data[*] ring_in_sop}]
-set_output_delay -clock CK_RING -max 2079.855 [get_ports {ring_out_data[*] ring_out_sop}]
-set_output_delay -clock CK_RING -min -395.761 [get_ports {ring_out_data[*] ring_out_sop}]
+# Delays count from the CK_RING edge at the ck_ring pin and include the clock's arrival at the registers, 480.7 ps late (max) and 418.0 ps early (min).
+set_input_delay -clock CK_RING -max 2985.057 [get_ports {ring_in_data[*] ring_in_sop}]
+set_input_delay -clock CK_RING -min 418.01 [get_ports {ring_in_data[*] ring_in_sop}]
+set_output_delay -clock CK_RING -max 2019.275 [get_ports {ring_out_data[*] ring_out_sop}]
+set_output_delay -clock CK_RING -min -420.051 [get_ports {ring_out_data[*] ring_out_sop}]
 
 # SCAN PORTS
 # In function the chains stand still, yet each chain's ports keep half a cycle outside on the clock
 # of the tree that the chain runs on. In each partition chains 0 to 2 run on its lane tree and chain 3
 # on its ring tree; of the top's own chains, 16 and 17 run on the core tree, 18 on the lane tree and
 # 19 on the ring tree.
-set_input_delay -clock CK_LS -max 1052.867 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[18]}]
-set_input_delay -clock CK_LS -min 405.137 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[18]}]
-set_output_delay -clock CK_LS -max 62.81 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[18]}]
-set_output_delay -clock CK_LS -min -409.714 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[18]}]
-set_input_delay -clock CK_RING -max 2955.839 [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
-set_input_delay -clock CK_RING -min 360.067 [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
-set_output_delay -clock CK_RING -max 2079.855 [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
-set_output_delay -clock CK_RING -min -395.761 [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
-set_input_delay -clock CK_CORE -max 790.249 [get_ports {scan_in[16] scan_in[17]}]
-set_input_delay -clock CK_CORE -min 246.799 [get_ports {scan_in[16] scan_in[17]}]
-set_output_delay -clock CK_CORE -max 209.751 [get_ports {scan_out[16] scan_out[17]}]
-set_output_delay -clock CK_CORE -min -246.799 [get_ports {scan_out[16] scan_out[17]}]
+set_input_delay -clock CK_LS -max 1050.007 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[18]}]
+set_input_delay -clock CK_LS -min 395.142 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[18]}]
+set_output_delay -clock CK_LS -max 72.144 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[18]}]
+set_output_delay -clock CK_LS -min -405.466 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[18]}]
+set_input_delay -clock CK_RING -max 2985.057 [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
+set_input_delay -clock CK_RING -min 418.01 [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
+set_output_delay -clock CK_RING -max 2019.275 [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
+set_output_delay -clock CK_RING -min -420.051 [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
+set_input_delay -clock CK_CORE -max 796.024 [get_ports {scan_in[16] scan_in[17]}]
+set_input_delay -clock CK_CORE -min 252.82 [get_ports {scan_in[16] scan_in[17]}]
+set_output_delay -clock CK_CORE -max 203.976 [get_ports {scan_out[16] scan_out[17]}]
+set_output_delay -clock CK_CORE -min -252.82 [get_ports {scan_out[16] scan_out[17]}]
 
 # ASYNCHRONOUS INPUTS
 # The resets enter only reset synchronizers, here and in the partitions; their wire is bounded to one lane cycle.

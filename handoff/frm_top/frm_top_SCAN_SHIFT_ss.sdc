@@ -81,24 +81,32 @@ set_load 10 [all_outputs]
 # Port budgets count from the mean clock arrival at all of the block's registers, the partitions'
 # included, since that is the arrival an integrator balances the chip's tree to. The sign-off helper's
 # own mean leaves hardened blocks out, so here each partition adds its registers at the arrival on its
-# clock pin plus the mean latency behind that pin, from the latency file written with the partition's
-# view. Flat, the partitions' registers are leaf cells and the two means are the same.
+# clock pin plus the mean latency behind that pin at the pin's transition, from the latency file written
+# with the partition's view. Flat, the partitions' registers are leaf cells and the two means are the same.
 # The reference pin is the top's register nearest that mean at every corner, as at_mean_arrival picks it.
 
 # The view's library is named after its corner. A session with one corner may call it otherwise
 # (sign-off's is "default"), and then the one library of the partition that it read names it.
 
+# The mean latency behind a partition's clock pin at the transition that the pin sees, between the steps
+# that the view's latency file lists (the view's clock tree path tables use the same steps), and the
+# count of registers behind the pin.
+
 # Widening of the port delays in ps, {early late}: the block's mean less the helper's, where it is earlier
 # and where it is later, at the corners of the session. A check may time against one mean alone by
 # setting port_window_reference to block or top, or define its own port_window ahead of the constraints.
+# The flow's repair sessions hold the slow and the fast corner together, and the widest window of the two
+# put the line inputs' hold at FF 7 ps under sign-off's, which times one corner at a time. There the
+# setup side of a port's window (late for an input, early for an output) comes from the slow corner and
+# the hold side from the fast one.
 
 # PORTS AGAINST THE SCAN CLOCK
 # Every flop is on CK_SCAN, so the functional ports are timed against it with half a cycle outside.
-# Delays count from the CK_SCAN edge at the ck_scan pin and include the clock's arrival at the registers, 452.1 ps late (max) and 387.9 ps early (min).
-set_input_delay -clock CK_SCAN -max 5452.082 [get_ports {line_data[*] line_valid[*] line_fs[*] odu_ready ring_in_data[*] ring_in_sop scan_in[*]}]
-set_input_delay -clock CK_SCAN -min 380.277 [get_ports {line_data[*] line_valid[*] line_fs[*] odu_ready ring_in_data[*] ring_in_sop scan_in[*]}]
-set_output_delay -clock CK_SCAN -max 4555.498 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*] ring_out_data[*] ring_out_sop scan_out[*]}]
-set_output_delay -clock CK_SCAN -min -387.857 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*] ring_out_data[*] ring_out_sop scan_out[*]}]
+# Delays count from the CK_SCAN edge at the ck_scan pin and include the clock's arrival at the registers, 488.5 ps late (max) and 421.5 ps early (min).
+set_input_delay -clock CK_SCAN -max 5488.497 [get_ports {line_data[*] line_valid[*] line_fs[*] odu_ready ring_in_data[*] ring_in_sop scan_in[*]}]
+set_input_delay -clock CK_SCAN -min 421.451 [get_ports {line_data[*] line_valid[*] line_fs[*] odu_ready ring_in_data[*] ring_in_sop scan_in[*]}]
+set_output_delay -clock CK_SCAN -max 4516.532 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*] ring_out_data[*] ring_out_sop scan_out[*]}]
+set_output_delay -clock CK_SCAN -min -423.612 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*] ring_out_data[*] ring_out_sop scan_out[*]}]
 
 # ASYNCHRONOUS INPUTS
 set_max_delay -ignore_clock_latency 888.9 -from [get_ports {rst_lane_n rst_core_n rst_ring_n}] ;# asynchronous pins, bounded for the synchronizers

@@ -50,6 +50,29 @@ lane's views stopped on an unclocked path in shift at SS, and its summary tables
 view columns when the output folder's name contained `flat_`. Neither decided a verdict. They change
 no RTL, constraint or flow file.
 
+## Release 1.2 in preparation
+
+The flow for release 1.2 is committed, and a full candidate build of it (cand12-2, commit 6f717bc) passed
+`signoff run` at both levels with the lock compared. The release run itself, from a clean checkout with
+`--release`, has not been made, so every figure under Targets and results is still release 1.1's. The
+candidate runs are recorded in `runs/candidate12.rst`. Against release 1.1 the flow changes as follows:
+
+- Every flow session reads its parasitics before the constraints, so the port reference register is
+  picked as sign-off picks it, and the final report runs one corner a session. On the release 1.1
+  layouts the flow's final figures now equal sign-off's in all 24 rows (run flow-ref-2), where the
+  top's FUNC800 setup read -54.8 ps against +7.8 ps (`runs/flow_reference.rst`).
+- The line inputs' window was squeezed by the derates on the whole lane clock and by hold cells bought
+  at 2.1 ps of setup per ps of hold (`runs/line_window.rst`). The line capture flops now clock one buffer
+  stage early, and the top repairs the line inputs' hold to 5 ps.
+- The partition's views are tables over the pins' transitions, and the top drives each partition's ring
+  and scan pins from a driver of its own (`runs/view_tables.rst`, `runs/clock_drive.rst`). On the release
+  1.1 layouts every port group of the view comparison is within 1.6 ps of flat with the new views.
+- A leakage recovery stage runs before the final ECO (`runs/leakage_recovery.rst`). On cand12-2 the SLVT
+  share is 3.4% in the lane and 2.6% in the top, against 12.5% and 13.9%, and standard-cell leakage at SS
+  is 215.4 and 166.3 uW against 380.6 and 337.8 uW.
+- The committed hand-off text views are judged by each level's sign-off run (its `rebuilt` check), and
+  `handoff/` now holds those of cand12-2.
+
 ## Targets and results
 
 Lane figures are from release11-lane-signoff and top figures from release11-top-signoff, unless the row
@@ -95,9 +118,9 @@ Each open item has its row in `signoff/pending`, with its figure from the releas
   1.0 top (94 and 99 ps at SS), and the 1.1 top drives the four partitions' `ck_scan` pins with edges
   of 14 to 65 ps. `map_apply` setup reads 7.9 to 9.0 ps worse with the views in both function modes,
   and the explanations of `rate_sel` and the resets still carry terms measured on the release 1.0
-  layouts. A trial outside the release (`runs/view_edges.rst`) drove all four `ck_scan` pins alike and
-  wrote the views at that edge, which brought every insertion gap under 5 ps and the failing checks
-  to 13, but the top rebuilt on those views missed FUNC800 line input setup by 13 to 16 ps.
+  layouts. With the release 1.2 views, tables over the pins' transitions, every port group and
+  insertion is within 1.6 ps of flat on the release 1.1 layouts (view-tables-1), and only the
+  explanations of `rate_sel` and the resets fail, whose terms must be measured again (VIEWS_CAND).
 - Mux output pulse (`clock_metrics`). The FUNC800 minimum pulse at the lane clock mux outputs is
   442.0 ps at SS (top mux, low phase) and 443.4 ps at FF against 444 ps, with CK_LF phases of
   444.4 ps (release11-clock). Three attempts are in `runs/pulse_attempts.rst`. Measured with both
@@ -108,14 +131,11 @@ Each open item has its row in `signoff/pending`, with its figure from the releas
   made a pulse shorter than the steady clock. The test fails on the steady FUNC800 pulses, 443.2 ps at
   SS (`u_lane2`, high phase) and 443.4 ps at FF (top mux, low phase), the shortfall of the item above
   (release11-rate-gl).
-- The flow's own timing sessions and ECO stages read the constraints before the parasitics, so they
-  choose the port reference register on unannotated arrivals. On the release top the flow's report
-  reads -54.8 ps on the line inputs where sign-off reads +7.8 ps (`runs/port_reference.rst`), and the
-  ECO stages repaired against that reading, which moved about 850 cells to SLVT. Fixing it changes
-  shared flow files, so both levels must be rebuilt.
-- The top's hold margins at FF are +5.5 ps (FUNC800) and +4.9 ps (FUNC600), against +11.2 and
-  +17.1 ps in release 1.0. The partitions' scan clocks sit -14.3 to +16.4 ps from the top's mean at
-  SS, one level buffer being the step.
+- The flow's reference before the parasitics and the top's FF hold margins of +5.5 and +4.9 ps are
+  fixed in the flow for release 1.2 (cand12-2 reads hold at FF of +7.7, +7.5 and +15.0 ps at sign-off), but not yet
+  in a release. The release 1.1 figures above stand until the release run of 1.2.
+- Leakage recovery removes no buffer: removal is built, but putting back a removed hold buffer that a
+  check then failed crashed the router, so it is switched off (`runs/leakage_recovery.rst`).
 - The longest lossless `odu_ready` stall in FUNC600 is 3 core cycles (`doc/design_review.rst`, D1).
 - A slice that relocks before the others reach MFAS 0 after a map apply can run the new map a
   multiframe early (`doc/design_review.rst`, D2).
