@@ -43,6 +43,13 @@ Stage log lines of the new steps::
     [FLOW] recovery: 3487 cells on the partition's port paths keep their threshold
     [FLOW] recovery: after 20479 placed cells, 513 SLVT (2.5%)
 
+.. image:: cand12_frm_top_route.png
+   :width: 480
+   :alt: frm_top of cand12-2 after routing
+
+The pictures of both final layouts are ``cand12_frm_top_route.png`` and ``cand12_frm_lane_route.png``
+(``flow/image.tcl``, reduced to 1,600 pixels wide).
+
 Timing
 ------
 
