@@ -156,7 +156,22 @@ total power moves little, since the register files' 2.06 mW of leakage and their
 Own checks
 ----------
 
-OWN_CHECKS
+``scripts/own_final.sh`` ran flat timing, the view comparison and the clock metrics on this build, with
+the other checks of its list left out for time.
+
+- Flat timing passes (965 s): every path of both levels flat, and every port path against each of the
+  two means. Flat hold at FF is +6.6 ps (FUNC800), +3.2 ps (FUNC600) and +10.0 ps (shift), and shift
+  hold at SS +13.7 ps.
+- The view comparison fails. The partitions' outputs read 14.5 to 15.9 ps worse with the views than flat
+  in setup and 6.4 to 7.7 ps better in hold, in every mode and group (``scan_out``, ring out, buffer
+  writes), and the inputs of the ring read 14.9 ps worse in setup. On the release 1.1 layouts the same
+  view writer was within 1.6 ps in these groups (view-tables-1), so the offset belongs to this build's
+  lane or top; its cause was not found in this stop. The ``rate_sel`` and reset gaps read +27.4 ps
+  (FUNC800) and +239.0 ps (shift) against their stated +29.0 and +257.1 ps.
+- The clock metrics still fail on the mux output pulse only: 443.1 ps at SS (top mux, low phase)
+  against 444 ps, where release 1.1 read 442.0 ps. The lane clock's insertion is 529.5 ps and its skew
+  66.8 ps, both within their limits (600 and 100 ps); the skew grew from 32.2 ps with the line capture
+  leaves.
 
 Not run on this build: the rate-switch test on the netlists, the Liberty check of the views, the scan
 shift simulation and a release run from a clean checkout with ``--release``.

@@ -1181,7 +1181,7 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
    * - cand12-2
      - 6f717bc
      - both
-     - GDS, signoff run at both levels, own checks without the rate-switch test
+     - GDS, signoff run at both levels, flat timing, view comparison and clock metrics
      - +11.0 / +5.9
      - 0.0
      - +10.0 / +7.5

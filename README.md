@@ -120,7 +120,9 @@ Each open item has its row in `signoff/pending`, with its figure from the releas
   and the explanations of `rate_sel` and the resets still carry terms measured on the release 1.0
   layouts. With the release 1.2 views, tables over the pins' transitions, every port group and
   insertion is within 1.6 ps of flat on the release 1.1 layouts (view-tables-1), and only the
-  explanations of `rate_sel` and the resets fail, whose terms must be measured again (VIEWS_CAND).
+  explanations of `rate_sel` and the resets fail, whose terms must be measured again. On the candidate
+  build cand12-2 the partitions' outputs read 14.5 to 15.9 ps worse with the views in setup and 6.4 to
+  7.7 ps better in hold, a cause not yet found (`runs/candidate12.rst`).
 - Mux output pulse (`clock_metrics`). The FUNC800 minimum pulse at the lane clock mux outputs is
   442.0 ps at SS (top mux, low phase) and 443.4 ps at FF against 444 ps, with CK_LF phases of
   444.4 ps (release11-clock). Three attempts are in `runs/pulse_attempts.rst`. Measured with both
