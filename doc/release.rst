@@ -89,7 +89,9 @@ Each open item has its row in ``signoff/pending``. Figures are from the release 
 - ``rate_switch_netlist``: frame lock after every switch at SS and FF, pulse check failing at 443.2 ps
   (SS) and 443.4 ps (FF).
 - The flow's own routed-stage sessions take the port reference before the SPEF is read, so their
-  reports read the line inputs 62.6 ps worse than sign-off (``runs/flow_reference.rst``).
+  reports read the line inputs 62.6 ps worse than sign-off (``runs/flow_reference.rst``). The flow
+  after release 1.1 reads the SPEF first, and its candidate build for release 1.2 (cand12-2) agrees
+  with sign-off within 1 ps in every row (``runs/candidate12.rst``); release 1.2 is not yet made.
 - Design review items D1 (FUNC600 ``odu_ready`` stall of 3 core cycles) and D2 (a map applied a
   multiframe early after an early relock) stand as described in the design review.
 
