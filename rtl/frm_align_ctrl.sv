@@ -21,8 +21,13 @@ module frm_align_ctrl (
   output logic        apply_done
 );
 
+  localparam int TARGET_HOLD = 8;               // lane cycles
+
   logic       arm_sync;
   logic       arm_seen;
+  logic [TARGET_HOLD-1:0] reset_history;
+  logic       capture_rst_n;
+  logic       target_rst_n;
   logic       capture;
   logic       capture_late;
   logic [7:0] mfas_seen [8];
@@ -64,20 +69,30 @@ module frm_align_ctrl (
     end
   end
 
+  // TARGET RESET
+  // The core loads the target at a release that its synchronized flags still show for up to
+  // three core cycles after a lane reset has dropped them. So the target is cleared only
+  // TARGET_HOLD lane cycles after the reset starts, and no new target is captured until
+  // TARGET_HOLD lane cycles after it ends.
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[TARGET_HOLD-2:0], rst_n};
+  end
+
+  assign capture_rst_n = rst_n & (&reset_history);
+  assign target_rst_n  = reset_history[TARGET_HOLD-1];
+
   // TARGET CAPTURE
   // The target is taken in two steps on the arm's rise, and armed rises with
   // the target in place.
   assign capture = arm_sync & ~arm_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arm_seen      <= 1'b0;
-      capture_late  <= 1'b0;
-      first_mfas    <= 8'd0;
-      ahead_any     <= 1'b0;
-      target        <= 8'd0;
-      target_before <= 8'd0;
-      armed         <= 1'b0;
+    if (!capture_rst_n) begin
+      arm_seen     <= 1'b0;
+      capture_late <= 1'b0;
+      first_mfas   <= 8'd0;
+      ahead_any    <= 1'b0;
+      armed        <= 1'b0;
     end else begin
       arm_seen     <= arm_sync;
       capture_late <= capture;
@@ -87,12 +102,17 @@ module frm_align_ctrl (
         ahead_any  <= |ahead;
       end
 
-      if (capture_late) begin
-        target        <= first_mfas + (ahead_any ? 8'd3 : 8'd2);
-        target_before <= first_mfas + (ahead_any ? 8'd2 : 8'd1);
-      end
-
       armed <= arm_sync & (armed | capture_late);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!target_rst_n) begin
+      target        <= 8'd0;
+      target_before <= 8'd0;
+    end else if (capture_late) begin
+      target        <= first_mfas + (ahead_any ? 8'd3 : 8'd2);
+      target_before <= first_mfas + (ahead_any ? 8'd2 : 8'd1);
     end
   end
 

@@ -69,6 +69,16 @@ module frm_framer (
       word_data   <= line_data;
       word_inside <= inside_match;
       word_span   <= span_match;
+    end
+  end
+
+  // The line capture runs through a reset, so these are cleared, or the first word after it
+  // could complete a FAS from a word before it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_first  <= 5'd0;
+      last_second <= 5'd0;
+    end else if (line_valid) begin
       last_first  <= is_first[15:11];
       last_second <= is_second[15:11];
     end
@@ -162,9 +172,17 @@ module frm_framer (
 
   // Two good frames are the candidate and one hit, so no good counter is kept.
   always_ff @(posedge clk) begin
-    if (word_valid) begin
+    if (!rst_n) begin
+      last_inside <= 11'd0;
+    end else if (word_valid) begin
       last_inside <= word_inside;
-      last_index  <= word_index;
+    end
+  end
+
+  // Read only on a late check, which follows a valid word
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      last_index <= word_index;
     end
   end
 
@@ -174,14 +192,18 @@ module frm_framer (
       start        <= 1'b0;
       start_offset <= 4'd0;
       frame_loss   <= 1'b0;
-      fas_position <= 14'd0;
     end else begin
       start        <= word_valid & seed_now;
       start_offset <= offset;
       frame_loss   <= lose;
-      if (check && keep) begin
-        fas_position <= {late_check ? last_index : word_index, offset};
-      end
+    end
+  end
+
+  // The ring copies the position after in_frame rises, and a reset must not change it under
+  // that copy. It is loaded in the cycle in_frame rises, so it needs no reset.
+  always_ff @(posedge clk) begin
+    if (check && keep) begin
+      fas_position <= {late_check ? last_index : word_index, offset};
     end
   end
 
