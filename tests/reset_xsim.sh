@@ -45,7 +45,7 @@ judge_bad() {
 }
 
 # TOOLS
-for tool in iverilog vvp python3; do
+for tool in iverilog vvp python3 yosys jq; do
   if ! command -v "$tool" > /dev/null; then
     record "tool $tool" 1 "not found"
   fi
@@ -70,6 +70,12 @@ for level in 0 1; do
     tests/reset_xsim_tb.sv "${sources[@]}" "${cells[@]}" > "$build/build_level$level.log" 2>&1
   record "reset_xsim_build_level$level" $? "$build/build_level$level.log"
 done
+
+# The lane partition also as generic gates, where an unknown select or enable gives an unknown output.
+GATES_OUT=$build/frm_lane_gates.v timeout 600 yosys -q -c tests/reset_xsim_gates.tcl > "$build/synth_gates.log" 2>&1 &&
+  timeout 300 iverilog -g2012 -DGATES -Preset_xsim_tb.LEVEL=1 -s reset_xsim_tb -o "$build/gates.vvp" \
+    tests/reset_xsim_tb.sv "$build/frm_lane_gates.v" "${cells[@]}" > "$build/build_gates.log" 2>&1
+record "reset_xsim_build_lane_gates" $? "$build/synth_gates.log, $build/build_gates.log"
 [ "$failed" -eq 0 ] || finish
 
 # RUNS
@@ -80,11 +86,14 @@ timeout 900 vvp -n "$build/level1.vvp" > "$build/lane.log" 2>&1
 lane_status=$?
 timeout 900 vvp -n "$build/level1.vvp" +stagger > "$build/lane_stagger.log" 2>&1
 lane_stagger_status=$?
+timeout 900 vvp -n "$build/gates.vvp" > "$build/lane_gates.log" 2>&1
+lane_gates_status=$?
 wait "$top_pid"
 top_status=$?
 judge reset_xsim_top "$build/top.log" "$top_status"
 judge reset_xsim_lane "$build/lane.log" "$lane_status"
 judge reset_xsim_lane_staggered "$build/lane_stagger.log" "$lane_stagger_status"
+judge reset_xsim_lane_gates "$build/lane_gates.log" "$lane_gates_status"
 
 # BAD INPUTS
 # Without the ring reset the configuration reset never comes, so rate_sel and the lane clock stay unknown.
@@ -93,13 +102,16 @@ timeout 300 vvp -n "$build/level0.vvp" +skip_reset=ring > "$build/top_no_ring_re
 bad_pid=$!
 timeout 300 vvp -n "$build/level1.vvp" +skip_reset=lane > "$build/lane_no_lane_reset.log" 2>&1
 lane_bad_status=$?
+timeout 300 vvp -n "$build/gates.vvp" +skip_reset=lane > "$build/lane_gates_no_lane_reset.log" 2>&1
+gates_bad_status=$?
 wait "$bad_pid"
 top_bad_status=$?
 judge_bad reset_xsim_top_no_ring_reset "$build/top_no_ring_reset.log" "$top_bad_status"
 judge_bad reset_xsim_lane_no_lane_reset "$build/lane_no_lane_reset.log" "$lane_bad_status"
+judge_bad reset_xsim_lane_gates_no_lane_reset "$build/lane_gates_no_lane_reset.log" "$gates_bad_status"
 
 # PER OUTPUT
-for level in top lane; do
+for level in top lane lane_gates; do
   sed -n "s/^XCHECK /XCHECK $level /p" "$build/$level.log"
 done
 

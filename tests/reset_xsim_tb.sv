@@ -121,7 +121,12 @@ module reset_xsim_tb #(
       .ring_out_sop  (ring_out_sop)
     );
 
+    // Flattened gates keep only the mux output net
+`ifdef GATES
+    assign mux_clock = {4'b0000, dut.ck_lane};
+`else
     assign mux_clock = {4'b0000, dut.u_lane_clk_mux.ck_out};
+`endif
     assign scan_out  = {16'd0, lane_scan_out};
     assign odu_data  = '0;
     assign odu_valid = 1'b0;
