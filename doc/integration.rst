@@ -224,7 +224,7 @@ follows:
 2. Write MAP_A and MAP_B of each partition (nodes 1 to 4). In FUNC600 each map equips exactly 15 slots. Wait for
    each write's response at ``ring_out``.
 3. Write CONTROL bit 2 = 1, with the same rate and ``enable`` = 0, and poll CONTROL until bit 2 reads 0. No slice is
-   locked yet, so the apply completes at once.
+   locked yet, so the apply completes within 8 ring cycles (40 ns) after the write takes effect.
 4. Start the decoder's traffic at the selected rate.
 5. Poll STATUS until bits 7:0 are all 1. Each slice needs 2 frames to go in frame and 2 MFAS values in order.
 6. Write CONTROL ``enable`` = 1. The top arms, picks a target (TARGET) and releases all eight slices at it. STATUS
@@ -793,7 +793,8 @@ Known limits
    * - D1, ``odu_ready`` stall in FUNC600
      - With 57 ns of skew the leading buffer has 3.4 ns left after the pointer round trip. The demapper may hold
        ``odu_ready`` low for at most 3 + n/10 of any n core cycles in FUNC600, which allows 3 consecutive low
-       cycles, against 9 + n/10 and 10 consecutive cycles in FUNC800. A longer stall ends the release.
+       cycles, against 9 + n/10 and 10 consecutive cycles in FUNC800. A longer stall can overflow the leading
+       buffer, which ends the release.
      - derived in the specification (section Longest lossless stall), no run
    * - D2, mixed maps after a live map change
      - A slice out of lock at ``map_apply`` that locks again before the others reach MFAS 0 runs the new map ahead of

@@ -262,8 +262,10 @@ specification (section Decoder cadence) and to the skew limit of 57 ns between s
 and reports where it lies relative to ``line_fs``.
 
 On the write port each expanded frame is 956 words. ``wr_fs`` marks word 0, which carries FAS in bytes 0 to 5 and MFAS
-in byte 6, and ``wr_mfs`` marks word 0 of a frame whose MFAS is 0. ``wr_valid`` is high only while the slice is in
-frame. ``wr_lock`` is high while the slice is in frame and in multiframe lock.
+in byte 6 as received, also when they arrived corrupted while the slice stays in frame. ``wr_mfs`` marks word 0 of a
+frame whose MFAS is 0. ``wr_mfas`` carries the counted MFAS in multiframe lock and the received one without it.
+``wr_valid`` is high only while the slice is in frame. ``wr_lock`` is high while the slice is in frame and in
+multiframe lock.
 
 
 ODU port
@@ -277,7 +279,8 @@ ODU port
 - After a release the first word is word 0 of the target frame of all slices (``odu_fs`` all ones, and ``odu_mfs``
   all ones if the target is 0). Words then follow in order, 956 per frame, and MFAS counts on from the target.
 - ``odu_ready`` may stay low only within the rule of the specification (section Longest lossless stall), which
-  differs between FUNC800 and FUNC600. Within it no word is lost or repeated. A longer stall ends the release.
+  differs between FUNC800 and FUNC600. Within it no word is lost or repeated. A longer stall can overflow the
+  leading buffer, which ends the release.
 - A release ends on lock loss, overflow, a clear of ``enable`` or a reset. The words behind the port register are
   then dropped, the offered word stays until it is accepted, and ``odu_valid`` stays low until the next release.
 
@@ -331,10 +334,10 @@ Each node acts on a packet as follows:
 - done = 1: the packet passes unchanged.
 - done = 0 and hop not 0: hop is decremented. In addition, the top node sets done and error on a write to register 0
   or 1 with hop 1 to 4 while an apply is pending, and leaves hop as it is.
-- done = 0 and hop = 0: the node sets done. A read replaces bytes 2 to 4 with the register's value, zero-extended
-  and sampled while byte 1 passes. A write takes bytes 2 to 4 and takes effect in the ring cycle after byte 4. Bits
-  above a register's width are ignored on write. A write to a read-only register and any access to an address that
-  does not exist set error and change nothing. Bytes 2 to 4 of such a packet come back as sent.
+- done = 0 and hop = 0: the node sets done. A read replaces bytes 2 to 4 with the register's value, zero-extended and
+  sampled while byte 1 passes. A write takes bytes 2 to 4, which come back as sent, and takes effect in the ring cycle
+  after byte 4. Bits above a register's width are ignored on write. A write to a read-only register and any access to
+  an address that does not exist set error and change nothing. Bytes 2 to 4 of such a packet come back as sent.
 
 Node addresses are 0 for the top and 1, 2, 3, 4 for ``u_lane3``, ``u_lane2``, ``u_lane1``, ``u_lane0``. A packet with
 hop 5 to 7 reaches no node and comes back with done 0 and hop reduced by 5. Each node adds one ring cycle, and byte 0
@@ -409,7 +412,6 @@ Top node registers
      - W1C
      - 0
      - Sticky. Bit s is set in each ring cycle in which slice s's synchronized overflow is high. Writing 1 clears.
-       In FUNC800 a short overflow can be missed (specification, section Target and writers).
    * - 3
      - TARGET
      - 7:0
@@ -417,9 +419,9 @@ Top node registers
      - 0
      - Target MFAS captured at the last arm. Valid in a read that follows a STATUS read with bit 8 at 1.
 
-Addresses 4 to 7 do not exist. TARGET reads 0 after a lane reset, or 2 if the arm is still high when the lane reset
-ends, because the target is then captured again from the cleared MFAS history. The other reset values marked 0 are set by the
-configuration reset. The apply is pending from the ring cycle in which a CONTROL write with bit 2 set takes effect,
+Addresses 4 to 7 do not exist. TARGET reads 0 from 8 lane cycles after a lane reset starts, or 2 if the arm is still
+high 8 lane cycles after the reset ends, because the target is then captured again from the cleared MFAS history. The
+other reset values marked 0 are set by the configuration reset. The apply is pending from the ring cycle in which a CONTROL write with bit 2 set takes effect,
 until the top node has dropped its request and seen the done level fall again. A map write whose byte 0 reaches the
 top node in that first cycle is refused as well.
 
@@ -501,7 +503,8 @@ Ports in reset
 ==============
 
 No port takes a transfer while the logic behind it is in reset. The minimum lengths of the resets are in the
-specification (section Resets).
+specification (section Resets). Cycles after a reset pin rises are the rising edges of the domain's clock, the first
+after the rise being cycle 1.
 
 .. list-table::
    :header-rows: 1
@@ -586,5 +589,5 @@ Where requests can meet on one address or resource, the outcome is as follows.
      - Not allowed. The slices lose lock and arm falls. Buffer writes during the switch are undefined, and the block
        is restarted as for a rate switch.
    * - FUNC600 map with other than 15 equipped slots
-     - Not checked. The payload is wrong. With more than 15 slots the expander raises window overflows and drops
-       frames. With fewer it raises nothing.
+     - Not checked. The payload is wrong, and the expander can raise FIFO and window overflows, drop frames and drop
+       ``wr_lock`` between frames.

@@ -158,8 +158,7 @@ A partition takes ``line_data[255:0]`` with slice a in bits 127:0 and slice b in
      - behaviour
    * - 1
      - ``frm_lane`` capture registers
-     - Take 256 data bits, valid and frame strobe at the west edge. They have no reset, so the ports see buffers
-       only. The slices behind them are held in reset instead.
+     - Take 256 data bits, valid and frame strobe at the west edge.
    * - 2
      - ``frm_framer``
      - Compares the 6-byte FAS at all 16 byte offsets over the last two words. The frame length is 956 or 720
@@ -186,7 +185,14 @@ A partition takes ``line_data[255:0]`` with slice a in bits 127:0 and slice b in
      - Writes the word into the slice's buffer.
 
 The framer goes in frame after 2 good frames at one offset, that is, when the pattern found once is found again one
-frame later at the same offset. It goes out of frame after 5 consecutive errored frames, which is a frame loss event.
+frame later at the same offset. The framer follows one candidate at a time, the first found, so each pattern in the
+payload found before the true FAS delays the in-frame state by up to a frame. It goes out of frame after 5
+consecutive errored frames, which is a frame loss event.
+
+After a reset the search starts on the first valid word. A FAS that spans two words is matched from the last word's
+high bytes, and that record is cleared by the reset, so no pattern from before the reset or from power-up values
+becomes a candidate. A FAS in the first two valid frames after any reset therefore puts the slice in frame at the
+second.
 The line strobe is not used for alignment. The framer reports the FAS position as 16 x the word index since the last
 ``line_fs``, plus the byte offset.
 
@@ -202,11 +208,13 @@ line row are skipped.
 
 Each slice keeps these rules on its write port:
 
-- An expanded frame is 956 words. Word 0 carries FAS in bytes 0 to 5 and MFAS in byte 6, with ``wr_fs`` set. The
-  payload is descrambled.
+- An expanded frame is 956 words. Word 0 carries FAS in bytes 0 to 5 and MFAS in byte 6, with ``wr_fs`` set. Bytes 0
+  to 6 are as received, also when FAS or MFAS arrived corrupted while the slice stays in frame. The payload is
+  descrambled.
 - ``wr_mfs`` is set on word 0 of a frame whose MFAS is 0. ``frm_top`` does not use it, since its read side counts
   multiframes itself.
-- ``wr_mfas`` carries the MFAS of the frame on every valid word.
+- ``wr_mfas`` carries the MFAS of the frame on every valid word, the counted value in multiframe lock and the
+  received one without it.
 - ``wr_valid`` is high only while the slice is in frame.
 - ``wr_lock`` is high while the slice is in frame and in multiframe lock.
 
@@ -228,8 +236,8 @@ The expander reports two events, each a sticky bit in the partition's ERRORS reg
 - FIFO overflow: a line word finds the FIFO full. The frame is dropped, and the expander starts again at the next FAS.
 - Window overflow: the expander reaches the end of a frame by its own byte count, and the next frame start has
   already been seen at another place in the stream. This happens with a FUNC600 map that equips more than 15 slots.
-  The frame is dropped, and the expander starts again at the next FAS. With fewer than 15 slots the count ends
-  before the next FAS, and the expander waits for that FAS without an event.
+  The frame is dropped, and the expander starts again at the next FAS. With fewer than 15 slots an output word takes
+  fewer line bytes than the line brings, so the FIFO can overflow.
 
 Neither event occurs at a cadence within the rule above, for any map with 15 equipped slots in FUNC600 or any map in
 FUNC800 (``tests/expander_tb.sv`` and ``+test=cadence``). In FUNC600 the byte count depends only on the number of equipped slots, so a far-end map that differs from
@@ -310,12 +318,15 @@ Each writer behaves as follows:
 The overflow stays high for 16 lane cycles after the writer sees ``armed`` low. When the overflow itself drops the
 arm, the arm's fall reaches the writer after at least 2 core cycles and 3 lane cycles, so the flag lasts at least
 4.7 + 14.2 = 18.9 ns in FUNC800 and more in FUNC600. That is more than three ring periods, so the top ring node's
-two-flop synchronizer always sees it and OVERFLOW records it. The core drops the arm on it and keeps the arm low
-until every overflow is low again.
+two-flop synchronizer sees it, and OVERFLOW records every overflow unless a lane reset ends the flag within a ring
+period. The core drops the arm on it and keeps the arm low until every overflow is low again.
 
-A lane reset clears the writers. If the arm is still high when a short lane reset ends, ``frm_align_ctrl`` captures a
-target again. No slice is in frame for at least two frames after a lane reset, so nothing is written, and the core
-drops the arm a few cycles later on the synchronized ``wr_lock``, which clears the writers again.
+A lane reset clears the writers and drops their flags in the same lane cycle. The core can still start a release on
+its synchronized flags in the next three core cycles and load the target then, so the target must not change in that
+time. ``frm_align_ctrl`` clears the target 8 lane cycles after the reset starts (7.1 ns in FUNC800, 8.9 ns in
+FUNC600), and it captures no target until 8 lane cycles after the reset ends. If the arm is still high then, it
+captures a target again. No slice is in frame for at least two frames after a lane reset, so nothing is written, and
+the core drops the arm a few cycles later on the synchronized ``wr_lock``, which clears the writers again.
 
 Release
 -------
@@ -414,7 +425,7 @@ A stall of S core cycles delays the reads by S ns. The demapper must therefore k
 K + n/10 of any n consecutive core cycles, with K = 9 in FUNC800 and K = 3 in FUNC600. That allows at most 10 and 3
 consecutive low cycles. The writes never exceed 0.9 words/ns, one word per lane cycle in FUNC600, and the n/10 part
 leaves the reads at least that rate, so separate stalls do not build up. A read is then delayed by at most K / 0.9
-core cycles (10.0 and 3.3 ns), within the time left. A longer stall overflows the leading buffer and leads to a new
+core cycles (10.0 and 3.3 ns), within the time left. A longer stall can overflow the leading buffer, which ends the
 release.
 
 The FUNC600 figure is a weakness of the design. A demapper that cannot answer within 3 cycles loses the release in
@@ -542,8 +553,9 @@ Every crossing goes through a synchronizer, or carries data that a synchronized 
    * - lane (top)
      - core
      - target, 8 bits
-     - Held from ``armed`` until long after the release, which the flag synchronizers qualify. Loaded into the read
-       word counter at the release.
+     - Held from ``armed`` until the next capture, and after a lane reset starts for 8 lane cycles, longer than the
+       3 core cycles in which the synchronized flags can still start a release. Loaded into the read word counter at
+       the release.
    * - core
      - lane (top)
      - arm
@@ -561,7 +573,7 @@ Every crossing goes through a synchronizer, or carries data that a synchronized 
    * - lane (top)
      - ring (top)
      - ``wr_lock``, overflows
-     - ``frm_sync2``. A short overflow can be missed in FUNC800, see Target and writers.
+     - ``frm_sync2``.
    * - core
      - ring (top)
      - arm, released
@@ -569,8 +581,9 @@ Every crossing goes through a synchronizer, or carries data that a synchronized 
    * - lane (top)
      - ring (top)
      - target, 8 bits
-     - ``frm_sync2`` per bit. Changes only a few lane cycles after the core's arm rises, so a read that follows a
-       STATUS read showing arm returns a whole value.
+     - ``frm_sync2`` per bit. Changes only a few lane cycles after the core's arm rises, and 8 lane cycles after a
+       lane reset starts, so a read that follows a STATUS read showing arm returns a whole value unless a lane reset
+       comes between the two reads.
    * - lane (partition)
      - ring (partition)
      - in frame, multiframe lock
@@ -578,8 +591,9 @@ Every crossing goes through a synchronizer, or carries data that a synchronized 
    * - lane (partition)
      - ring (partition)
      - FAS position, 14 bits
-     - Copied once into the ring domain, one ring cycle after the synchronized in-frame bit rises. Held by the slice
-       while in frame, so the copy is a whole value.
+     - Copied once into the ring domain, one ring cycle after the synchronized in-frame bit rises. The slice loads it
+       in the lane cycle in which in frame rises and holds it until the next rise, through a lane reset as well, so
+       the copy is a whole value.
    * - lane (partition)
      - ring (partition)
      - error events, 6
@@ -605,11 +619,52 @@ Every crossing goes through a synchronizer, or carries data that a synchronized 
 Resets
 ======
 
-The three resets are asserted low and asynchronous at the pins. Inside, every functional flop has a synchronous
+The three resets are asserted low and asynchronous at the pins. Inside, the control flops have a synchronous
 active-low reset from a per-domain ``frm_rst_sync`` (two flops on the domain clock, output held deasserted while
 ``test_mode`` is 1), because ASAP7 has no scan flop with an asynchronous reset. Each level builds its own
-synchronizers, and the top's and a partition's lane resets may end one cycle apart. The lane clock mux's enable flops
-have no reset, and their cross-coupling settles within two cycles of each line clock from any state.
+synchronizers, and the top's and a partition's lane resets may end one cycle apart.
+
+The flops below have no reset. Each is loaded before anything reads it, or is read only together with a valid or
+state bit that the reset clears.
+
+.. list-table:: Flops without reset
+   :header-rows: 1
+   :widths: 34 66
+
+   * - flops
+     - why no reader sees them too early
+   * - ``frm_lane`` line capture (data, valid, frame strobe)
+     - The line ports see buffers only. The slices behind them are in reset and take no word until it ends.
+   * - ``frm_framer`` word registers (data and the per-offset matches)
+     - Loaded with every valid line word and read only with ``word_valid``, which the reset clears.
+   * - ``frm_framer`` word index of the last word
+     - Read only on a check of a spanning FAS, which follows the valid word that loaded it.
+   * - ``frm_framer`` FAS position
+     - Loaded in the lane cycle in which in frame rises. The ring copies it only after that rise, and a reset must
+       not change it under the copy.
+   * - ``frm_descrambler`` keystream, state and data
+     - Loaded at the FAS word of a candidate. Words before it carry unknown keys but are not written, since the
+       slice is not in frame.
+   * - ``frm_mfas`` MFAS lane, last and expected MFAS
+     - The lane is decoded again in every cycle. The MFAS values are compared only once a first MFAS has been
+       taken, which the reset clears, and the expander takes ``line_mfas`` only from the word that holds MFAS.
+   * - ``frm_expander`` map tables and active map
+     - Computed from the committed map in every cycle. The active copy is loaded in every reset cycle.
+   * - ``frm_expander`` window, frame start information, candidate and read select
+     - The window is loaded from the FIFO under a slot count that the reset clears. The frame information is read
+       only while its valid bit is set. The candidate is loaded in every cycle in which the expander is not running,
+       and the read select is decoded again in every cycle.
+   * - ``frm_line_fifo`` entries, ``frm_expander`` output data, ``frm_odu_out`` data and skid word
+     - Data, read only with a valid that the reset clears.
+   * - ``frm_release`` read pointer and its Gray copy
+     - See Release.
+   * - ``frm_align_ctrl`` reset history
+     - A shift register of the lane reset itself. It holds the reset level after 8 lane cycles of any reset, and the
+       power-up reset lasts about 50.
+   * - ``frm_sync2`` flops
+     - Refilled by the second edge of each reset (section Minimum lengths).
+   * - Lane clock mux enable flops
+     - Their cross-coupling settles within two cycles of each line clock from any state.
 
 The configuration reset is asserted only while ``rst_ring_n`` and ``rst_lane_n`` are both low. In the ring domain it
 is the AND of the ring domain's synchronized ``rst_ring_n`` and a ring-domain synchronizer of ``rst_lane_n``. It resets
@@ -627,10 +682,10 @@ and the error toggles.
      - Ring transport only. Packets in flight are lost without response. ``rate_sel``, ``enable``, the maps, the
        apply state and the sticky bits are kept, and traffic goes on.
    * - ``rst_lane_n`` alone
-     - Framers, expanders, write controllers and the target in ``frm_align_ctrl`` restart. The align flags drop and
-       ``wr_lock`` falls, so arm falls, the reads stop and the words behind the port register are dropped. Slices
-       follow their committed maps, which are kept. A pending apply completes with one ``map_apply``, during or after
-       the reset.
+     - Framers, expanders, write controllers and, 8 lane cycles later, the target in ``frm_align_ctrl`` restart. The
+       align flags drop and ``wr_lock`` falls, so arm falls, the reads stop and the words behind the port register
+       are dropped. Slices follow their committed maps, which are kept. A pending apply completes with one
+       ``map_apply``, during or after the reset.
    * - ``rst_core_n`` alone
      - Read side and ODU port restart, and ``odu_valid`` is withdrawn. Arm falls, the writers stop and drop their
        flags, and the slices are released anew after the 16-cycle minimum, once the flags have been seen low.
