@@ -65,7 +65,12 @@ release11-lane-signoff and release11-top-signoff).
    * - ``+test=reset_lane``
      - ``rst_lane_n`` alone at its minimum length, swept across the apply handshake and three times in mid-traffic,
        with a line word in the first cycle after it ends. Effects as specified, maps kept, TARGET as the interface
-       gives it, new release.
+       gives it, new release. Then one reset starts with the last slice's FAS word and is followed by two good
+       frames and errored ones. Every slice is out of frame after the first good FAS and in frame at its position
+       after the second. Last, 23 resets in steps of half a lane cycle cover 4.9 ns on each side of the moment at
+       which the last align flag reaches the core, each after a new lock and arm. Either no release starts, or the
+       first word taken is word 0 of the target frame with its ``odu_fs`` and ``odu_mfs``, and later words follow
+       in order.
      - R2, R7
    * - ``+test=reset_core``
      - ``rst_core_n`` alone at its minimum length in mid-traffic. ``odu_valid`` withdrawn, new release, and
@@ -76,9 +81,11 @@ release11-lane-signoff and release11-top-signoff).
        takes one. Traffic and lock go on, and the configuration is kept.
      - R2, R6
    * - ``+test=reset_all``
-     - All three resets together at their minimum from a random start. Configuration back to its reset values,
-       bring-up and release again. A short phase with ``test_mode`` high and ``scan_en`` low then runs the ring on
-       ``ck_scan`` and checks the responses after exactly five ``ck_scan`` cycles.
+     - From power-up, with applied maps and two good FAS followed by errored ones, every slice is in frame after
+       the second good FAS. A short phase with ``test_mode`` high and ``scan_en`` low then runs the ring on
+       ``ck_scan`` and checks the responses after exactly five ``ck_scan`` cycles. Then all three resets go
+       together at their minimum from a random start. Configuration back to its reset values, bring-up and
+       release again.
      - R7
    * - ``+test=cadence``
      - Bursts of 3 valid words in 4 with 57 ns of skew in FUNC800, and the worst FUNC600 cadence. No overflow and no
@@ -157,9 +164,13 @@ script that cannot run counts as a failure.
        pulse and a slice that never finds frame.
    * - four-state reset simulation (``tests/reset_xsim.sh``)
      - Icarus from unknown state. No control output is unknown after reset, the lane clock muxes included, and data
-       outputs are known whenever their valid is high.
-     - Passes at both levels on the RTL (run own-1), with every reset alone at its minimum and the ring and lane
-       resets together. Fails with ``rst_ring_n`` or ``rst_lane_n`` left out. Not run on the netlists.
+       outputs are known whenever their valid is high. The partition runs as RTL and also as generic gates from
+       Yosys with the flop enables and synchronous resets turned into muxes, where an unknown select gives an
+       unknown output as the silicon's random state would.
+     - Passes at both levels on the RTL and on the partition's gates (run reset-xsim-2), with every reset alone at
+       its minimum and the ring and lane resets together. Fails with ``rst_ring_n`` or ``rst_lane_n`` left out, and
+       on the gates of the framer without its history reset (reset-xsim-1, ``wr_mfas`` unknown at 352 ns). Not run
+       on the layout netlists.
    * - scan shift simulation (``scripts/scan_shift_sim.sh``)
      - A pattern through every chain, 4 per partition and 20 in the top's netlist, in SCAN_SHIFT on the final
        netlists.

@@ -360,6 +360,25 @@ module frm_tb;
     return word;
   endfunction
 
+  // Time of the last slice's FAS word of this frame, or -1 while a slice has not sent it
+  function automatic realtime last_fas_time(int mfas);
+    realtime latest;
+    latest = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (fas_count[s] == 0 || fas_mfas[s] != mfas)
+        return -1.0;
+      if (fas_time[s] > latest)
+        latest = fas_time[s];
+    end
+    return latest;
+  endfunction
+
+  function automatic void mark_errored(int first_mfas, int frames, logic [5:0] bytes);
+    for (int s = 0; s < SLICES; s++)
+      for (int f = 0; f < frames; f++)
+        fas_bad[s][(first_mfas + f) & 255] = bytes;
+  endfunction
+
   // The first full frame of every slice carries first_mfas, after lead_words words
   // and fas_offset bytes of the frame before it.
   function automatic void start_streams(int first_mfas);
@@ -454,6 +473,7 @@ module frm_tb;
   int      fs_index [LANES];
   int      lane_reset_count = -1;              // line cycles until rst_lane_n rises
   realtime lane_reset_end = 0;
+  int      reset_after_fas = -1;               // slice whose next FAS word starts a lane reset
 
   always @(negedge ck_lf)
     if (!rate_sub)
@@ -472,6 +492,7 @@ module frm_tb;
     bit force_idle;
     int period;
     int s;
+    int fas_before;
     force_valid = 1'b0;
     force_idle = 1'b0;
     if (lane_reset_count == 0) begin
@@ -485,6 +506,7 @@ module frm_tb;
     end
 
     period = rate_sub ? SUB_FRAME_WORDS : FRAME_WORDS;
+    fas_before = (reset_after_fas >= 0) ? fas_count[reset_after_fas] : 0;
     for (int k = 0; k < LANES; k++) begin
       valid[k] = 1'b0;
       fs[k] = 1'b0;
@@ -508,6 +530,14 @@ module frm_tb;
     line_data = data;
     line_valid = valid;
     line_fs = fs;
+
+    // The pin falls with the FAS word and rises 3 cycles later, so the framer takes that word
+    // just before its reset and no valid word after it.
+    if (reset_after_fas >= 0 && fas_count[reset_after_fas] != fas_before) begin
+      rst_lane_n = 1'b0;
+      lane_reset_count = RESET_CYCLES - 1;
+      reset_after_fas = -1;
+    end
   endfunction
 
   int fs_phase [LANES];
@@ -522,6 +552,8 @@ module frm_tb;
   int            core_low_cycles = 0;
   longint        core_cycles = 0;
   bit            offer_pending = 1'b0;
+  bit            offer_valid = 1'b0;            // odu_valid at the last sample
+  realtime       offer_rise = 0;                // when odu_valid last rose
   logic [1023:0] offer_data;
   logic [7:0]    offer_fs;
   logic [7:0]    offer_mfs;
@@ -584,6 +616,9 @@ module frm_tb;
     if (odu_watch && !odu_valid)
       assert (odu_fs == 8'h00 && odu_mfs == 8'h00)
         else fail($sformatf("odu_fs %02h odu_mfs %02h while odu_valid is low", odu_fs, odu_mfs));
+    if (odu_valid && !offer_valid)
+      offer_rise = $realtime;
+    offer_valid = odu_valid;
 
     // odu_ready is ignored while rst_core_n is low, so no word is counted then
     ready = odu_watch && (next_ready() || force_ready);
@@ -610,6 +645,10 @@ module frm_tb;
   string   sb_cause = "";
   int      sb_release_mfas [$];
   realtime sb_frame_time [$];                  // frame starts since the last release
+  realtime sb_release_offer = 0;               // first offer of word 0 at the last release
+  realtime sb_release_fas = -1.0;              // last slice's FAS word of that frame
+  int      sweep_target = -1;                  // target of a release that a lane reset may cut
+  int      sweep_words = 0;
 
   function automatic void expect_restart(string cause, int spare);
     sb_restart_due = 1'b1;
@@ -654,6 +693,14 @@ module frm_tb;
   function automatic void accept_word(logic [1023:0] data, logic [7:0] fs, logic [7:0] mfs);
     int mfas;
     sb_checked++;
+
+    // first word after a reset across the release
+    if (sweep_target >= 0) begin
+      if (sweep_words == 0 && (fs != 8'hFF || mfs != {8{sweep_target == 0}} || data[55:48] != 8'(sweep_target)))
+        fail($sformatf("first ODU word after a lane reset at the release: MFAS %0d, fs %02h, mfs %02h, target %0d",
+                       data[55:48], fs, mfs, sweep_target));
+      sweep_words++;
+    end
     if (sb_running && word_matches(data, fs, mfs, sb_mfas, sb_word)) begin
       if (sb_restart_due) begin
         if (sb_spare == 0)
@@ -680,6 +727,8 @@ module frm_tb;
         sb_release_words = 0;
         sb_frame_time.delete();
         sb_frame_time.push_back($realtime);
+        sb_release_offer = offer_rise;
+        sb_release_fas = last_fas_time(mfas);
         note($sformatf("ODU release %0d at MFAS %0d", sb_releases, mfas));
         advance_word();
         return;
@@ -1021,6 +1070,54 @@ module frm_tb;
     note("all slices locked");
   endtask
 
+  // TARGET is read only after a STATUS read that shows the arm.
+  task automatic wait_armed(real timeout_ns, output int target);
+    int status;
+    realtime start;
+    start = $realtime;
+    forever begin
+      ring_read(TOP, STATUS, status);
+      if (status[8] && status[7:0] == 8'hFF)
+        break;
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("no arm with all slices locked within %0.0f ns: STATUS %03h", timeout_ns, status));
+        finish_run();
+      end
+      #(100);
+    end
+    ring_read(TOP, TARGET, target);
+  endtask
+
+  // Frames first_mfas and first_mfas + 1 carry the first FAS that the framers can see, and
+  // the next ones carry errored FAS. Every slice is out of frame after the first, and in frame
+  // at the second's position after the second and the first errored one.
+  task automatic check_frame_search(int first_mfas, string after);
+    int tickets [SLICES];
+    int data;
+    bit answered;
+    bit expected;
+    string state;
+    note($sformatf("good FAS at MFAS %0d and %0d after %s, errored from %0d", first_mfas, (first_mfas + 1) & 255,
+                   after, (first_mfas + 2) & 255));
+    for (int f = 0; f < 3; f++) begin
+      wait_all_fas((first_mfas + f) & 255, 2.5 * FRAME_NS);
+      #(200);
+      expected = f > 0;
+      state = expected ? "in frame" : "out of frame";
+      for (int s = 0; s < SLICES; s++)
+        ring_post(1'b0, lane_hop(s / 2), STATUS_A + s % 2, 0, EXPECT_OK, tickets[s]);
+      for (int s = 0; s < SLICES; s++) begin
+        ring_wait(tickets[s], data, answered);
+        if (answered && data[0] != expected)
+          fail($sformatf("STATUS of slice %0d reads %05h after the FAS of MFAS %0d, %s expected", s, data,
+                         (first_mfas + f) & 255, state));
+        if (answered && expected && data[17:4] != 14'(fas_position[s]))
+          fail($sformatf("STATUS of slice %0d gives FAS position %0d after the FAS of MFAS %0d, expected %0d", s,
+                         data[17:4], (first_mfas + f) & 255, fas_position[s]));
+      end
+    end
+  endtask
+
   task automatic wait_release(int count, real timeout_ns);
     realtime start;
     start = $realtime;
@@ -1268,6 +1365,18 @@ module frm_tb;
   task automatic wait_until(realtime moment);
     if (moment > $realtime)
       #(moment - $realtime);
+  endtask
+
+  task automatic wait_all_fas(int mfas, real timeout_ns);
+    realtime start;
+    start = $realtime;
+    while (last_fas_time(mfas) < 0) begin
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("bench: no FAS of MFAS %0d in every slice within %0.0f ns", mfas, timeout_ns));
+        finish_run();
+      end
+      #(0.5);
+    end
   endtask
 
   task automatic wait_sop(int ticket);
@@ -1668,8 +1777,9 @@ module frm_tb;
     finish_checks(no_errors, 400);
   endtask
 
-  // Lane resets land across the apply handshake, then two land in mid-traffic. The
-  // slices keep their committed maps.
+  // Lane resets land across the apply handshake, then three land in mid-traffic, and one
+  // right after the last slice's FAS word. Then lane resets are swept across the release.
+  // The slices keep their committed maps.
   task automatic test_reset_lane();
     logic [19:0] maps_a [SLICES];
     logic [19:0] maps_b [SLICES];
@@ -1677,12 +1787,21 @@ module frm_tb;
     int data;
     int gap;
     bit answered;
+    int laggard;
+    int first;
+    real flag_delay;
     for (int s = 0; s < SLICES; s++) begin
       maps_a[s] = MAP_ALL ^ (20'h00401 << s);
       maps_b[s] = MAP_ALL ^ (20'h10002 << (s % 3));
     end
     set_nominal_cadence();
     set_leads(2, 12);
+
+    // The last slice has its FAS at lane 0, so word 0 of its frame needs no later line word
+    // and leaves the partition a fixed number of cycles after the FAS word.
+    laggard = pick(0, SLICES - 1);
+    lead_words[laggard] = 20;
+    fas_offset[laggard] = 0;
     power_on();
     write_control(1'b0, 1'b0, 1'b0);
     for (int i = 0; i < 6; i++) begin
@@ -1726,9 +1845,80 @@ module frm_tb;
     check_target_restarted();
     wait_release(3, 7000);
     check_target();
+
+    // release moment for the sweep
+    if (sb_release_fas < 0)
+      fail("bench: no FAS time for the frame of release 3");
+    flag_delay = sb_release_offer - sb_release_fas - 5.0 * core_period;
+    note($sformatf("release 3: last align flag about %0.2f ns after the last FAS word", flag_delay));
+    wait_words(300, 2000);
+    check_committed();
+
+    // FRAME SEARCH AFTER A LANE RESET
+    // The reset starts with the last slice's FAS word, so every slice's next FAS is its first.
+    first = (fas_mfas[laggard] + 2) & 255;
+    note($sformatf("rst_lane_n asserted with the FAS word of slice %0d, MFAS %0d", laggard, (first - 1) & 255));
+    mark_errored(first + 2, 4, 6'h3F);
+    reset_after_fas = laggard;
+    while (reset_after_fas >= 0)
+      #(0.5);
+    expect_restart("lane reset", 16);
+    while (!rst_lane_n)
+      #(0.5);
+    check_frame_search(first, "the lane reset");
+
+    // LANE RESET ACROSS THE RELEASE
+    sweep_release(flag_delay);
+    wait_release(sb_releases + 1, 8 * FRAME_NS);
+    check_target();
     wait_words(300, 2000);
     check_committed();
     finish_checks(no_errors, 300);
+  endtask
+
+  // The last align flag reaches the core flag_delay after the last FAS word. That delay comes
+  // from a release whose word 0 reached the port 4.5 core cycles after the core first sampled
+  // the flag, which rose up to a cycle earlier. The window is half a core cycle wider than
+  // 4 cycles on each side to cover that. The core's phase against the lane edges differs at
+  // every point, so two points in one lane cycle are two trials of the one-cycle fault window.
+  localparam int  SWEEP_POINTS = 23;
+  localparam real SWEEP_STEP = 0.4444;          // half a lane cycle in FUNC800
+
+  task automatic sweep_release(real flag_delay);
+    int      target;
+    int      taken [SWEEP_POINTS];
+    real     offset;
+    realtime moment;
+    ready_drop_percent = 10;
+    for (int k = 0; k < SWEEP_POINTS; k++) begin
+      offset = SWEEP_STEP * (k - SWEEP_POINTS / 2);
+
+      // new lock, arm and target
+      wait_armed(8 * FRAME_NS, target);
+      for (int s = 0; s < SLICES; s++)
+        if (fas_mfas[s] == target[7:0])
+          fail($sformatf("bench: slice %0d started target frame %0d before TARGET was read", s, target[7:0]));
+      wait_all_fas(target[7:0], 2.5 * FRAME_NS);
+      moment = last_fas_time(target[7:0]) + flag_delay + offset;
+      if (moment < $realtime)
+        fail($sformatf("bench: sweep point %0d comes %0.2f ns late", k, $realtime - moment));
+
+      // minimum lane reset at the offset
+      sweep_target = target[7:0];
+      sweep_words = 0;
+      wait_until(moment);
+      rst_lane_n = 1'b0;
+      #(RESET_CYCLES * lf_period);
+      rst_lane_n = 1'b1;
+      check_target_restarted();
+      expect_restart("lane reset across the release", 0);
+      taken[k] = sweep_words;
+      note($sformatf("rst_lane_n %0.2f ns from the last align flag of target %0d, %0d ODU words taken", offset,
+                     target[7:0], sweep_words));
+    end
+    sweep_target = -1;
+    if (taken[0] != 0 || taken[SWEEP_POINTS - 1] == 0)
+      fail("bench: the lane reset sweep does not reach from before the release to after it");
   endtask
 
   // The target restarts with the lane domain, so until the next arm TARGET reads
@@ -1823,18 +2013,37 @@ module frm_tb;
     finish_checks(no_errors, 300);
   endtask
 
-  // A short test-mode check of the ring comes first. Then, from a random state in
+  // The framers first find frame from the power-up state, with applied maps and only two
+  // good FAS. A short test-mode check of the ring follows. Then, from a random state in
   // FUNC600, all three resets go low together for the minimum length of the
   // configuration reset. Defaults are read back and traffic starts again in FUNC800.
   task automatic test_reset_all();
     logic [19:0] maps [SLICES];
+    logic [19:0] start_maps [SLICES];
     int ticket;
     int data;
+    int first;
     for (int s = 0; s < SLICES; s++) begin
       maps[s] = sub_map(s, pick(0, 7));
       line_map[s] = maps[s];
     end
     power_on();
+
+    // FRAME SEARCH FROM POWER-UP
+    for (int s = 0; s < SLICES; s++)
+      start_maps[s] = MAP_ALL ^ (20'h00005 << (2 * s));
+    write_control(1'b0, 1'b0, 1'b0);
+    write_maps(start_maps);
+    apply_maps(1'b0);
+    set_nominal_cadence();
+    set_leads(2, 12);
+    first = pick(0, 255);
+    mark_errored(first + 2, 4, 6'h3F);
+    start_traffic(1'b0, first);
+    check_frame_search(first, "power-up");
+    traffic_on = 1'b0;
+    mark_errored(first + 2, 4, 6'h00);
+
     scan_capture_check();
     power_on();
     write_control(1'b0, 1'b1, 1'b0);
@@ -2002,10 +2211,10 @@ module frm_tb;
       "skew":          limit_ns = 22000.0;
       "ready_stall":   limit_ns = 13000.0;
       "map_change":    limit_ns = 15000.0;
-      "reset_lane":    limit_ns = 28000.0;
+      "reset_lane":    limit_ns = 200000.0;
       "reset_core":    limit_ns = 12000.0;
       "reset_ring":    limit_ns = 14000.0;
-      "reset_all":     limit_ns = 10000.0;
+      "reset_all":     limit_ns = 16000.0;
       "cadence":       limit_ns = 17000.0;
       default:         limit_ns = 1000.0;
     endcase
