@@ -59,43 +59,43 @@ set_load 10 [all_outputs]
 # LINE BUS
 # The top's budget is 65% of the lane period at its own ports. Its port buffer and the 3 um
 # to the partition edge take another 40 ps, so the partition's ports get that much more.
-# Delays count from the CK_LF edge at the ck_lf pin and include the clock's arrival at the registers, 331.1 ps late (max) and 271.6 ps early (min).
-set_input_delay -clock CK_LF -max 948.843 [get_ports {line_data[*] line_valid line_fs}]
-set_input_delay -clock CK_LF -min 271.597 [get_ports {line_data[*] line_valid line_fs}]
+# Delays count from the CK_LF edge at the ck_lf pin and include the clock's arrival at the registers, 331.5 ps late (max) and 271.6 ps early (min).
+set_input_delay -clock CK_LF -max 949.24 [get_ports {line_data[*] line_valid line_fs}]
+set_input_delay -clock CK_LF -min 271.647 [get_ports {line_data[*] line_valid line_fs}]
 
 # BUFFER WRITES
 # At the top a write crosses the channel, passes about 150 ps of hold cells at SS and meets the
 # macro's 55 ps setup. With up to 100 ps between the partition's and the top's lane trees,
 # the top keeps 360 ps of every lane cycle.
-set_output_delay -clock CK_LF -max 28.942 [get_ports {wr_data[*] wr_valid[*] wr_fs[*] wr_mfs[*] wr_lock[*] wr_mfas[*]}]
-set_output_delay -clock CK_LF -min -271.597 [get_ports {wr_data[*] wr_valid[*] wr_fs[*] wr_mfs[*] wr_lock[*] wr_mfas[*]}]
+set_output_delay -clock CK_LF -max 28.545 [get_ports {wr_data[*] wr_valid[*] wr_fs[*] wr_mfs[*] wr_lock[*] wr_mfas[*]}]
+set_output_delay -clock CK_LF -min -271.647 [get_ports {wr_data[*] wr_valid[*] wr_fs[*] wr_mfs[*] wr_lock[*] wr_mfas[*]}]
 
 # MAP APPLY
 # The pulse leaves a top lane register and runs up the channel to all four partitions.
-set_input_delay -clock CK_LF -max 775.508 [get_ports map_apply]
-set_input_delay -clock CK_LF -min 271.597 [get_ports map_apply]
+set_input_delay -clock CK_LF -max 775.905 [get_ports map_apply]
+set_input_delay -clock CK_LF -min 271.647 [get_ports map_apply]
 
 # RING
 # Half of the ring cycle outside each port, as at the top, so two partitions' halves and the
 # wire between them fit one cycle.
-# Delays count from the CK_RING edge at the ck_ring pin and include the clock's arrival at the registers, 303.2 ps late (max) and 258.1 ps early (min).
-set_input_delay -clock CK_RING -max 2803.187 [get_ports {ring_in_data[*] ring_in_sop}]
-set_input_delay -clock CK_RING -min 258.097 [get_ports {ring_in_data[*] ring_in_sop}]
-set_output_delay -clock CK_RING -max 2196.813 [get_ports {ring_out_data[*] ring_out_sop}]
-set_output_delay -clock CK_RING -min -258.097 [get_ports {ring_out_data[*] ring_out_sop}]
+# Delays count from the CK_RING edge at the ck_ring pin and include the clock's arrival at the registers, 290.9 ps late (max) and 246.7 ps early (min).
+set_input_delay -clock CK_RING -max 2790.851 [get_ports {ring_in_data[*] ring_in_sop}]
+set_input_delay -clock CK_RING -min 246.718 [get_ports {ring_in_data[*] ring_in_sop}]
+set_output_delay -clock CK_RING -max 2209.149 [get_ports {ring_out_data[*] ring_out_sop}]
+set_output_delay -clock CK_RING -min -246.718 [get_ports {ring_out_data[*] ring_out_sop}]
 
 # SCAN PORTS
 # In function the chains stand still, yet each chain's ports keep half a cycle outside on the clock
 # of the tree that the chain runs on: chains 0 to 2 on the lane tree, chain 3 on the ring tree.
-set_input_delay -clock CK_LF -max 775.508 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay -clock CK_LF -min 271.597 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_output_delay -clock CK_LF -max 113.392 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay -clock CK_LF -min -271.597 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay -clock CK_LF -max 775.905 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay -clock CK_LF -min 271.647 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_output_delay -clock CK_LF -max 112.995 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay -clock CK_LF -min -271.647 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 
-set_input_delay -clock CK_RING -max 2803.187 [get_ports {scan_in[3]}]
-set_input_delay -clock CK_RING -min 258.097 [get_ports {scan_in[3]}]
-set_output_delay -clock CK_RING -max 2196.813 [get_ports {scan_out[3]}]
-set_output_delay -clock CK_RING -min -258.097 [get_ports {scan_out[3]}]
+set_input_delay -clock CK_RING -max 2790.851 [get_ports {scan_in[3]}]
+set_input_delay -clock CK_RING -min 246.718 [get_ports {scan_in[3]}]
+set_output_delay -clock CK_RING -max 2209.149 [get_ports {scan_out[3]}]
+set_output_delay -clock CK_RING -min -246.718 [get_ports {scan_out[3]}]
 
 # ASYNCHRONOUS INPUTS
 # rate_sel and the resets enter only synchronizers; their wire is bounded to one lane cycle.

@@ -54,11 +54,11 @@ set_load 10 [all_outputs]
 
 # PORTS AGAINST THE SCAN CLOCK
 # Every flop is on CK_SCAN, so the functional ports are timed against it with half a cycle outside.
-# Delays count from the CK_SCAN edge at the ck_scan pin and include the clock's arrival at the registers, 166.2 ps late (max) and 141.0 ps early (min).
-set_input_delay -clock CK_SCAN -max 5166.204 [get_ports {line_data[*] line_valid line_fs map_apply ring_in_data[*] ring_in_sop scan_in[*]}]
-set_input_delay -clock CK_SCAN -min 141.043 [get_ports {line_data[*] line_valid line_fs map_apply ring_in_data[*] ring_in_sop scan_in[*]}]
-set_output_delay -clock CK_SCAN -max 4833.796 [get_ports {wr_data[*] wr_valid[*] wr_fs[*] wr_mfs[*] wr_lock[*] wr_mfas[*] ring_out_data[*] ring_out_sop scan_out[*]}]
-set_output_delay -clock CK_SCAN -min -141.043 [get_ports {wr_data[*] wr_valid[*] wr_fs[*] wr_mfs[*] wr_lock[*] wr_mfas[*] ring_out_data[*] ring_out_sop scan_out[*]}]
+# Delays count from the CK_SCAN edge at the ck_scan pin and include the clock's arrival at the registers, 164.0 ps late (max) and 139.0 ps early (min).
+set_input_delay -clock CK_SCAN -max 5163.974 [get_ports {line_data[*] line_valid line_fs map_apply ring_in_data[*] ring_in_sop scan_in[*]}]
+set_input_delay -clock CK_SCAN -min 138.997 [get_ports {line_data[*] line_valid line_fs map_apply ring_in_data[*] ring_in_sop scan_in[*]}]
+set_output_delay -clock CK_SCAN -max 4836.026 [get_ports {wr_data[*] wr_valid[*] wr_fs[*] wr_mfs[*] wr_lock[*] wr_mfas[*] ring_out_data[*] ring_out_sop scan_out[*]}]
+set_output_delay -clock CK_SCAN -min -138.997 [get_ports {wr_data[*] wr_valid[*] wr_fs[*] wr_mfs[*] wr_lock[*] wr_mfas[*] ring_out_data[*] ring_out_sop scan_out[*]}]
 
 # ASYNCHRONOUS INPUTS
 set_max_delay -ignore_clock_latency 888.9 -from [get_ports {rate_sel rst_lane_n rst_ring_n}] ;# asynchronous pins, bounded for the synchronizers
