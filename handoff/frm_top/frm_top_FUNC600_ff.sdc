@@ -125,41 +125,41 @@ set_load 10 [all_outputs]
 
 # LINE BUS
 # The FEC decoder's last stage and the route across the die take 65% of the lane period.
-# Delays count from the CK_LS edge at the ck_ls pin and include the clock's arrival at the registers, 300.4 ps late (max) and 249.3 ps early (min).
-set_input_delay -clock CK_LS -max 1022.579 [get_ports {line_data[*] line_valid[*] line_fs[*]}]
-set_input_delay -clock CK_LS -min 239.004 [get_ports {line_data[*] line_valid[*] line_fs[*]}]
+# Delays count from the CK_LS edge at the ck_ls pin and include the clock's arrival at the registers, 292.0 ps late (max) and 243.5 ps early (min).
+set_input_delay -clock CK_LS -max 1017.067 [get_ports {line_data[*] line_valid[*] line_fs[*]}]
+set_input_delay -clock CK_LS -min 241.132 [get_ports {line_data[*] line_valid[*] line_fs[*]}]
 
 # ODU PORT
-# Delays count from the CK_CORE edge at the ck_core pin and include the clock's arrival at the registers, 180.9 ps late (max) and 156.4 ps early (min).
-set_output_delay -clock CK_CORE -max 269.117 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*]}]
-set_output_delay -clock CK_CORE -min -156.433 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*]}]
-set_input_delay -clock CK_CORE -max 630.883 [get_ports odu_ready]
-set_input_delay -clock CK_CORE -min 156.433 [get_ports odu_ready]
+# Delays count from the CK_CORE edge at the ck_core pin and include the clock's arrival at the registers, 185.0 ps late (max) and 159.3 ps early (min).
+set_output_delay -clock CK_CORE -max 264.98 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*]}]
+set_output_delay -clock CK_CORE -min -159.347 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*]}]
+set_input_delay -clock CK_CORE -max 635.02 [get_ports odu_ready]
+set_input_delay -clock CK_CORE -min 159.347 [get_ports odu_ready]
 
 # RING
-# Delays count from the CK_RING edge at the ck_ring pin and include the clock's arrival at the registers, 273.6 ps late (max) and 239.7 ps early (min).
-set_input_delay -clock CK_RING -max 2777.923 [get_ports {ring_in_data[*] ring_in_sop}]
-set_input_delay -clock CK_RING -min 239.66 [get_ports {ring_in_data[*] ring_in_sop}]
-set_output_delay -clock CK_RING -max 2226.409 [get_ports {ring_out_data[*] ring_out_sop}]
-set_output_delay -clock CK_RING -min -241.701 [get_ports {ring_out_data[*] ring_out_sop}]
+# Delays count from the CK_RING edge at the ck_ring pin and include the clock's arrival at the registers, 272.6 ps late (max) and 238.6 ps early (min).
+set_input_delay -clock CK_RING -max 2772.572 [get_ports {ring_in_data[*] ring_in_sop}]
+set_input_delay -clock CK_RING -min 232.404 [get_ports {ring_in_data[*] ring_in_sop}]
+set_output_delay -clock CK_RING -max 2238.127 [get_ports {ring_out_data[*] ring_out_sop}]
+set_output_delay -clock CK_RING -min -238.609 [get_ports {ring_out_data[*] ring_out_sop}]
 
 # SCAN PORTS
 # In function the chains stand still, yet each chain's ports keep half a cycle outside on the clock
 # of the tree that the chain runs on. In each partition chains 0 to 2 run on its lane tree and chain 3
 # on its ring tree; of the top's own chains, 16 and 17 run on the core tree, 18 on the lane tree and
 # 19 on the ring tree.
-set_input_delay -clock CK_LS -max 855.914 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[18]}]
-set_input_delay -clock CK_LS -min 239.004 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[18]}]
-set_output_delay -clock CK_LS -max 266.236 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[18]}]
-set_output_delay -clock CK_LS -min -249.329 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[18]}]
-set_input_delay -clock CK_RING -max 2777.923 [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
-set_input_delay -clock CK_RING -min 239.66 [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
-set_output_delay -clock CK_RING -max 2226.409 [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
-set_output_delay -clock CK_RING -min -241.701 [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
-set_input_delay -clock CK_CORE -max 680.883 [get_ports {scan_in[16] scan_in[17]}]
-set_input_delay -clock CK_CORE -min 156.433 [get_ports {scan_in[16] scan_in[17]}]
-set_output_delay -clock CK_CORE -max 319.117 [get_ports {scan_out[16] scan_out[17]}]
-set_output_delay -clock CK_CORE -min -156.433 [get_ports {scan_out[16] scan_out[17]}]
+set_input_delay -clock CK_LS -max 850.402 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[18]}]
+set_input_delay -clock CK_LS -min 241.132 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[18]}]
+set_output_delay -clock CK_LS -max 263.553 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[18]}]
+set_output_delay -clock CK_LS -min -243.451 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[18]}]
+set_input_delay -clock CK_RING -max 2772.572 [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
+set_input_delay -clock CK_RING -min 232.404 [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
+set_output_delay -clock CK_RING -max 2238.127 [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
+set_output_delay -clock CK_RING -min -238.609 [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
+set_input_delay -clock CK_CORE -max 685.02 [get_ports {scan_in[16] scan_in[17]}]
+set_input_delay -clock CK_CORE -min 159.347 [get_ports {scan_in[16] scan_in[17]}]
+set_output_delay -clock CK_CORE -max 314.98 [get_ports {scan_out[16] scan_out[17]}]
+set_output_delay -clock CK_CORE -min -159.347 [get_ports {scan_out[16] scan_out[17]}]
 
 # ASYNCHRONOUS INPUTS
 # The resets enter only reset synchronizers, here and in the partitions; their wire is bounded to one lane cycle.

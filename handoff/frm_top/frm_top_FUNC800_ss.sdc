@@ -125,41 +125,41 @@ set_load 10 [all_outputs]
 
 # LINE BUS
 # The FEC decoder's last stage and the route across the die take 65% of the lane period.
-# Delays count from the CK_LF edge at the ck_lf pin and include the clock's arrival at the registers, 509.5 ps late (max) and 420.3 ps early (min).
-set_input_delay -clock CK_LF -max 1087.247 [get_ports {line_data[*] line_valid[*] line_fs[*]}]
-set_input_delay -clock CK_LF -min 414.767 [get_ports {line_data[*] line_valid[*] line_fs[*]}]
+# Delays count from the CK_LF edge at the ck_lf pin and include the clock's arrival at the registers, 484.2 ps late (max) and 397.7 ps early (min).
+set_input_delay -clock CK_LF -max 1061.942 [get_ports {line_data[*] line_valid[*] line_fs[*]}]
+set_input_delay -clock CK_LF -min 392.991 [get_ports {line_data[*] line_valid[*] line_fs[*]}]
 
 # ODU PORT
-# Delays count from the CK_CORE edge at the ck_core pin and include the clock's arrival at the registers, 296.0 ps late (max) and 252.8 ps early (min).
-set_output_delay -clock CK_CORE -max 153.976 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*]}]
-set_output_delay -clock CK_CORE -min -252.82 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*]}]
-set_input_delay -clock CK_CORE -max 746.024 [get_ports odu_ready]
-set_input_delay -clock CK_CORE -min 252.82 [get_ports odu_ready]
+# Delays count from the CK_CORE edge at the ck_core pin and include the clock's arrival at the registers, 299.0 ps late (max) and 253.9 ps early (min).
+set_output_delay -clock CK_CORE -max 151.048 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*]}]
+set_output_delay -clock CK_CORE -min -253.938 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*]}]
+set_input_delay -clock CK_CORE -max 748.952 [get_ports odu_ready]
+set_input_delay -clock CK_CORE -min 253.938 [get_ports odu_ready]
 
 # RING
-# Delays count from the CK_RING edge at the ck_ring pin and include the clock's arrival at the registers, 480.7 ps late (max) and 418.0 ps early (min).
-set_input_delay -clock CK_RING -max 2985.057 [get_ports {ring_in_data[*] ring_in_sop}]
-set_input_delay -clock CK_RING -min 418.01 [get_ports {ring_in_data[*] ring_in_sop}]
-set_output_delay -clock CK_RING -max 2019.275 [get_ports {ring_out_data[*] ring_out_sop}]
-set_output_delay -clock CK_RING -min -420.051 [get_ports {ring_out_data[*] ring_out_sop}]
+# Delays count from the CK_RING edge at the ck_ring pin and include the clock's arrival at the registers, 479.4 ps late (max) and 415.9 ps early (min).
+set_input_delay -clock CK_RING -max 2979.378 [get_ports {ring_in_data[*] ring_in_sop}]
+set_input_delay -clock CK_RING -min 409.667 [get_ports {ring_in_data[*] ring_in_sop}]
+set_output_delay -clock CK_RING -max 2031.321 [get_ports {ring_out_data[*] ring_out_sop}]
+set_output_delay -clock CK_RING -min -415.872 [get_ports {ring_out_data[*] ring_out_sop}]
 
 # SCAN PORTS
 # In function the chains stand still, yet each chain's ports keep half a cycle outside on the clock
 # of the tree that the chain runs on. In each partition chains 0 to 2 run on its lane tree and chain 3
 # on its ring tree; of the top's own chains, 16 and 17 run on the core tree, 18 on the lane tree and
 # 19 on the ring tree.
-set_input_delay -clock CK_LF -max 953.912 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[18]}]
-set_input_delay -clock CK_LF -min 414.767 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[18]}]
-set_output_delay -clock CK_LF -max -56.779 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[18]}]
-set_output_delay -clock CK_LF -min -420.335 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[18]}]
-set_input_delay -clock CK_RING -max 2985.057 [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
-set_input_delay -clock CK_RING -min 418.01 [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
-set_output_delay -clock CK_RING -max 2019.275 [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
-set_output_delay -clock CK_RING -min -420.051 [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
-set_input_delay -clock CK_CORE -max 796.024 [get_ports {scan_in[16] scan_in[17]}]
-set_input_delay -clock CK_CORE -min 252.82 [get_ports {scan_in[16] scan_in[17]}]
-set_output_delay -clock CK_CORE -max 203.976 [get_ports {scan_out[16] scan_out[17]}]
-set_output_delay -clock CK_CORE -min -252.82 [get_ports {scan_out[16] scan_out[17]}]
+set_input_delay -clock CK_LF -max 928.607 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[18]}]
+set_input_delay -clock CK_LF -min 392.991 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[18]}]
+set_output_delay -clock CK_LF -max -37.27 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[18]}]
+set_output_delay -clock CK_LF -min -397.713 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[18]}]
+set_input_delay -clock CK_RING -max 2979.378 [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
+set_input_delay -clock CK_RING -min 409.667 [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
+set_output_delay -clock CK_RING -max 2031.321 [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
+set_output_delay -clock CK_RING -min -415.872 [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
+set_input_delay -clock CK_CORE -max 798.952 [get_ports {scan_in[16] scan_in[17]}]
+set_input_delay -clock CK_CORE -min 253.938 [get_ports {scan_in[16] scan_in[17]}]
+set_output_delay -clock CK_CORE -max 201.048 [get_ports {scan_out[16] scan_out[17]}]
+set_output_delay -clock CK_CORE -min -253.938 [get_ports {scan_out[16] scan_out[17]}]
 
 # ASYNCHRONOUS INPUTS
 # The resets enter only reset synchronizers, here and in the partitions; their wire is bounded to one lane cycle.
