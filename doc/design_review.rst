@@ -187,7 +187,7 @@ release run of 1.2 has not been made. Each row names the bench run
      - Fixed. Every session reads its parasitics first and logs what the pick rests on, the final report runs one
        corner a session, and a two-corner session takes each port's setup side at SS and its hold side at FF.
      - ``scripts/flow_signoff_table.py``: 24 of 24 rows within 1 ps of sign-off on the release 1.1 layouts (run
-       flow-ref-2) and on cand12-2
+       flow-ref-2), on cand12-2 and on the release 1.2 layouts (release12-flow-ref)
    * - D7
      - The partition's views held scalar arcs written at the release 1.0 top's clock edges, and the 1.1 top drove
        the four ``ck_scan`` pins at 14 to 65 ps and ``ck_ring`` at 54 to 97 ps. The view comparison failed 20
@@ -196,7 +196,9 @@ release run of 1.2 has not been made. Each row names the bench run
      - Fixed. The views are tables over the pins' transitions, and every ring and scan pin of a partition has a
        driver of its own beside it, levelled upstream by delay cells of a few ps.
      - ``scripts/view_compare.sh`` (run view-tables-1: every port group and insertion within 1.6 ps of flat on
-       the release 1.1 layouts), clock-drive-1, cand12-2
+       the release 1.1 layouts), clock-drive-1, cand12-2; on the release 1.2 layouts the inputs and insertion
+       agree within 1.4 ps and the outputs read 15 ps late with the views, from a load left in the view
+       session (release12-views, view-load-1)
    * - D8
      - The line inputs' window is squeezed by the derates on the whole lane clock, since a port path gets no
        reconvergence credit, and by the hold cells that pay that back at 2.1 ps of SS setup per ps of FF hold.
@@ -204,11 +206,11 @@ release run of 1.2 has not been made. Each row names the bench run
      - high
      - Fixed. The line capture flops clock one buffer stage early on leaves of their own, and the top repairs
        the line inputs' hold to 5 ps, the view comparison's allowance.
-     - line-window-1, lane-line-cts-3, cand12-2
+     - line-window-1, lane-line-cts-3, cand12-2, release12-top-signoff (FUNC800 setup +9.2 ps at SS)
    * - D9
      - The ECO stages' false reading of D6 left SLVT cells that no check needs, 12.5% of the lane's cells and
        13.9% of the top's. A partition's own recovery can also spend slack that the top needs on its port paths.
      - medium
      - Fixed. A recovery stage before the final ECO takes cells back to RVT or LVT while every mode keeps its
        margins, and leaves a partition's port-path cells alone. Hold buffer removal is built and switched off.
-     - recover-lane-1, cand12-1 (port paths), cand12-2
+     - recover-lane-1, cand12-1 (port paths), cand12-2, release12-vt (SLVT 4.1% and 0.6%)

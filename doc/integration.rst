@@ -15,6 +15,14 @@ lane-route-5 and top-route-21 of the working build, and the top's sign-off figur
 on that layout. Every measured figure in these notes comes from release 1.1 or from our own checks on its layouts,
 and each names its run. A figure from release 1.0 (commit 8c1f38f) or from an earlier run says so.
 
+Release 1.2 is commit 5179b18. It changes the RTL after two reset defects (``runs/reset_fixes.rst``) and the flow
+(``doc/release.rst``), and its release run built and signed off both levels again (``runs/release12.rst``). The
+hand-off views, the pin order and the integrator's constraints of ``make handoff`` are now those of release 1.2,
+and so are the sign-off figures of ``doc/release.rst``: the top's setup at SS +9.2 ps (FUNC800) and +10.0 ps
+(FUNC600), its hold at FF +7.4, +6.9 and +5.6 ps, IR drop 0.40 % in the partition and 1.33 % in the top, and
+218.9 mW for the top. The measured figures below that name a release11 run (clock pin slews, latencies, the
+port means and the write-path margins) were not measured again on the release 1.2 layouts.
+
 The clock pins' electrical model is an ideal 50 % waveform at each clock port, driven by the constraints' driving
 cell (BUFx2_ASAP7_75t_R) from a zero input slew. The constraints, the sign-off configuration and the netlist
 simulation use that same model. Figures that rest on the register file model, which has a typical view only, are
@@ -757,10 +765,9 @@ sign-off, read the partitions through the partition's views, so the gaps between
 Known limits apply at the partition boundary.
 
 The pin order, the integrator's constraints and the partition's LEF are also kept in ``handoff/`` in the repository.
-Since the release 1.2 candidate (cand12-2, ``runs/candidate12.rst``) the kept files are those of that build, which the
-release run of 1.2 must reproduce; the files of release 1.1 are those of commit a0859c0.
+The kept files are those of release 1.2 (``runs/release12.rst``). Those of release 1.1 are in commit a0859c0.
 ``make handoff`` rewrites them, and the sign-off run of each level (its ``rebuilt`` check, listed in
-``signoff/frm_lane.toml`` and ``signoff/frm_top.toml``) fails when the kept copy differs from one made from the current layouts. In the release 1.1 run all 15 kept text views equal a fresh copy.
+``signoff/frm_lane.toml`` and ``signoff/frm_top.toml``) fails when the kept copy differs from one made from the current layouts. In the release 1.2 run all 15 kept text views equal a fresh copy (8 at the partition, 7 at the top).
 ``make pin-order-check`` runs in CI and checks each kept pin order against the port tables of the interface document
 and the pin order of the specification (section Floorplan).
 
