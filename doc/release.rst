@@ -1,3 +1,93 @@
+Release 1.2
+===========
+
+Release 1.2 of Astypalea-FRM is commit 5179b18. It changes the RTL after two reset defects seen with legal
+input, and the flow after the timing, view and leakage defects that release 1.1's own records showed. The
+layouts are not committed. ``make signoff`` rebuilds them, and ``make handoff`` then assembles each level's
+folder for the chip team (contents in the integration notes, section Hand-off).
+
+Both levels pass ``signoff run --release``, the partition with 29 checks and the top with 31, the lock and
+the sign-off record compared at each. The design is not signed off. Of the eleven own checks, seven pass and four miss: the views against flat timing and the released Liberty, which both fail on the views' clock-to-output arcs, the FUNC800 mux output pulse, and the rate-switch test on the netlists, which fails on the same pulse and whose FF half did not finish. Flat timing, the scan shift, the SLVT share, the partition's utilization and the IR split pass.
+
+What changed
+------------
+
+- Framer start after a reset. The framer's record of the last word's FAS bytes is cleared by the reset, so
+  no pattern from power-up values or from before a lane reset becomes a candidate
+  (``runs/reset_fixes.rst``).
+- Target under a lane reset. The target is cleared 8 lane cycles after a lane reset starts, and none is
+  captured until 8 lane cycles after it ends, so a release that the core starts on flags it still sees high
+  loads the right multiframe count.
+- The FAS position has no reset, so a lane reset cannot change it under the ring's copy.
+- The testbench checks the frame search with two good frames after power-up and after a lane reset, and
+  sweeps lane resets across the release. The four-state reset check also runs the partition as generic
+  gates.
+- The flow reads parasitics before constraints in every session, and its final figures equal sign-off's in
+  all 24 rows (``runs/flow_reference.rst``).
+- The line capture flops clock one buffer stage early, and the top repairs the line inputs' hold to 5 ps
+  (``runs/line_window.rst``).
+- The partition's views are tables over the pins' transitions, and the top drives each partition's ring and
+  scan pins from a driver of its own (``runs/view_tables.rst``, ``runs/clock_drive.rst``).
+- A leakage recovery stage runs before the final ECO (``runs/leakage_recovery.rst``): SLVT is 4.1% of the
+  lane's cells and 0.6% of the top's.
+- Global placement runs with a step bound of 1.03.
+
+Release run
+-----------
+
+Both levels were built in a clean clone of 327a0ff with an empty build folder, and sign-off and the own
+checks ran in the same folder at 5179b18, whose later commits changed no file that the flow reads. The run
+record is ``runs/release12.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - release12-lane-route, release12-top-route
+     - both levels from a clean clone to GDS
+     - 28,310 and 19,570 placed cells, no routing violation
+   * - release12-lane-signoff
+     - ``signoff run --release`` on ``frm_lane``
+     - SIGNOFF PASS, 29 checks
+   * - release12-top-signoff
+     - ``signoff run --release`` on ``frm_top``
+     - SIGNOFF PASS, 31 checks
+   * - release12-vt, release12-scan, release12-ir
+     - SLVT share, scan shift, IR split
+     - pass (4.1% and 0.6%, 24 of 24 chains, 1.73%)
+   * - release12-util
+     - partition utilization
+     - pass (52.69%)
+   * - release12-flat
+     - flat timing and the top's port paths against both means
+     - pass (setup +9.3 ps at SS, hold +6.1 ps at FF, no slew or capacitance violation)
+   * - release12-libcheck
+     - Liberty of both levels against the layout
+     - fail (every clock-to-output arc late, up to 17.7 ps in the lane and 20.6 ps in the top at SS)
+   * - release12-views
+     - views against flat
+     - fail (41 checks: outputs 15 ps late with the views, ``runs/view_load.rst``)
+   * - release12-clock
+     - insertion, skew and pulse width
+     - fail on pulse width (442.3 ps at SS, 443.7 ps at FF, against 444 ps)
+   * - release12-rate-gl
+     - rate-switch test on the netlists
+     - fail on pulse width at SS (442.4 ps), lock found after every switch at SS; the FF half did not finish
+
+Open items
+----------
+
+Each has its row in ``signoff/pending``, with the release run's figure.
+
+- ``view_compare``: the partitions' outputs read 15 ps late with the views at SS, from the 10 fF load
+  that the view session leaves on them (``runs/view_load.rst``). The fix needs a new top layout.
+- ``clock_metrics``: FUNC800 mux output pulse 442.3 ps at SS and 443.7 ps at FF against 444 ps.
+- ``rate_switch_netlist``: lock after every switch at SS, pulse check failing at 442.4 ps; the FF half did not finish in the release run.
+- Design review items D1 (FUNC600 ``odu_ready`` stall of 3 core cycles) and D2 (a map applied a
+  multiframe early after an early relock) stand as described in the design review.
+
 Release 1.1
 ===========
 

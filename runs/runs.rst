@@ -1188,6 +1188,246 @@ the clock tree the clocks are ideal. The commit is the one whose RTL, constraint
      - none
      - 0
      - lane 28,286 cells, 971 SLVT; top 20,479 cells, 530 SLVT; SIGNOFF PASS lane (28 checks) and top (30 checks) (runs/candidate12.rst)
+   * - reset-xsim-1
+     - 8675d18 with the tests of b926492
+     - frm_lane as generic gates
+     - four-state reset simulation
+     -
+     -
+     -
+     -
+     -
+     - FAIL: wr_mfas bit 0 unknown at 352 ns (runs/reset_fixes.rst)
+   * - reset-xsim-2
+     - cde332a
+     - frm_top and frm_lane, RTL and generic gates
+     - four-state reset simulation
+     -
+     -
+     -
+     -
+     -
+     - 10 of 10 pass, 3 min 3 s
+   * - bench-reset-1
+     - 8675d18 with the bench of c612a31
+     - frm_top
+     - Verilator, sign-off flags
+     -
+     -
+     -
+     -
+     -
+     - the new searches and the sweep fail: search after a lane reset from any start, search from power-up from 12 of 12 random starts, sweep at 2 of 23 points
+   * - bench-reset-2
+     - c612a31
+     - frm_top
+     - Verilator, sign-off flags
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass from zeros, all ones and 12 random starts; coverage 99.6% and 99.4%
+   * - lane-place-div-1
+     - cde332a
+     - frm_lane
+     - global placement, step bound 1.05
+     -
+     -
+     -
+     -
+     -
+     - GPL-0307 divergence at iteration 500, overflow 0.32
+   * - lane-place-div-2
+     - 8675d18
+     - frm_lane
+     - global placement, step bound 1.05
+     -
+     -
+     -
+     - 0.099
+     -
+     - converged at iteration 581, HPWL 97,481 um
+   * - lane-place-div-3
+     - 327a0ff
+     - frm_lane
+     - global placement, step bound 1.03
+     -
+     -
+     -
+     - 0.0998
+     -
+     - converged at iteration 578, HPWL 94,757 um; +141.7 ps at placement
+   * - release12-lane-route
+     - 327a0ff, release 1.2
+     - frm_lane
+     - synthesis to GDS from a clean clone
+     - +10.4 (sign-off)
+     - 0
+     - +9.2 (sign-off, FUNC600 at FF)
+     - none
+     - 0
+     - 28,310 placed cells, 1,170 SLVT; final netlist sha256 0bffda609966
+   * - release12-top-route
+     - 327a0ff, release 1.2
+     - frm_top
+     - floorplan to GDS on the release lane views
+     - +9.2 (sign-off)
+     - 0
+     - +5.6 (sign-off, shift at FF)
+     - none
+     - 0
+     - 19,570 placed cells, 117 SLVT; final netlist sha256 c7a19bac1641
+   * - release12-lane-record
+     - 5179b18 before its record
+     - frm_lane
+     - signoff run --record
+     - +10.4
+     - 0
+     - +9.2
+     - none
+     - 0
+     - SIGNOFF PASS, 28 checks, record written
+   * - release12-top-record
+     - 5179b18 before its record
+     - frm_top
+     - signoff run --record
+     - +9.2
+     - 0
+     - +5.6
+     - none
+     - 0
+     - SIGNOFF PASS, 30 checks, record written
+   * - release12-lane-signoff
+     - 5179b18, release 1.2
+     - frm_lane
+     - signoff run --release, all checks, lock and record compared
+     - +10.4 (FUNC800), +112.9 (FUNC600), +319.3 (SCAN_SHIFT)
+     - 0
+     - +9.7 (FUNC800), +9.2 (FUNC600), +10.1 (SCAN_SHIFT) at FF; +10.2 (SCAN_SHIFT at SS)
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF PASS, 29 checks; IR 0.40%, 16.86 mW; coverage 99.5% and 99.2%, mutants 90.0% and 85.0%
+   * - release12-top-signoff
+     - 5179b18, release 1.2
+     - frm_top
+     - signoff run --release, all checks, lock and record compared
+     - +9.2 (FUNC800), +10.0 (FUNC600), +323.0 (SCAN_SHIFT)
+     - 0
+     - +7.4 (FUNC800), +6.9 (FUNC600), +5.6 (SCAN_SHIFT) at FF
+     - none
+     - 0 (drc and routing)
+     - SIGNOFF PASS, 31 checks; IR 1.33%, 218.9 mW; coverage 99.6% and 99.4%, mutants 90.0% and 85.0%
+   * - release12-flow-ref
+     - 5179b18
+     - frm_lane and frm_top
+     - flow's final report against sign-off
+     -
+     -
+     -
+     -
+     -
+     - 24 of 24 rows within 1 ps
+   * - release12-flat
+     - 5179b18
+     - frm_top with four frm_lane
+     - flat timing and port sessions, SS and FF
+     - +9.3 (FUNC800), +9.8 (FUNC600), +320.3 (SCAN_SHIFT)
+     - 0
+     - +6.1 (FUNC800), +6.1 (FUNC600), +10.1 (SCAN_SHIFT) at FF; +11.6 (SCAN_SHIFT at SS)
+     -
+     -
+     - PASS; no slew or capacitance violation
+   * - release12-views
+     - 5179b18
+     - frm_top with four frm_lane
+     - views against flat
+     -
+     -
+     -
+     -
+     -
+     - FAIL: 41 checks; outputs 14.8 to 15.9 ps worse in setup and 6.4 to 7.6 ps better in hold with views; rate_sel and reset explanations
+   * - view-load-1
+     - 5179b18
+     - frm_lane, frm_top
+     - one buffer-write path both ways, and the view session replayed
+     -
+     -
+     -
+     -
+     -
+     - the view session's outputs keep 10.262 fF after set_load 0; ck_lf to wr_valid[0] 442.51 ps, 428.14 ps with the SPEF read again (runs/view_load.rst)
+   * - release12-clock
+     - 5179b18
+     - frm_top with four frm_lane
+     - insertion, skew and pulse width, flat
+     -
+     -
+     -
+     -
+     -
+     - FAIL on the FUNC800 pulse: 442.3 ps at SS, 443.7 ps at FF; insertion 538.6 ps, skew 93.3 ps, 54.0 ps in a partition
+   * - release12-vt
+     - 5179b18
+     - frm_lane, frm_top
+     - SLVT share
+     -
+     -
+     -
+     -
+     -
+     - PASS: lane 4.1% of 28,310, top 0.6% of 19,570
+   * - release12-scan
+     - 5179b18
+     - frm_lane, frm_top
+     - scan shift simulation
+     -
+     -
+     -
+     -
+     -
+     - PASS: 4 of 4 lane chains, 20 of 20 top chains, self-test 6 of 6
+   * - release12-ir
+     - 5179b18
+     - frm_lane, frm_top
+     - IR split
+     -
+     -
+     -
+     -
+     -
+     - PASS: 0.40% and 1.33%, 1.73% together
+   * - release12-libcheck
+     - 5179b18
+     - frm_lane, frm_top
+     - Liberty views against the layout, SS, TT and FF
+     -
+     -
+     -
+     -
+     -
+     - FAIL: every clock-to-output arc late, 72,996 lane arcs up to 17.7 ps and 29,624 top arcs up to 20.6 ps at SS; the other arcs match (runs/liberty_check.rst)
+   * - release12-util
+     - 5179b18
+     - frm_lane
+     - final utilization
+     -
+     -
+     -
+     -
+     -
+     - PASS: 52.69%
+   * - release12-rate-gl
+     - 5179b18
+     - frm_top with four frm_lane
+     - rate-switch test on the netlists with SDF
+     -
+     -
+     -
+     -
+     -
+     - SS: lock after all 16 switches, FAIL on the steady pulse 442.4 ps; FF: not finished when the session ended
 
 Records
 -------
@@ -1213,3 +1453,6 @@ Records
 - `Partition clock pins driven alike <clock_drive.rst>`_
 - `Leakage recovery <leakage_recovery.rst>`_
 - `Release 1.2 candidate runs <candidate12.rst>`_
+- `Reset fixes in the framer and the target <reset_fixes.rst>`_
+- `Release run 1.2 <release12.rst>`_
+- `The output load left in the partition's views <view_load.rst>`_

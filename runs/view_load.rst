@@ -37,8 +37,13 @@ the view's load table adds the top's load on top of it. Replayed on the lane alo
      - 428.14 ps
 
 The 14.4 ps, derated by 5% at the top, is the 15 ps of the setup offset, and the later arcs make the hold
-read better. Why the Liberty check does not flag these arcs was not examined.
+read better. The Liberty check sees the same defect on the release 1.2 views: every clock-to-output arc of both
+levels is late against STA on the layout, the lane's by up to 17.7 ps and the top's by up to 20.6 ps at SS
+(release12-libcheck). The top's own views come from the same session and carry the same load.
 
-The fix is to read the SPEF again after the loads are set, before any model is written. It changes the
+Release 1.1's views passed the Liberty check. Its view session read the constraints before the SPEF, so the
+nets were reduced after ``set_load 0``; release 1.2 reads the SPEF first in every session, and the constraints'
+own timing queries then reduce the nets with the 10 fF. The fix is to read the SPEF again after the loads are
+set, before any model is written. It changes the
 partition's views, on which the top is placed and repaired, so it needs a new layout of the top and a new
 sign-off of both levels. It is not in release 1.2.

@@ -12,98 +12,95 @@ clock), FUNC600 (OTUC8-M, 900 MHz) and SCAN_SHIFT share one layout.
 *frm_top after routing: the four partitions along the west edge, the write channel, the two macro columns
 and the core-side logic to the east (release11-top-route).*
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit a0859c0. The release run rebuilt both levels from a clean checkout of that commit,
-with an empty build folder, with `make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=6`, and `signoff
-run --release` gave SIGNOFF PASS at each level, with 28 checks on the partition and 30 on the top, the
-lock compared at each (release11-lane-signoff and release11-top-signoff). The project's own checks ran
-on the same layouts inside that run (release11-flat, release11-views and the others in
-`runs/runs.rst`). The layouts have the same netlists as lane-route-5 and top-route-21 of the working
-build. The run record is
-`runs/release11.rst`, and the release record is `doc/release.rst`. Release 1.0 (commit 8c1f38f) is
-described there as well.
+Release 1.2 is commit 5179b18. Its RTL, constraints and flow are those of commit 327a0ff. Both levels
+were built from a clean clone of 327a0ff with an empty build folder, and `signoff run --release` then
+gave SIGNOFF PASS at each level on those layouts, with 29 checks on the partition and 31 on the top, the
+lock and the sign-off record compared (release12-lane-signoff, release12-top-signoff). The project's own
+checks ran on the same layouts. The run record is `runs/release12.rst`, and the release record is
+`doc/release.rst`. The reset fixes went in through this new layout of both levels, so no ECO or metal
+change script goes with them.
 
-**The design is not signed off.** The statement of work also requires the project's own checks to
-pass on the same run. Eight pass and three miss: the views against flat timing, the mux output pulse
-(clock metrics) and the rate-switch test on the netlists, which fails on the same pulse. Each miss has
-its row in `signoff/pending` and is listed under Open items with its figure and cause. The release run
-took 3 h 00 min, 1 h 40 min of it to the end of the top's sign-off.
+**The design is not signed off.** The statement of work also requires the project's own checks to pass on
+the same run. Of the eleven own checks, seven pass and four miss: the views against flat timing and the
+released Liberty, which both fail on the views' late clock-to-output arcs (`runs/view_load.rst`), the mux
+output pulse (clock metrics), and the rate-switch test on the netlists, which fails on the same pulse and
+whose FF half had not finished when the session ended. Each miss has its row in `signoff/pending` and is
+listed under Open items with its figure and cause.
 
-What release 1.1 closes against release 1.0 (figures from the release runs of each):
+Release 1.2 changes the RTL in two places, after two reset defects seen with legal input
+(`runs/reset_fixes.rst`):
 
-| item | release 1.0 | release 1.1 | run |
-|---|---|---|---|
-| partition utilization | 55.8% | 53.47% (core margins of 0.54 and 0.27 um, same 7,884.9 um2 die) | release11-lane-signoff, release11-util |
-| flat timing | FUNC800 setup -19.3 ps, shift hold -17.2 ps (SS) and -15.7 ps (FF) | passes: setup +7.0 ps at SS, hold +3.8 ps (FUNC800) and +4.1 ps (FUNC600) at FF, +10.0 ps in shift at SS and FF; no slew or capacitance over its limit | release11-flat |
-| partition pin transitions | 340 ps at `u_lane0/scan_in[1]`, no limit in the views | every input pin of the views has a limit, and the top buffers to it | release11-lane-route, release11-flat |
-| port reference | the top's registers only | the mean at all of the block's registers; every budget also holds against the sign-off command's mean | release11-top-signoff, release11-flat |
-| top's released Liberty | 369 of 129,274 arcs fail at SS | none of 129,274 fails at SS, TT or FF | release11-libcheck |
-| views against flat | 21 groups beyond their explanations | 20 checks in 17 groups, most in SCAN_SHIFT (open) | release11-views |
-| mux output pulse | 441.7 ps (SS), 443.6 ps (FF) | 442.0 ps (SS), 443.4 ps (FF) (open) | release11-clock |
-| rate switch on the netlists | lock after all 16 switches, pulse 441.8 ps (SS) and 443.7 ps (FF) | lock after all 16 switches, pulse 443.2 ps (SS) and 443.4 ps (FF) (open) | release11-rate-gl |
-| top sign-off | setup +6.6 ps, hold +10.5 ps (shift at FF) | setup +7.8 ps, hold +4.9 ps (FUNC600 at FF); 222.6 mW, IR 1.33% | release11-top-signoff |
+- The framer clears its record of the last word's FAS bytes with the reset. Before, the first valid word
+  after a power-up or a lane reset could complete a pattern from stale flops, and with only two good
+  frames the slice did not go in frame.
+- A lane reset clears the target 8 lane cycles after it drops the align flags, so a release that the core
+  starts on its synchronized flags in that time still loads the right multiframe count. Before, word 0
+  of the target frame could leave the port with `odu_mfs` set.
 
-Later commits add the release records, two trials outside the release (`runs/view_edges.rst`,
-`runs/flow_reference.rst`) and two fixes to the flat timing report: its comparison session with the
-lane's views stopped on an unclocked path in shift at SS, and its summary tables mixed the flat and
-view columns when the output folder's name contained `flat_`. Neither decided a verdict. They change
-no RTL, constraint or flow file.
-
-## Release 1.2 in preparation
-
-The flow for release 1.2 is committed, and a full candidate build of it (cand12-2, commit 6f717bc) passed
-`signoff run` at both levels with the lock compared. The release run itself, from a clean checkout with
-`--release`, has not been made, so every figure under Targets and results is still release 1.1's. The
-candidate runs are recorded in `runs/candidate12.rst`. Against release 1.1 the flow changes as follows:
+The testbench, the four-state reset check (now also on the partition as generic gates) and the documents
+changed with them. The flow changes against release 1.1 are these:
 
 - Every flow session reads its parasitics before the constraints, so the port reference register is
-  picked as sign-off picks it, and the final report runs one corner a session. On the release 1.1
-  layouts the flow's final figures now equal sign-off's in all 24 rows (run flow-ref-2), where the
-  top's FUNC800 setup read -54.8 ps against +7.8 ps (`runs/flow_reference.rst`).
-- The line inputs' window was squeezed by the derates on the whole lane clock and by hold cells bought
-  at 2.1 ps of setup per ps of hold (`runs/line_window.rst`). The line capture flops now clock one buffer
-  stage early, and the top repairs the line inputs' hold to 5 ps.
+  picked as sign-off picks it, and the final report runs one corner a session. The flow's final figures
+  equal sign-off's in all 24 rows on the release 1.2 layouts (`scripts/flow_signoff_table.py`), where the
+  release 1.1 top's report read FUNC800 setup -54.8 ps against +7.8 ps (`runs/flow_reference.rst`).
+- The line capture flops clock one buffer stage early, and the top repairs the line inputs' hold to 5 ps
+  (`runs/line_window.rst`).
 - The partition's views are tables over the pins' transitions, and the top drives each partition's ring
-  and scan pins from a driver of its own (`runs/view_tables.rst`, `runs/clock_drive.rst`). On the release
-  1.1 layouts every port group of the view comparison is within 1.6 ps of flat with the new views.
-- A leakage recovery stage runs before the final ECO (`runs/leakage_recovery.rst`). On cand12-2 the SLVT
-  share is 3.4% in the lane and 2.6% in the top, against 12.5% and 13.9%, and standard-cell leakage at SS
-  is 215.4 and 166.3 uW against 380.6 and 337.8 uW.
-- The committed hand-off text views are judged by each level's sign-off run (its `rebuilt` check), and
-  `handoff/` now holds those of cand12-2.
+  and scan pins from a driver of its own (`runs/view_tables.rst`, `runs/clock_drive.rst`).
+- A leakage recovery stage runs before the final ECO (`runs/leakage_recovery.rst`).
+- Global placement runs with a step bound of 1.03, since the lane diverged at the default
+  (`runs/reset_fixes.rst`).
+
+| item | release 1.1 | release 1.2 | run |
+|---|---|---|---|
+| top sign-off, SS setup | FUNC800 +7.8 ps, FUNC600 +17.3 ps | FUNC800 +9.2 ps, FUNC600 +10.0 ps | release12-top-signoff |
+| top sign-off, FF hold | FUNC800 +5.5 ps, FUNC600 +4.9 ps, shift +13.9 ps | FUNC800 +7.4 ps, FUNC600 +6.9 ps, shift +5.6 ps | release12-top-signoff |
+| lane sign-off | setup +12.4 ps, hold +10.0 ps (FF) and +7.7 ps (shift at SS) | setup +10.4 ps, hold +9.2 ps (FF) and +10.2 ps (shift at SS) | release12-lane-signoff |
+| flow against sign-off | top FUNC800 setup -54.8 ps against +7.8 ps | 24 of 24 rows within 1 ps | release12-flow-ref |
+| SLVT share | lane 12.5%, top 13.9% | lane 4.1%, top 0.6% | release12-vt |
+| sign-off power (TT, workload) | lane 17.6 mW, top 222.6 mW | lane 16.86 mW, top 218.9 mW | release12-lane-signoff, release12-top-signoff |
+| flat timing | setup +7.0 ps, hold +3.8 ps (FUNC800) and +4.1 ps (FUNC600) at FF | setup +9.3 ps, hold +6.1 ps (FUNC800 and FUNC600) at FF | release12-flat |
+| views against flat | 20 checks in 17 port groups beyond their explanations | 41 checks, the partitions' outputs 15 ps late with the views, cause found (`runs/view_load.rst`) | release12-views |
+| mux output pulse | 442.0 ps (SS), 443.4 ps (FF) | 442.3 ps (SS), 443.7 ps (FF) | release12-clock |
+| rate switch on the netlists | lock after all 16 switches, pulse 443.2 ps (SS) and 443.4 ps (FF) | SS: lock after all 16 switches, pulse 442.4 ps; FF unfinished | release12-rate-gl |
+| released Liberty | no arc fails at SS, TT or FF | every clock-to-output arc late, up to 17.7 ps (lane) and 20.6 ps (top) at SS | release12-libcheck |
+| top's lane clock skew | 32.2 ps over the five trees | 93.3 ps, against 100 ps | release12-clock |
+
+Release 1.1 (commit a0859c0) and release 1.0 (commit 8c1f38f) are described in `doc/release.rst`.
 
 ## Targets and results
 
-Lane figures are from release11-lane-signoff and top figures from release11-top-signoff, unless the row
-names an own script. The own scripts ran on the release run's layouts inside that run
-(`runs/release11.rst`).
+Lane figures are from release12-lane-signoff and top figures from release12-top-signoff, unless the row
+names an own script. The own scripts ran on the same layouts (`runs/release12.rst`).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| FUNC800 lane clock, SS setup | met at 1,125 MHz | lane +12.4 ps, top +7.8 ps; flat +7.0 ps | release11-lane-signoff, release11-top-signoff, release11-flat | closed |
-| FUNC600 lane clock, SS setup | met at 900 MHz | lane +81.8 ps, top +17.3 ps; flat +17.0 ps | release11-lane-signoff, release11-top-signoff, release11-flat | closed |
-| SCAN_SHIFT, SS setup | met at 100 MHz | lane +322.4 ps, top +320.6 ps; flat +320.6 ps | release11-lane-signoff, release11-top-signoff, release11-flat | closed |
-| hold, every mode | met at SS and FF | lane +10.0 ps at FF and +7.7 ps in shift at SS; top +5.5 ps (FUNC800), +4.9 ps (FUNC600) and +13.9 ps (shift) at FF; flat +3.8 ps (FUNC800) and +4.1 ps (FUNC600) at FF, +10.0 ps in shift at SS and FF | release11-lane-signoff, release11-top-signoff, release11-flat | closed |
-| ODU throughput | at least 800 Gb/s | 842.1 Gb/s | release11-top-signoff (bench) | closed |
-| coverage | 90% of lines and branches | lane 99.5% and 99.2%, top 99.6% and 99.4% | release11-lane-signoff, release11-top-signoff | closed |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 93.3% and 85.0%, top 90.0% and 85.0% | release11-lane-signoff, release11-top-signoff | closed |
+| FUNC800 lane clock, SS setup | met at 1,125 MHz | lane +10.4 ps, top +9.2 ps; flat +9.3 ps | release12-lane-signoff, release12-top-signoff, release12-flat | closed |
+| FUNC600 lane clock, SS setup | met at 900 MHz | lane +112.9 ps, top +10.0 ps (an `odu_ready` path); flat +9.8 ps | release12-lane-signoff, release12-top-signoff, release12-flat | closed |
+| SCAN_SHIFT, SS setup | met at 100 MHz | lane +319.3 ps, top +323.0 ps; flat +320.3 ps | release12-lane-signoff, release12-top-signoff, release12-flat | closed |
+| hold, every mode | met at SS and FF | lane +9.7 ps (FUNC800) and +9.2 ps (FUNC600) at FF, +10.2 ps in shift at SS; top +7.4 ps (FUNC800), +6.9 ps (FUNC600) and +5.6 ps (shift) at FF; flat +6.1 ps (FUNC800 and FUNC600) and +10.1 ps (shift) at FF | release12-lane-signoff, release12-top-signoff, release12-flat | closed |
+| ODU throughput | at least 800 Gb/s | 842.1 Gb/s | release12-top-signoff (bench) | closed |
+| coverage | 90% of lines and branches | lane 99.5% and 99.2%, top 99.6% and 99.4% | release12-lane-signoff, release12-top-signoff | closed |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 90.0% and 85.0%, top 90.0% and 85.0% | release12-lane-signoff, release12-top-signoff | closed |
 | latency, line port to buffer write | at most 12 lane cycles | 12 | unit-1 | closed |
 | latency, buffer read to ODU port | at most 5 core cycles | 2 edges (3 cycles from read issue) | unit-1 | closed |
-| partition outline | 2.5:1, die area 7,850 to 8,050 um2 (locked goal) | 140.40 x 56.16 um, 7,884.9 um2 | release11-lane-signoff | closed |
-| partition utilization | 54% | 53.47% final with tree and hold cells (4,144 um2 over a 139.32 x 55.62 um core) | release11-util | closed |
+| partition outline | 2.5:1, die area 7,850 to 8,050 um2 (locked goal) | 140.40 x 56.16 um, 7,884.9 um2 | release12-lane-signoff | closed |
+| partition utilization | 54% | 52.69% final with tree and hold cells (4,083 um2 over a 139.32 x 55.62 um core) | release12-util | closed |
 | top channel width | at most 12 um | 12.00 um | floorplan check | closed |
-| SLVT share | at most 28% per level | lane 12.5%, top 13.9% | release11-vt | closed |
-| cells | planned 27,626 per partition, 10,903 top (measured, see specification) | lane 27,654 synthesized, 28,738 placed; top 10,903 synthesized, 19,775 placed with hold cells, repeaters and tree | release11-lane-signoff, release11-top-signoff | closed |
-| lane insertion delay | under 600 ps | 515.4 ps FUNC800, 510.7 ps FUNC600 at SS, flat | release11-clock | closed |
-| lane skew | 100 ps across mux outputs, 80 ps in a partition | 32.2 ps over the five trees, 12.8 ps in a partition, at SS, flat | release11-clock | closed |
-| mux output pulse | at least 444 ps | FUNC800 442.0 ps at SS and 443.4 ps at FF by STA | release11-clock | open |
-| static IR drop | 3% (1% partition, 2% top) | lane 0.45%, top 1.33%, 1.78% together | release11-lane-signoff, release11-top-signoff, release11-ir | closed |
-| scan shift | every chain shifts | 4 of 4 lane chains, 20 of 20 in the top's netlist | release11-scan | closed |
-| rate switch | 8 switches each way, lock found again, pulses of at least 444 ps | RTL: 16 switches, pulse 444 ps; netlists with SDF: frame lock after each of the 16 switches at SS and at FF, shortest pulse 443.2 ps at SS and 443.4 ps at FF | own-1, release11-rate-gl | open (pulse) |
-| released Liberty | matches the layout at SS, TT and FF | lane: 54,288 arcs a corner, none failing at SS, TT or FF; top: 129,274 arcs a corner, none failing | release11-libcheck | closed |
-| views against flat | within 5 ps or an explanation whose terms add up | 20 checks in 17 port groups beyond their explanations, most in SCAN_SHIFT | release11-views | open |
-| sign-off | SIGNOFF PASS at each level | lane PASS (28 checks), top PASS (30 checks), both with --release | release11-lane-signoff, release11-top-signoff | closed |
+| SLVT share | at most 28% per level | lane 4.1%, top 0.6% | release12-vt | closed |
+| cells | planned 27,626 per partition, 10,903 top (measured, see specification) | lane 27,767 synthesized, 28,310 placed; top 10,905 synthesized, 19,570 placed with hold cells, repeaters and tree | release12-lane-signoff, release12-top-signoff | closed |
+| lane insertion delay | under 600 ps | 538.6 ps FUNC800, 545.3 ps FUNC600 at SS, flat | release12-clock | closed |
+| lane skew | 100 ps across mux outputs, 80 ps in a partition | 93.3 ps over the five trees and 54.0 ps in a partition at SS, flat, against 32.2 and 12.8 ps in release 1.1 (see Open items) | release12-clock | closed |
+| mux output pulse | at least 444 ps | FUNC800 442.3 ps at SS and 443.7 ps at FF by STA | release12-clock | open |
+| static IR drop | 3% (1% partition, 2% top) | lane 0.40%, top 1.33%, 1.73% together | release12-lane-signoff, release12-top-signoff, release12-ir | closed |
+| scan shift | every chain shifts | 4 of 4 lane chains, 20 of 20 in the top's netlist | release12-scan | closed |
+| rate switch | 8 switches each way, lock found again, pulses of at least 444 ps | RTL: 16 switches, pulse 444 ps; netlists with SDF: frame lock after each of the 16 switches and at every bring-up at SS, shortest pulse 442.4 ps (the steady FUNC800 pulse, `u_lane0` high phase); the FF half had not finished when the session ended | own-1, release12-rate-gl | open (pulse; FF unfinished) |
+| released Liberty | matches the layout at SS, TT and FF | fails: every clock-to-output arc of both levels is late against the layout, up to 17.7 ps (lane) and 20.6 ps (top) at SS; setup, hold, insertion, slew and capacitance arcs match | release12-libcheck | open |
+| views against flat | within 5 ps or an explanation whose terms add up | 41 checks fail: the partitions' outputs read 14.8 to 15.9 ps worse in setup and 6.4 to 7.6 ps better in hold with the views, and two reset explanations need new terms | release12-views | open |
+| sign-off | SIGNOFF PASS at each level | lane PASS (29 checks), top PASS (31 checks), both with --release | release12-lane-signoff, release12-top-signoff | closed |
 
 The runs are listed in `runs/runs.rst` with a short record of each run that decided something.
 
@@ -111,33 +108,34 @@ The runs are listed in `runs/runs.rst` with a short record of each run that deci
 
 Each open item has its row in `signoff/pending`, with its figure from the release run.
 
-- Views against flat (`view_compare`). 20 checks in 17 port groups differ by more than 5 ps beyond
-  their explanations (release11-views). The largest are in SCAN_SHIFT: the buffer writes read 20.3 ps
-  worse with the views than flat in setup, and the mean CK_SCAN insertion of the views is 13.5 ps later
-  than flat at SS (7.8 ps at FF). The views are written at the scan and ring clock edges of the release
-  1.0 top (94 and 99 ps at SS), and the 1.1 top drives the four partitions' `ck_scan` pins with edges
-  of 14 to 65 ps. `map_apply` setup reads 7.9 to 9.0 ps worse with the views in both function modes,
-  and the explanations of `rate_sel` and the resets still carry terms measured on the release 1.0
-  layouts. With the release 1.2 views, tables over the pins' transitions, every port group and
-  insertion is within 1.6 ps of flat on the release 1.1 layouts (view-tables-1), and only the
-  explanations of `rate_sel` and the resets fail, whose terms must be measured again. On the candidate
-  build cand12-2 the partitions' outputs read 14.5 to 15.9 ps worse with the views in setup and 6.4 to
-  7.7 ps better in hold, a cause not yet found (`runs/candidate12.rst`).
-- Mux output pulse (`clock_metrics`). The FUNC800 minimum pulse at the lane clock mux outputs is
-  442.0 ps at SS (top mux, low phase) and 443.4 ps at FF against 444 ps, with CK_LF phases of
-  444.4 ps (release11-clock). Three attempts are in `runs/pulse_attempts.rst`. Measured with both
-  edges on the narrower side of the derates, the two phases of a mux output add up to less than the
-  period, so a mux with no distortion would still read about 442.7 ps at SS.
-- Rate switch on the netlists (`rate_switch_netlist`). On the release 1.1 netlists with SDF delays, frame
-  lock was found after each of the 16 switches and at every bring-up, at SS and at FF, and no switch
-  made a pulse shorter than the steady clock. The test fails on the steady FUNC800 pulses, 443.2 ps at
-  SS (`u_lane2`, high phase) and 443.4 ps at FF (top mux, low phase), the shortfall of the item above
-  (release11-rate-gl).
-- The flow's reference before the parasitics and the top's FF hold margins of +5.5 and +4.9 ps are
-  fixed in the flow for release 1.2 (cand12-2 reads hold at FF of +7.7, +7.5 and +15.0 ps at sign-off), but not yet
-  in a release. The release 1.1 figures above stand until the release run of 1.2.
+- Views against flat (`view_compare`). On the release 1.2 layouts 41 checks fail (release12-views). Every
+  partition output, and the ring inputs whose worst paths start at the next partition's ring output, read
+  14.8 to 15.9 ps worse with the views than flat in setup at SS and 6.4 to 7.6 ps better in hold at FF.
+  The line bus, `map_apply`, `scan_in` and the insertion agree within 1.4 ps. The cause is in the session
+  that writes the views: the lane constraints' 10 fF output load stays in the reduced parasitics after
+  `set_load 0`, which makes every clock-to-output arc about 14 ps late at SS (`runs/view_load.rst`). The
+  fix, reading the SPEF again once the loads are set, changes the views, so it needs a new top layout
+  and is not in this release. The `rate_sel` and reset explanations also need new terms (+28.2 and
+  +223.7 ps measured against +27.1 and +257.1 ps stated).
+- Released Liberty (`liberty_check`). Every clock-to-output arc of both levels' views is late against the
+  layout, the lane's by up to 17.7 ps and the top's by up to 20.6 ps at SS, from the same output load as
+  the item above. Release 1.1's views passed, since that session read the SPEF after the load was set.
+  Setup, hold, insertion, slew and capacitance arcs match (release12-libcheck). An integrator who times
+  the top from these views reads its outputs pessimistic in setup and optimistic in hold by that much.
+- Mux output pulse (`clock_metrics`). The FUNC800 minimum pulse at the lane clock mux outputs is 442.3 ps at SS (`u_lane0`, high phase) and 443.7 ps at FF against 444 ps (release12-clock). Three attempts are in `runs/pulse_attempts.rst`.
+  Measured with both edges on the narrower side of the derates, the two phases of a mux output add up to
+  less than the period, so a mux with no distortion would still read about 442.7 ps at SS.
+- Rate switch on the netlists (`rate_switch_netlist`). On the release 1.2 netlists with SDF delays at SS, frame lock was found after each of the 16 switches and at every bring-up, and no switch made a pulse shorter than the steady clock. The test fails on the steady FUNC800 pulse, 442.4 ps (`u_lane0`, high phase), the shortfall of the item above (release12-rate-gl). Its FF half was still running when the session ended and gave no result on these netlists.
 - Leakage recovery removes no buffer: removal is built, but putting back a removed hold buffer that a
   check then failed crashed the router, so it is switched off (`runs/leakage_recovery.rst`).
+- The recovery gives back setup slack that it could keep. The top's FUNC800 setup is +9.2 ps and the
+  lane's +10.4 ps, where the recovery stops at the flow's 10 ps margin.
+- Lane clock skew has little margin left. Over the five mux outputs it is 93.3 ps at SS against the
+  100 ps limit (32.2 ps in release 1.1), and the spread lies in the top's own tree, 445.3 to 538.6 ps;
+  within a partition it is 54.0 ps against 80 ps, which includes the line capture flops' 34 ps lead. The
+  cause of the top's spread was not examined (release12-clock).
+- Surviving mutants of the sign-off draw are listed in `runs/release12.rst`. The draw meets its bars, and
+  those survivors have no better tests yet.
 - The longest lossless `odu_ready` stall in FUNC600 is 3 core cycles (`doc/design_review.rst`, D1).
 - A slice that relocks before the others reach MFAS 0 after a map apply can run the new map a
   multiframe early (`doc/design_review.rst`, D2).
@@ -149,15 +147,16 @@ LEF, Liberty at SS, TT and FF with the clock insertion at each, the final netlis
 constraints of FUNC800, FUNC600 and SCAN_SHIFT written for an integrator at SS and FF, the pin order,
 and `manifest.json` with each file's checksum and the commit and runs it comes from. The integration
 notes (`doc/integration.rst`) describe each file. The text views small enough to read are kept in
-`handoff/`, and each level's sign-off run fails its `rebuilt` check when one differs from a fresh copy. The manifests of release
-1.1 are `runs/release11_manifest_frm_lane.json` and `runs/release11_manifest_frm_top.json`, and those
-of release 1.0 `runs/release_manifest_frm_lane.json` and `runs/release_manifest_frm_top.json`.
+`handoff/`, and each level's sign-off run fails its `rebuilt` check when one differs from a fresh
+copy. The manifests of release 1.2 are `runs/release12_manifest_frm_lane.json` and
+`runs/release12_manifest_frm_top.json`, and those of releases 1.1 and 1.0 `runs/release11_manifest_*.json`
+and `runs/release_manifest_*.json`.
 
-To rebuild the release 1.1 hand-off from a clean checkout of a0859c0:
+To rebuild the release 1.2 hand-off from a clean checkout of 5179b18, beside the lock:
 
 ```
 make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=6
-make handoff HANDOFF_COMMIT=a0859c0 HANDOFF_RUN_frm_lane=release11-lane-route HANDOFF_RUN_frm_top=release11-top-route
+make handoff HANDOFF_COMMIT=5179b18 HANDOFF_RUN_frm_lane=release12-lane-route HANDOFF_RUN_frm_top=release12-top-route
 ```
 
 ## Test command
@@ -197,8 +196,9 @@ on the synthesized top, and the floorplan check on both placed levels together w
 
 ## RTL freeze
 
-The RTL and the testbench are frozen at commit 2d48bce, on which both levels were routed and the lane
-signed off. A later RTL change needs a reason from a report, a review finding or a failing test, and is
+The RTL and the testbench were frozen at commit 2d48bce. Release 1.2 changes the RTL at cde332a, after the
+two reset defects of `runs/reset_fixes.rst`, and extends the testbench at c612a31 with the runs that failed
+on the old RTL. A later RTL change needs a reason from a report, a review finding or a failing test, and is
 recorded with it in `runs/`.
 
 ## Sign-off
@@ -213,10 +213,11 @@ against flat timing and the clock metrics by STA (`scripts/flat_timing.sh`, `scr
 and the rate-switch test on the netlists with delays (`tests/rate_switch_netlist.sh`). Flat timing also
 judges slew and capacitance on every net and times the top's port paths against each of the two means. The runner keeps going after a failure and passes only when every
 failure has its row in `signoff/pending`. The IR drop split between the levels (`scripts/ir_split.py`)
-follows. The release
-1.1 run took 3 h 00 min: 1 h 40 min to the end of the top's sign-off, and 1 h 44 min for the own
-checks, which started beside the top's sign-off and spent most of that time in the rate-switch test.
-`signoff run` compares the lock only where the checkout's parent folder holds one, so a release clone
-needs it there (`runs/release11.rst`). Each own check is seen to fail on a bad input of its own (`--self-test`, or the cases
+follows. In
+release 1.2 the layouts took 2 h 33 min, with CI and the partition's sign-off beside them, and the own
+checks more than 2 h 40 min, most of it in the rate-switch test. `signoff run` compares the lock only where the
+checkout's parent folder holds one, so a release clone needs it there. It also refuses `--record` with
+`--release`, so after a change of layout each level is run once with `--record`, which rewrites
+`runs/signoff.csv`, and that record is committed before the `--release` run (`runs/release12.rst`). Each own check is seen to fail on a bad input of its own (`--self-test`, or the cases
 under `tests/cases/`). `scripts/clock_pin_slew.sh` measures the clock ports' transitions for the
 integration notes (`runs/clock_pin_slew.txt`).
