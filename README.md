@@ -10,7 +10,7 @@ clock), FUNC600 (OTUC8-M, 900 MHz) and SCAN_SHIFT share one layout.
 <img src="runs/frm_top_route_small.png" alt="frm_top after routing" width="240">
 
 *frm_top after routing: the four partitions along the west edge, the write channel, the two macro columns
-and the core-side logic to the east (release11-top-route).*
+and the core-side logic to the east (release12-top-route).*
 
 ## Release 1.2
 
