@@ -7,7 +7,7 @@ layouts are not committed. ``make signoff`` rebuilds them, and ``make handoff`` 
 folder for the chip team (contents in the integration notes, section Hand-off).
 
 Both levels pass ``signoff run --release``, the partition with 29 checks and the top with 31, the lock and
-the sign-off record compared at each. The design is not signed off. Of the eleven own checks, seven pass and four miss: the views against flat timing and the released Liberty, which both fail on the views' clock-to-output arcs, the FUNC800 mux output pulse, and the rate-switch test on the netlists, which fails on the same pulse and whose FF half did not finish. Flat timing, the scan shift, the SLVT share, the partition's utilization and the IR split pass.
+the sign-off record compared at each. The design is not signed off. Of the eleven own checks, seven pass and four miss: the views against flat timing and the released Liberty, which both fail on the views' clock-to-output arcs, the FUNC800 mux output pulse, and the rate-switch test on the netlists, which fails on the same pulse at SS. Flat timing, the scan shift, the SLVT share, the partition's utilization and the IR split pass.
 
 What changed
 ------------
@@ -74,7 +74,7 @@ record is ``runs/release12.rst``.
      - fail on pulse width (442.3 ps at SS, 443.7 ps at FF, against 444 ps)
    * - release12-rate-gl
      - rate-switch test on the netlists
-     - fail on pulse width at SS (442.4 ps), lock found after every switch at SS; the FF half did not finish
+     - fail on pulse width at SS (442.4 ps, 444.3 ps at FF), lock found after every switch at SS and FF
 
 Open items
 ----------
@@ -84,7 +84,7 @@ Each has its row in ``signoff/pending``, with the release run's figure.
 - ``view_compare``: the partitions' outputs read 15 ps late with the views at SS, from the 10 fF load
   that the view session leaves on them (``runs/view_load.rst``). The fix needs a new top layout.
 - ``clock_metrics``: FUNC800 mux output pulse 442.3 ps at SS and 443.7 ps at FF against 444 ps.
-- ``rate_switch_netlist``: lock after every switch at SS, pulse check failing at 442.4 ps; the FF half did not finish in the release run.
+- ``rate_switch_netlist``: lock after every switch at SS and FF, pulse check failing at 442.4 ps at SS (444.3 ps at FF).
 - Design review items D1 (FUNC600 ``odu_ready`` stall of 3 core cycles) and D2 (a map applied a
   multiframe early after an early relock) stand as described in the design review.
 

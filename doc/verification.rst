@@ -156,10 +156,10 @@ script that cannot run counts as a failure.
      - The same procedure on both final netlists in Icarus, with SDF delays from OpenSTA at SS and FF. Each
        corner's 16 switches run in parts that each start from bring-up. Every pulse at the five mux outputs,
        lock after each switch and bring-up, and the annotation are judged. Timing checks are not simulated.
-     - Fails on the pulses (run release12-rate-gl). At SS frame lock is found after all 16 switches and at each
-       bring-up, and the shortest pulse is the steady FUNC800 one, 442.4 ps (``u_lane0``, high phase), against
-       444 ps. The FF half of that run had not finished when the session ended. On the release 1.1 netlists
-       (release11-rate-gl) lock was found at SS and FF, with 443.2 ps at SS and 443.4 ps at FF.
+     - Fails on the pulses at SS (run release12-rate-gl). Frame lock is found after all 16 switches and at each
+       bring-up, at SS and at FF, and the annotation passes (132,770 of 132,826 instances). The shortest pulse is
+       the steady FUNC800 one, 442.4 ps at SS (``u_lane0``, high phase) against 444 ps, and 444.3 ps at FF. On
+       the release 1.1 netlists it read 443.2 ps at SS and 443.4 ps at FF (release11-rate-gl).
        Release 1.0 read 441.8 and 443.7 ps (release-rate-gl), and rate-gl-2 434.0 ps at SS and 438.2 ps at FF on
        the layouts of top-route-7 and lane-route-1. Its self-test catches a forced short
        pulse and a slice that never finds frame.

@@ -168,13 +168,14 @@ Own checks
      - pass: 52.69%
    * - rate switch on the netlists
      - release12-rate-gl
-     - SS: lock after each of the 16 switches and every bring-up, fails on the steady FUNC800 pulse,
-       442.4 ps; FF: still running when the session ended, no result
+     - lock after each of the 16 switches and every bring-up at SS and FF; fails on the steady FUNC800
+       pulse at SS, 442.4 ps; 444.3 ps at FF; 9,060 s
    * - IR split
      - release12-ir
      - pass: 1.73% together
 
 The Liberty check failed without a row in ``signoff/pending`` at the time of the run, so the runner
-ended in error on it. The row was added after the run. Both the Liberty check and the view comparison
+ended with ``OWN FAIL: 7 passed, 4 failed, 1 of them not listed in signoff/pending``. The row was added
+after the run. Both the Liberty check and the view comparison
 fail on the views' clock-to-output arcs, whose cause ``view_load.rst`` gives.
 

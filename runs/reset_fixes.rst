@@ -115,3 +115,10 @@ ideal clocks.
      - 327a0ff
      - 1.03
      - converged, iteration 578, HPWL 94,757 um
+
+Layout and sign-off
+-------------------
+
+Both levels were laid out again from a clean clone of 327a0ff and signed off with ``--release`` as release
+1.2 (``release12.rst``): SIGNOFF PASS on the partition with 29 checks and on the top with 31. The sign-off
+bench, gate-level simulation and mutants ran the extended testbench on the RTL and on both netlists.
