@@ -592,8 +592,8 @@ Every crossing goes through a synchronizer, or carries data that a synchronized 
      - ring (partition)
      - FAS position, 14 bits
      - Copied once into the ring domain, one ring cycle after the synchronized in-frame bit rises. The slice loads it
-       in the lane cycle in which in frame rises and holds it until the next rise, through a lane reset as well, so
-       the copy is a whole value.
+       at every frame check that keeps it in frame, the first in the lane cycle in which in frame rises, and a lane
+       reset leaves it alone. The next load comes a frame after the copy, so the copy is a whole value.
    * - lane (partition)
      - ring (partition)
      - error events, 6
@@ -640,8 +640,8 @@ state bit that the reset clears.
    * - ``frm_framer`` word index of the last word
      - Read only on a check of a spanning FAS, which follows the valid word that loaded it.
    * - ``frm_framer`` FAS position
-     - Loaded in the lane cycle in which in frame rises. The ring copies it only after that rise, and a reset must
-       not change it under the copy.
+     - Loaded at every frame check that keeps the slice in frame, first in the lane cycle in which in frame rises.
+       The ring copies it only after that rise, and a reset must not change it under the copy.
    * - ``frm_descrambler`` keystream, state and data
      - Loaded at the FAS word of a candidate. Words before it carry unknown keys but are not written, since the
        slice is not in frame.
