@@ -233,6 +233,15 @@ flow-lane-hier: $(FLOW_RTL_frm_lane) flow/synth.tcl flow/frm_lane/setup.tcl
 		> build/frm_lane/logs/synth_hier.log 2>&1 || { tail -n 30 build/frm_lane/logs/synth_hier.log; exit 1; }
 	@sed -n '/design hierarchy/,$$p' build/frm_lane/hier/synth.hierarchy.txt | head -n 60
 
+# FROZEN LAYOUTS
+# A level named in FLOW_FROZEN keeps the final layout in its build folder as it stands, and none of its
+# layout stages runs, whatever input changed. Its views, hand-off and reports are still made from it.
+# A frozen file that is missing stops the build.
+FLOW_FROZEN ?=
+FLOW_FROZEN_FILES := 6_final.odb 6_final.gds 6_final.v 6_final_pg.v 6_final.def
+$(foreach level,$(FLOW_FROZEN),$(addprefix build/$(level)/,$(FLOW_FROZEN_FILES))):
+	@test -f $@ || { echo "flow: $@ is frozen (FLOW_FROZEN) and missing"; exit 1; }
+
 # TARGETS
 flow-lane: build/frm_lane/6_final.gds
 flow-top: build/frm_top/6_final.gds
