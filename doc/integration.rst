@@ -15,13 +15,13 @@ lane-route-5 and top-route-21 of the working build, and the top's sign-off figur
 on that layout. Every measured figure in these notes comes from release 1.1 or from our own checks on its layouts,
 and each names its run. A figure from release 1.0 (commit 8c1f38f) or from an earlier run says so.
 
-Release 1.2 is commit 5179b18. It changes the RTL after two reset defects (``runs/reset_fixes.rst``) and the flow
-(``doc/release.rst``), and its release run built and signed off both levels again (``runs/release12.rst``). The
-hand-off views, the pin order and the integrator's constraints of ``make handoff`` are now those of release 1.2,
-and so are the sign-off figures of ``doc/release.rst``: the top's setup at SS +9.2 ps (FUNC800) and +10.0 ps
-(FUNC600), its hold at FF +7.4, +6.9 and +5.6 ps, IR drop 0.40 % in the partition and 1.33 % in the top, and
-218.9 mW for the top. The measured figures below that name a release11 run (clock pin slews, latencies, the
-port means and the write-path margins) were not measured again on the release 1.2 layouts.
+Release 1.3 is commit 06eea70. It keeps the layouts of release 1.2 (commit 5179b18, ``runs/release12.rst``) and
+writes the hand-off views of both levels again from them (``runs/release13.rst``), and its sign-off runs pass on those
+layouts with the new views. The hand-off views, the pin order and the integrator's constraints of ``make handoff`` are
+those of release 1.3, and the sign-off figures of ``doc/release.rst`` are those of its runs: the top's setup at SS
++9.2 ps (FUNC800) and +10.0 ps (FUNC600), its hold at FF +7.4, +6.9 and +5.6 ps, IR drop 0.40 % in the partition
+and 1.33 % in the top, and 218.9 mW for the top. The measured figures below that name a release11 run (clock pin
+slews, latencies, the port means and the write-path margins) were not measured again on the release 1.2 layouts.
 
 The clock pins' electrical model is an ideal 50 % waveform at each clock port, driven by the constraints' driving
 cell (BUFx2_ASAP7_75t_R) from a zero input slew. The constraints, the sign-off configuration and the netlist
@@ -756,18 +756,14 @@ constraints at every endpoint of a path from an input or to an output, to 0.001 
 either release run and was not repeated on the release layouts.
 
 We compare each released Liberty view with STA on the level's own netlist and SPEF at SS, TT and FF: setup, hold,
-clock-to-output delay and slew, clock insertion and pin capacitance (``scripts/liberty_check.sh``). The partition's
-views match on every arc, 54,288 a corner with none failing (run release11-libcheck). The top's views match on
-every arc as well, 129,274 a corner with none failing at SS, TT and FF (run release11-libcheck), and their clock
-insertion now includes the partitions' internal latency. In release 1.0 the top's views failed 369 arcs at SS (run
-release-libcheck-top). The chip can time the top from its Liberty views. Note that these views, like the top's own
-sign-off, read the partitions through the partition's views, so the gaps between the views and flat timing under
-Known limits apply at the partition boundary.
+clock-to-output delay and slew, clock insertion and pin capacitance (``scripts/liberty_check.sh``). On the release 1.3 views the partition's views match on every arc, 304,288 a corner with none failing (run release13-libcheck). The top's views match on every arc but one output's: the clock-to-output arcs of ``scan_out[5]`` read 3.52 to 3.82 ps later than the check's STA at every load, against its 3 ps tolerance, on a port net with 4.67 fF of wire, so the top's view gives that output a few ps more delay than the check's reference (``signoff/pending``, ``liberty_check``). Their clock insertion includes the partitions' internal latency. Note
+that these views, like the top's own sign-off, read the partitions through the partition's views, so the gaps between
+the views and flat timing under Known limits apply at the partition boundary.
 
 The pin order, the integrator's constraints and the partition's LEF are also kept in ``handoff/`` in the repository.
-The kept files are those of release 1.2 (``runs/release12.rst``). Those of release 1.1 are in commit a0859c0.
+The kept files are those of release 1.3, equal to those of release 1.2 (``runs/release13.rst``). Those of release 1.1 are in commit a0859c0.
 ``make handoff`` rewrites them, and the sign-off run of each level (its ``rebuilt`` check, listed in
-``signoff/frm_lane.toml`` and ``signoff/frm_top.toml``) fails when the kept copy differs from one made from the current layouts. In the release 1.2 run all 15 kept text views equal a fresh copy (8 at the partition, 7 at the top).
+``signoff/frm_lane.toml`` and ``signoff/frm_top.toml``) fails when the kept copy differs from one made from the current layouts. In the release 1.3 run all 15 kept text views equal a fresh copy (8 at the partition, 7 at the top).
 ``make pin-order-check`` runs in CI and checks each kept pin order against the port tables of the interface document
 and the pin order of the specification (section Floorplan).
 
@@ -809,41 +805,35 @@ Known limits
        under Bring-up.
      - specification (section Slot maps) and design review, no run
    * - FUNC800 pulse at the mux outputs (``clock_metrics``)
-     - 442.0 ps at SS and 443.4 ps at FF against 444 ps, shortest at the top mux on the low phase. Insertion
-       (515.4 ps at most) and skew (32.2 ps over the five trees, 12.8 ps in a partition) pass.
-     - release11-clock
+     - 442.3 ps at SS and 443.7 ps at FF against 444 ps, shortest at ``u_lane0`` on the high phase. Insertion
+       (538.6 ps at most) and skew (93.3 ps over the five trees, 54.0 ps in a partition) pass.
+     - release13-clock
    * - pulse in the rate-switch test on the netlists (``rate_switch_netlist``)
-     - 443.2 ps at SS and 443.4 ps at FF against 444 ps in steady FUNC800, with frame lock after all 16 switches
-       at both corners. No switch makes a pulse shorter than the steady clock.
-     - release11-rate-gl
-   * - partition views against flat timing (``view_compare``)
-     - 20 checks in 17 port groups differ by more than 5 ps beyond their listed explanations, 14 of them in
-       SCAN_SHIFT: CK_SCAN insertion (the views 13.5 ps late at SS and 7.8 ps at FF), buffer writes setup (the
-       views 20.3 ps worse) and the line bus, ``map_apply``, ring and ``scan_out`` ports (5.1 to 11.7 ps). In
-       function ``map_apply`` setup reads 7.9 and 9.0 ps worse with the views and ``scan_in[2]`` setup 5.6 and
-       7.1 ps. In all three modes the explanations of ``rate_sel`` and the resets no longer match. CK_LF and CK_LS
-       insertion agree within 1.7 ps.
-     - release11-views
+     - 442.4 ps at SS and 444.3 ps at FF against 444 ps in steady FUNC800, with frame lock after all 16
+       switches at both corners. No switch makes a pulse shorter than the steady clock.
+     - release13-rate-gl
 
-The names in parentheses are the keys of the open items in ``signoff/pending``. Most of the view gaps come from the
-scan clock. The views were written for the edges of the release 1.0 top (94 ps on ``ck_scan`` at SS), while the
-partitions' ``ck_scan`` pins on the 1.1 top see 14 to 65 ps, the sharpest behind the scan clock level buffers of
-``u_lane1`` and ``u_lane2``, so the views' mean CK_SCAN insertion is late. The explanations of ``rate_sel`` and the
-resets were measured on the release 1.0 layouts. Writing the views at the new edges corrects the insertion but not
-the port groups, because one view per clock cannot carry partitions whose edges differ by 50 ps (record Partition
-views at the routed top's clock edges). The top's sign-off reads the partitions through their views, so its figures
-at the partition boundary carry these gaps.
+The names in parentheses are the keys of the open items in ``signoff/pending``. With both edges on the narrower side
+of the derates, the two phases of a mux output add up to less than the period, so even a mux with no distortion would
+read about 442.7 ps at SS. The rate-switch test applies the SDF's late delays without derates, and there the top's
+``ck_lf`` trunk gives 1.93 ps of the 2.04 ps by which the narrowest phase falls short of half the period at SS
+(``runs/release13.rst``).
 
-Three limits of release 1.0 pass on the 1.1 layouts:
+The partition views agree with flat timing on the release 1.3 views: every port group and the clock insertion within
+1.4 ps in setup at SS and hold at FF, in every mode, and the gaps of ``rate_sel`` and the resets, which enter
+synchronizers under bounds that ignore clock latency, are the partitions' early clock latency to those synchronizers
+(run release13-views-2). The views' clock-to-output arcs match the layout (run release13-libcheck), so the top's
+figures at the partition boundary carry no offset from them.
 
-- Flat timing (``flat_timing``): setup +7.0 ps at SS and hold +3.8 ps (FUNC800) and +4.1 ps (FUNC600) at FF, and
-  +10.0 ps in shift at SS and FF, with no slew or capacitance over its limit (run release11-flat). In release 1.0
-  FUNC800 setup missed by 19.3 ps and shift hold by 17.2 ps (run release-flat).
-- The top's Liberty views (``liberty_check``): no arc fails at SS, TT or FF (run release11-libcheck).
-- Partition utilization (``lane_utilization``): 53.47 % against 54 %, with the die of 7,884.9 um2 inside the locked
-  goal of 7,850 to 8,050 um2 (run release11-lane-signoff). Release 1.0 had 55.8 %.
+Three further limits pass on the release 1.3 layouts:
 
-The partition synthesizes to 27,654 cells against a first estimate of 24,000, and the top's own logic to 10,903
-against 15,000 (runs release11-lane-signoff and release11-top-signoff). As placed, with the clock trees, hold cells
-and repeaters, the partition has 28,738 cells and the top 19,775. The specification plans the measured sizes (section
+- Flat timing (``flat_timing``): setup +9.3 ps at SS, hold +6.1 ps (FUNC800 and FUNC600) and +10.1 ps (shift) at FF,
+  with no slew or capacitance over its limit (run release13-flat).
+- The Liberty views of both levels (``liberty_check``): the partition's pass on every arc; the top's pass on every arc but the 56 clock-to-output arcs of ``scan_out[5]``, which stay listed (run release13-libcheck).
+- Partition utilization (``lane_utilization``): 52.69 % against 54 %, with the die of 7,884.9 um2 inside the locked
+  goal of 7,850 to 8,050 um2 (run release13-util).
+
+The partition synthesizes to 27,767 cells against a first estimate of 24,000, and the top's own logic to 10,905
+against 15,000 (runs release13-lane-signoff and release13-top-signoff). As placed, with the clock trees, hold cells
+and repeaters, the partition has 28,310 cells and the top 19,570. The specification plans the measured sizes (section
 Size and cells).

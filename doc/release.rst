@@ -1,3 +1,91 @@
+Release 1.3
+===========
+
+Release 1.3 of Astypalea-FRM is commit 06eea70. It keeps the RTL and the layouts of release 1.2 and writes
+the hand-off views of both levels again with the corrected view session. The views and sign-off were made at
+2be2c4a, which differs from 06eea70 only in the view comparison's explanations. The layouts are not
+committed. They are rebuilt by the flow of commit 327a0ff, and this commit's flow then makes the views, the
+hand-off and the reports from them with ``FLOW_FROZEN`` (README, section Hand-off).
+
+Both levels pass ``signoff run --release``, the partition with 29 checks and the top with 31, the lock and the
+sign-off record compared at each. The design is not signed off. Of the project's own checks, three miss on the release build: the top's released Liberty on one output, the FUNC800 mux output pulse, and the rate-switch test on the netlists, which fails on the same pulse at SS. The view comparison failed in the runner's run only on two explanations measured on release 1.1's layouts, and passed on the same build once they were measured on these layouts (release13-views-2). Flat timing, the scan shift, the SLVT share, the partition's utilization and the IR split pass.
+
+What changed
+------------
+
+- Views. The session that writes a level's timing views reads the parasitics again once the view's port
+  loads and edges are set, so that no output net keeps the constraints' 10 fF (``runs/view_load.rst``).
+  Each corner is written in a session of its own, as before.
+- Frozen layouts. ``FLOW_FROZEN`` names the levels whose final layout is kept as it is in the build folder
+  while views, hand-off and reports are made from it.
+- Specification. The framer loads the FAS position at every frame check that keeps the slice in frame, the
+  first in the lane cycle in which in frame rises.
+
+The top was not laid out again. Timed with the corrected views, its worst slack in every mode and corner is
+that of release 1.2, and a new layout against them came out worse in hold, insertion and pulse width
+(``runs/top_views_relayout.rst``).
+
+Release run
+-----------
+
+The layouts are those of release12-lane-route and release12-top-route, copied into a clean clone of
+2be2c4a. The run record is ``runs/release13.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - release13-views-write
+     - views, hand-off and reports from the kept layouts (``FLOW_FROZEN``)
+     - 28 min, no layout stage run, every kept text view unchanged
+   * - release13-lane-signoff
+     - ``signoff run --release`` on ``frm_lane``
+     - SIGNOFF PASS, 29 checks
+   * - release13-top-signoff
+     - ``signoff run --release`` on ``frm_top``
+     - SIGNOFF PASS, 31 checks, after a first run beside the partition's had failed on the two checks that read
+       the partition's report
+   * - release13-vt, release13-scan, release13-ir
+     - SLVT share, scan shift, IR split
+     - pass (4.1% and 0.6%, 24 of 24 chains, 1.73%)
+   * - release13-util
+     - partition utilization
+     - pass (52.69%)
+   * - release13-flat
+     - flat timing and the top's port paths against both means
+     - pass (setup +9.3 ps at SS, hold +6.1 ps at FF, no slew or capacitance violation)
+   * - release13-views, release13-views-2
+     - views against flat
+     - the runner's run failed on two explanations measured on release 1.1's layouts; with the terms
+       measured on these layouts every check passes (every port group within 1.4 ps)
+   * - release13-libcheck
+     - Liberty of both levels against the layout
+     - partition passes at SS, TT and FF; top fails on the 56 clock-to-output arcs of ``scan_out[5]``
+       (3.52 to 3.82 ps late against 3 ps) and passes the other 129,218 a corner
+   * - release13-clock
+     - insertion, skew and pulse width
+     - fail on pulse width (442.3 ps at SS, 443.7 ps at FF, against 444 ps)
+   * - release13-rate-gl
+     - rate-switch test on the netlists
+     - fail on pulse width at SS (442.4 ps, 444.3 ps at FF), lock found after every switch at SS and FF
+
+Open items
+----------
+
+Each has its row in ``signoff/pending``, with the release run's figure.
+
+- ``liberty_check``: the top's ``scan_out[5]`` arcs read 3.52 to 3.82 ps late against the 3 ps tolerance, on a
+  port net with 4.67 fF of wire. The partition's views pass.
+- ``clock_metrics``: FUNC800 mux output pulse 442.3 ps at SS and 443.7 ps at FF against 444 ps.
+- ``rate_switch_netlist``: lock after every switch at SS and FF, pulse check failing at 442.4 ps at SS, below
+  release 1.1's 443.2 ps, with the top's ``ck_lf`` trunk giving 1.93 ps of the shortfall (``runs/release13.rst``).
+- The flow of this commit lays the top out again unless ``FLOW_FROZEN`` keeps it, and that layout ends worse
+  (``runs/top_views_relayout.rst``).
+- Design review items D1 (FUNC600 ``odu_ready`` stall of 3 core cycles) and D2 (a map applied a
+  multiframe early after an early relock) stand as described in the design review.
+
 Release 1.2
 ===========
 

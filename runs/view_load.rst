@@ -44,6 +44,14 @@ levels is late against STA on the layout, the lane's by up to 17.7 ps and the to
 Release 1.1's views passed the Liberty check. Its view session read the constraints before the SPEF, so the
 nets were reduced after ``set_load 0``; release 1.2 reads the SPEF first in every session, and the constraints'
 own timing queries then reduce the nets with the 10 fF. The fix is to read the SPEF again after the loads are
-set, before any model is written. It changes the
-partition's views, on which the top is placed and repaired, so it needs a new layout of the top and a new
-sign-off of both levels. It is not in release 1.2.
+set, before any model is written.
+
+Fix
+---
+
+Commit 4e88018 reads the parasitics again in the view session once the view's loads and port edges are set
+(the SPEF of a routed stage, or a new estimate before routing). On the release 1.2 partition the slow view's
+``ck_lf`` to ``wr_valid[0]`` arc at the first table point fell from 431.99 to 416.13 ps, and a first Liberty
+check of the new partition view at SS passed, with every clock-to-output arc within 0.39 ps of STA on the
+layout (views-fix-1). The release 1.3 views of both levels are written this way (``release13.rst``).
+
