@@ -3,7 +3,7 @@ Top laid out again against the corrected views
 
 Once the view session read its parasitics again after the loads were set (commit 4e88018), the
 partition's views were written anew from the release 1.2 partition, and the top was laid out again from
-its floorplan against them at commit 47f0c39 (top-relayout-1). The partition's layout stages did not
+its floorplan against them at commit 4e88018 (top-relayout-1). The partition's layout stages did not
 run, since none of their inputs had changed. The run ended at GDS with no error after 63 minutes, but
 it came out worse than the release 1.2 top in hold, clock insertion and the mux pulse, so release 1.3
 keeps the release 1.2 layouts (``release13.rst``).
