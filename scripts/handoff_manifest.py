@@ -8,7 +8,7 @@ import sys
 
 # A partition's folder comes from its own run; the top's also holds the partitions.
 LEVELS_BEHIND = {"frm_lane": ["frm_lane"], "frm_top": ["frm_top", "frm_lane"]}
-STAGES = ["1_synth", "2_floorplan", "3_1_global_place", "3_place", "4_cts", "5_route", "5_1_eco", "5_2_eco_setup", "6_final"]
+STAGES = ["1_synth", "2_floorplan", "3_1_global_place", "3_place", "4_cts", "5_route", "5_1_eco", "5_2_eco_setup", "5_3_eco_ports", "6_final"]
 
 
 def sha256(path):

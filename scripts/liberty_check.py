@@ -8,10 +8,13 @@ from pathlib import Path
 
 # Tolerances. Constraints and clock insertion come from the same netlist, SPEF and cell libraries as
 # the view, so only the view's five decimals and the delay calculator's iteration separate them.
-# write_timing_model builds each output table from the port driver's own table at lumped loads and
-# leaves out the port net (its capacitance, under 2 fF here, and the resistance of its short wire),
-# which is worth up to about 2 ps at the largest load. Outputs are timed at the table's own loads, so
-# no interpolation error adds to that.
+# write_timing_model builds each output table from the port driver's own table at lumped loads, added
+# to the arrival at the pin with no load less the driver's delay into its port net. The check sets the
+# port net aside, so a view reads part of that net's wire delay over the check, the same at every load:
+# on the top before its port ECO, 3.8 ps of scan_out[5]'s 6.4 ps and 2.1 ps of scan_out[8]'s 3.1 ps at
+# SS. The flow moves an output's driver beside its pin where that wire delay is over 3 ps at SS
+# (flow/eco_ports.tcl).
+# Outputs are timed at the table's own loads, so no interpolation error adds to that.
 TOLERANCE_PS = 3.0
 TOLERANCE_FF = 0.001
 
