@@ -103,10 +103,10 @@ set_load 10 [all_outputs]
 # PORTS AGAINST THE SCAN CLOCK
 # Every flop is on CK_SCAN, so the functional ports are timed against it with half a cycle outside.
 # Delays count from the CK_SCAN edge at the ck_scan pin and include the clock's arrival at the registers, 288.1 ps late (max) and 249.4 ps early (min).
-set_input_delay -clock CK_SCAN -max 5288.116 [get_ports {line_data[*] line_valid[*] line_fs[*] odu_ready ring_in_data[*] ring_in_sop scan_in[*]}]
-set_input_delay -clock CK_SCAN -min 249.379 [get_ports {line_data[*] line_valid[*] line_fs[*] odu_ready ring_in_data[*] ring_in_sop scan_in[*]}]
-set_output_delay -clock CK_SCAN -max 4714.624 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*] ring_out_data[*] ring_out_sop scan_out[*]}]
-set_output_delay -clock CK_SCAN -min -256.175 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*] ring_out_data[*] ring_out_sop scan_out[*]}]
+set_input_delay -clock CK_SCAN -max 5288.097 [get_ports {line_data[*] line_valid[*] line_fs[*] odu_ready ring_in_data[*] ring_in_sop scan_in[*]}]
+set_input_delay -clock CK_SCAN -min 249.369 [get_ports {line_data[*] line_valid[*] line_fs[*] odu_ready ring_in_data[*] ring_in_sop scan_in[*]}]
+set_output_delay -clock CK_SCAN -max 4714.642 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*] ring_out_data[*] ring_out_sop scan_out[*]}]
+set_output_delay -clock CK_SCAN -min -256.165 [get_ports {odu_data[*] odu_valid odu_fs[*] odu_mfs[*] ring_out_data[*] ring_out_sop scan_out[*]}]
 
 # ASYNCHRONOUS INPUTS
 set_max_delay -ignore_clock_latency 888.9 -from [get_ports {rst_lane_n rst_core_n rst_ring_n}] ;# asynchronous pins, bounded for the synchronizers
