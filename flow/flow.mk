@@ -106,8 +106,8 @@ build/%/5_2_eco_setup.stamp: build/%/5_15_recover.odb $(FLOW_LIB) flow/eco_setup
 build/%/5_2_eco_setup.odb: build/%/5_2_eco_setup.stamp
 	$(call flow_run,5_2_eco_setup,$(OPENROAD_RUN) flow/eco_setup.tcl)
 
-# Output drivers far from their pins go beside them.
-build/%/5_3_eco_ports.stamp: build/%/5_2_eco_setup.odb $(FLOW_LIB) flow/eco_ports.tcl flow/eco_repair.tcl flow/extract.tcl flow/%/setup.tcl \
+# Output drivers with slow port wires go beside their pins.
+build/%/5_3_eco_ports.stamp: build/%/5_2_eco_setup.odb $(FLOW_LIB) flow/eco_ports.tcl flow/port_wires.tcl flow/eco_repair.tcl flow/extract.tcl flow/%/setup.tcl \
 		$$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE
 	$(flow_stamp)
 build/%/5_3_eco_ports.odb: build/%/5_3_eco_ports.stamp
