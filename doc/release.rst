@@ -1,3 +1,91 @@
+Release 1.4
+===========
+
+Release 1.4 of Astypalea-FRM is commit 45d670d. It keeps the RTL of release 1.2, the partition's layout of
+release 1.2 and the top's layout of release 1.2 up to the setup ECO, and runs a new port ECO stage and the
+fill on both levels. The build and sign-off ran at b0cb88b, which differs from 45d670d only in the port ECO
+stage's list of inputs. The layouts are not committed. The flow of commit 327a0ff builds them up to the setup
+ECO, and this commit's flow makes the port ECO, the fill, the views, the hand-off and the reports from them
+with ``FLOW_FROZEN`` (README, section Hand-off).
+
+Both levels pass ``signoff run --release``, the partition with 29 checks and the top with 31, the lock and the
+sign-off record compared at each. The design is not signed off. Of the project's own checks, two miss on the
+release build: the FUNC800 mux output pulse, and the rate-switch test on the netlists on the same pulse at SS,
+both with release 1.3's figures. The top's scan shift failed in the runner's run on a chain list that a layout
+run started by mistake had written again, and passed on the same build with the release list put back. The
+released Liberty of both levels, flat timing, the views against flat, the SLVT share, the partition's
+utilization and the IR split pass.
+
+What changed
+------------
+
+- Port ECO. A stage after the setup ECO (``flow/eco_ports.tcl``) times every output's port wire, from its
+  driver to the pin, at SS with no load, and moves a driver whose wire is over 3 ps to the pin's side of the
+  nearest placeable area, with every other cell locked and only its nets routed again. On the top it moved
+  the drivers of ``scan_out[5]``, ``scan_out[7]`` and ``scan_out[8]``, whose port wires went from 6.42, 5.85 and
+  3.14 ps to 0.14, 0.09 and 0.10 ps. The partition's slowest port wire is 0.45 ps, and its layout is
+  unchanged.
+- Released Liberty. With those wires short, the top's views match the layout on every arc at SS, TT and FF,
+  as the partition's do (release14-libcheck).
+- Frozen layouts. ``FLOW_FROZEN`` now keeps a level's layout up to the setup ECO, and the port ECO and the fill
+  run on it.
+
+Release run
+-----------
+
+The build folder was given the two level folders of the release 1.3 build. The run record is
+``runs/release14.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - release14-lane-eco, release14-top-eco
+     - port ECO and fill on the kept layouts
+     - partition: no move, same DEF and netlist; top: three drivers moved, six nets routed again, no
+       violation, worst slack as release 1.3 in every mode and corner
+   * - release14-views-write
+     - views, hand-off and reports
+     - partition's views byte for byte as release 1.3's; two of 15 kept text views changed by up to 0.02 ps
+   * - release14-lane-signoff
+     - ``signoff run --release`` on ``frm_lane``
+     - SIGNOFF PASS, 29 checks
+   * - release14-top-signoff
+     - ``signoff run --release`` on ``frm_top``
+     - SIGNOFF PASS, 31 checks
+   * - release14-libcheck
+     - Liberty of both levels against the layout
+     - pass at SS, TT and FF; the top's largest clock-to-output difference 1.76 ps
+   * - release14-vt, release14-flat, release14-views, release14-util, release14-ir
+     - SLVT share, flat timing, views against flat, partition utilization, IR split
+     - pass (4.1% and 0.6%; setup +9.3 ps at SS, hold +6.1 ps at FF; every port group within 1.4 ps;
+       52.69%; 1.73%)
+   * - release14-scan, release14-scan-2
+     - scan shift
+     - partition 4 of 4 chains; top 20 of 20 once its chain list was put back after a layout run started by
+       mistake had written it again (``runs/release14.rst``)
+   * - release14-clock
+     - insertion, skew and pulse width
+     - fail on pulse width (442.3 ps at SS, 443.7 ps at FF, against 444 ps), as release 1.3
+   * - release14-rate-gl
+     - rate-switch test on the netlists
+     - fail on pulse width at SS (442.4 ps, 444.3 ps at FF), lock found after every switch at SS and FF
+
+Open items
+----------
+
+Each has its row in ``signoff/pending``, with the release run's figure.
+
+- ``clock_metrics``: FUNC800 mux output pulse 442.3 ps at SS and 443.7 ps at FF against 444 ps.
+- ``rate_switch_netlist``: lock after every switch at SS and FF, pulse check failing at 442.4 ps at SS, below
+  release 1.1's 443.2 ps, with the top's ``ck_lf`` trunk giving 1.93 ps of the shortfall (``runs/release13.rst``).
+- The flow of this commit lays the top out again unless ``FLOW_FROZEN`` keeps it, and that layout ends worse
+  (``runs/top_views_relayout.rst``).
+- Design review items D1 (FUNC600 ``odu_ready`` stall of 3 core cycles) and D2 (a map applied a
+  multiframe early after an early relock) stand as described in the design review.
+
 Release 1.3
 ===========
 
@@ -62,8 +150,8 @@ The layouts are those of release12-lane-route and release12-top-route, copied in
        measured on these layouts every check passes (every port group within 1.4 ps)
    * - release13-libcheck
      - Liberty of both levels against the layout
-     - partition passes at SS, TT and FF; top fails on the 56 clock-to-output arcs of ``scan_out[5]``
-       (3.52 to 3.82 ps late against 3 ps) and passes the other 129,218 a corner
+     - partition passes at SS, TT and FF; top fails on 56 clock-to-output arcs, 28 of ``scan_out[5]`` and 28 of ``scan_out[7]``
+       (3.24 to 3.82 ps late against 3 ps) and passes the other 129,218 a corner
    * - release13-clock
      - insertion, skew and pulse width
      - fail on pulse width (442.3 ps at SS, 443.7 ps at FF, against 444 ps)
@@ -76,8 +164,8 @@ Open items
 
 Each has its row in ``signoff/pending``, with the release run's figure.
 
-- ``liberty_check``: the top's ``scan_out[5]`` arcs read 3.52 to 3.82 ps late against the 3 ps tolerance, on a
-  port net with 4.67 fF of wire. The partition's views pass.
+- ``liberty_check``: the top's ``scan_out[5]`` and ``scan_out[7]`` arcs read 3.24 to 3.82 ps late against the 3 ps
+  tolerance, on port nets 40 to 46 um long. The partition's views pass.
 - ``clock_metrics``: FUNC800 mux output pulse 442.3 ps at SS and 443.7 ps at FF against 444 ps.
 - ``rate_switch_netlist``: lock after every switch at SS and FF, pulse check failing at 442.4 ps at SS, below
   release 1.1's 443.2 ps, with the top's ``ck_lf`` trunk giving 1.93 ps of the shortfall (``runs/release13.rst``).
