@@ -41,7 +41,7 @@ flow of this commit lays the top out again.
 |---|---|---|---|
 | released Liberty | top: 56 of 129,274 arcs a corner fail, on `scan_out[5]` and `scan_out[7]`, 3.24 to 3.82 ps late | every arc of both levels within 3 ps at SS, TT and FF; the top's largest clock-to-output difference 1.76 ps (`odu_data[53]`) | release14-libcheck |
 | port wires of `scan_out[5]`, `[7]`, `[8]` at SS | 6.42, 5.85 and 3.14 ps | 0.14, 0.09 and 0.10 ps | release14-top-eco |
-| top worst slack | setup +9.2, +10.0, +323.0 ps at SS, hold +7.4, +6.9, +5.6 ps at FF | the same; shift hold +11.6 ps at SS as in release 1.3 | release14-top-signoff |
+| top worst slack | setup +9.2, +10.0, +323.0 ps at SS, hold +7.4, +6.9, +5.6 ps at FF | the same; shift hold at SS +11.6 ps as in release 1.3 (+25.3 ps in release 1.2, before the partition's views were corrected) | release14-top-signoff |
 
 Releases 1.3 (commit 06eea70), 1.2 (commit 5179b18), 1.1 (commit a0859c0) and 1.0 (commit 8c1f38f) are
 described in `doc/release.rst`.
