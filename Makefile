@@ -6,6 +6,7 @@ SIGNOFF_FLAGS ?=
 RATE_SWITCH_ARGS ?= --parts 8 --jobs 8
 
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: ci test docs unit bench-lane bench-top mutants-lane mutants-top early-lane early-top synth-top floorplan-check \
 	floorplan-check-bad pin-order-check
@@ -62,24 +63,25 @@ runs/frm_top_route_small.png: runs/frm_top_route.png
 	convert $< -resize 360x $@
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS with its hand-off views, the command at each level (partition
-# first), which also compares the committed hand-off text views with the fresh copy, then the project's
-# own checks on the final layouts (scripts/own_final.sh, which runs every one and passes only when each
-# failure has its row in signoff/pending). A failing sign-off run stops the target.
+# Every level from a clean checkout to GDS with the port ECO and its hand-off views, the command at each
+# level on the ECO's layout (partition first), which also compares the committed hand-off text views with
+# the fresh copy and the final layout with the frozen flow's, then the project's own checks on the ECO's
+# layouts (scripts/own_final.sh, which runs every one and passes only when each failure has its row in
+# signoff/pending). A failing sign-off run stops the target.
 .PHONY: signoff signoff-lane signoff-top own-final
 
-signoff-lane: flow-lane flow-handoff-lane build/handoff/frm_lane/views.stamp
-	$(SIGNOFF) run signoff/frm_lane.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/frm_lane
+signoff-lane: eco-lane
+	$(SIGNOFF) run signoff/frm_lane_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/frm_lane_eco
 
-signoff-top: signoff-lane flow-top flow-handoff-top build/handoff/frm_top/views.stamp
-	$(SIGNOFF) run signoff/frm_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/frm_top
+signoff-top: signoff-lane eco-top
+	LANE_VIEWS=$(ECO_BUILD)/frm_lane/views $(SIGNOFF) run signoff/frm_top_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/frm_top_eco
 
-own-final: flow-lane flow-top flow-handoff
-	scripts/own_final.sh --rate-switch-args "$(RATE_SWITCH_ARGS)"
+own-final: eco-lane eco-top
+	scripts/own_final.sh --build $(ECO_BUILD) --rate-switch-args "$(RATE_SWITCH_ARGS)"
 
 # The IR split reads both sign-off reports, so it waits for them; the own checks need only the layouts.
 signoff: signoff-top own-final
-	python3 scripts/ir_split.py build/signoff/frm_lane/report.json build/signoff/frm_top/report.json
+	python3 scripts/ir_split.py build/signoff/frm_lane_eco/report.json build/signoff/frm_top_eco/report.json
 
 # SCAN SHIFT SIMULATION
 .PHONY: scan-shift-lane scan-shift-top scan-shift-self-test

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage 5_3_eco_ports
+load_stage 5_2_eco_setup
 report_design_area
 
 # FILL

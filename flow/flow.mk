@@ -106,14 +106,7 @@ build/%/5_2_eco_setup.stamp: build/%/5_15_recover.odb $(FLOW_LIB) flow/eco_setup
 build/%/5_2_eco_setup.odb: build/%/5_2_eco_setup.stamp
 	$(call flow_run,5_2_eco_setup,$(OPENROAD_RUN) flow/eco_setup.tcl)
 
-# Output drivers with slow port wires go beside their pins.
-build/%/5_3_eco_ports.stamp: build/%/5_2_eco_setup.odb $(FLOW_LIB) flow/eco_ports.tcl flow/port_wires.tcl flow/eco_repair.tcl flow/extract.tcl flow/%/setup.tcl \
-		$$(FLOW_SDC_$$*) $$(FLOW_VIEWS_$$*) FORCE
-	$(flow_stamp)
-build/%/5_3_eco_ports.odb: build/%/5_3_eco_ports.stamp
-	$(call flow_run,5_3_eco_ports,$(OPENROAD_RUN) flow/eco_ports.tcl)
-
-build/%/6_final.stamp: build/%/5_3_eco_ports.odb $(FLOW_LIB) flow/finish.tcl flow/%/setup.tcl FORCE
+build/%/6_final.stamp: build/%/5_2_eco_setup.odb $(FLOW_LIB) flow/finish.tcl flow/%/setup.tcl FORCE
 	$(flow_stamp)
 build/%/6_final.odb: build/%/6_final.stamp
 	$(call flow_run,6_final,$(OPENROAD_RUN) flow/finish.tcl)
@@ -240,16 +233,6 @@ flow-lane-hier: $(FLOW_RTL_frm_lane) flow/synth.tcl flow/frm_lane/setup.tcl
 		> build/frm_lane/logs/synth_hier.log 2>&1 || { tail -n 30 build/frm_lane/logs/synth_hier.log; exit 1; }
 	@sed -n '/design hierarchy/,$$p' build/frm_lane/hier/synth.hierarchy.txt | head -n 60
 
-# FROZEN LAYOUTS
-# A level named in FLOW_FROZEN keeps its layout after the setup ECO (5_2_eco_setup.odb) in its build
-# folder as it stands, and none of the stages up to it runs, whatever input changed. The port ECO, the
-# fill and the final files, views, hand-off and reports are made from it. A frozen file that is missing
-# stops the build.
-FLOW_FROZEN ?=
-FLOW_FROZEN_FILES := 5_2_eco_setup.odb
-$(foreach level,$(FLOW_FROZEN),$(addprefix build/$(level)/,$(FLOW_FROZEN_FILES))):
-	@test -f $@ || { echo "flow: $@ is frozen (FLOW_FROZEN) and missing"; exit 1; }
-
 # TARGETS
 flow-lane: build/frm_lane/6_final.gds
 flow-top: build/frm_top/6_final.gds
@@ -324,7 +307,7 @@ runs/%_route_layout.txt: build/%/6_final.odb flow/layout_report.tcl flow/flow.mk
 	 $$(grep -c 'violation type' build/$*/reports/5_route_drc.rpt) markers in the router's report"; \
 	if [ -s build/$*/reports/5_congestion.rpt ]; then echo "global route: $$(grep -c 'violation type' build/$*/reports/5_congestion.rpt) overflowed edges in its congestion report"; \
 	else echo "global route: no overflow (no congestion report written)"; fi; \
-	echo "stage times (s), last run of each: $$(awk '/ done in /{time[$$3]=$$6} END{n=split("1_synth 2_floorplan 3_1_global_place 3_place 4_cts 4_cts_shift_hold 5_route 5_1_eco 5_1_eco_shift_hold 5_15_recover 5_2_eco_setup 5_3_eco_ports 6_final",order," "); for(i=1;i<=n;i++) if(order[i] in time) printf "%s=%s ", order[i], time[order[i]]}' build/$*/logs/times.txt)"; } > $@
+	echo "stage times (s), last run of each: $$(awk '/ done in /{time[$$3]=$$6} END{n=split("1_synth 2_floorplan 3_1_global_place 3_place 4_cts 4_cts_shift_hold 5_route 5_1_eco 5_1_eco_shift_hold 5_15_recover 5_2_eco_setup 6_final",order," "); for(i=1;i<=n;i++) if(order[i] in time) printf "%s=%s ", order[i], time[order[i]]}' build/$*/logs/times.txt)"; } > $@
 
 flow-runs-route: $(foreach level,frm_lane frm_top,runs/$(level)_route.png runs/$(level)_route_timing.txt runs/$(level)_route_layout.txt)
 flow-images: runs/frm_lane_place.png runs/frm_top_place.png

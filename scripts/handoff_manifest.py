@@ -8,7 +8,14 @@ import sys
 
 # A partition's folder comes from its own run; the top's also holds the partitions.
 LEVELS_BEHIND = {"frm_lane": ["frm_lane"], "frm_top": ["frm_top", "frm_lane"]}
-STAGES = ["1_synth", "2_floorplan", "3_1_global_place", "3_place", "4_cts", "5_route", "5_1_eco", "5_2_eco_setup", "5_3_eco_ports", "6_final"]
+# The frozen flow's stages, then the port ECO's, whose stamps also name the patched copy's sources.
+STAGES = ["1_synth", "2_floorplan", "3_1_global_place", "3_place", "4_cts", "5_route", "5_1_eco", "5_2_eco_setup"]
+ECO_STAGES = ["5_3_eco_ports", "6_final"]
+
+
+def stamps(level):
+    return ([f"build/{level}/{stage}.stamp" for stage in STAGES] + ["build/eco/copy.stamp"]
+            + [f"build/eco/build/{level}/{stage}.stamp" for stage in ECO_STAGES])
 
 
 def sha256(path):
@@ -35,8 +42,7 @@ def checkout(commit):
 # is told not to, so a folder assembled with make -o says here what it was not rebuilt from.
 def changed_sources(level):
     changed = set()
-    for stage in STAGES:
-        stamp = f"build/{level}/{stage}.stamp"
+    for stamp in stamps(level):
         if not os.path.exists(stamp):
             raise RuntimeError(f"{stamp} is missing")
         with open(stamp) as lines:

@@ -4,12 +4,13 @@
 # that lists it. Exit 0 when every check passed or every failure has its row ("OWN OPEN"), 1 when a
 # failure has none, 2 for a bad argument. A check that cannot run (missing tool or file, crash,
 # time-out) ends in a non-zero status and counts as a failure.
-#   scripts/own_final.sh [--out DIR] [--pending FILE] [--rate-switch-args "ARGS"] [--list FILE]
+#   scripts/own_final.sh [--out DIR] [--build DIR] [--pending FILE] [--rate-switch-args "ARGS"] [--list FILE]
 #   scripts/own_final.sh --self-test
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/own_final
+build=build
 pending=signoff/pending
 rate_switch_args="--parts 8 --jobs 8"
 list=
@@ -17,11 +18,12 @@ self_test=0
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out=$2; shift 2 ;;
+    --build) build=$2; shift 2 ;;
     --pending) pending=$2; shift 2 ;;
     --rate-switch-args) rate_switch_args=$2; shift 2 ;;
     --list) list=$2; shift 2 ;;
     --self-test) self_test=1; shift ;;
-    *) echo "usage: $0 [--out DIR] [--pending FILE] [--rate-switch-args ARGS] [--list FILE] | --self-test"; exit 2 ;;
+    *) echo "usage: $0 [--out DIR] [--build DIR] [--pending FILE] [--rate-switch-args ARGS] [--list FILE] | --self-test"; exit 2 ;;
   esac
 done
 
@@ -51,17 +53,17 @@ if [ -z "$list" ]; then
   list=$(mktemp)
   trap 'rm -f "$list"' EXIT
   cat > "$list" <<EOF
-&rate_switch_netlist tests/rate_switch_netlist.sh $rate_switch_args
-vt_share_lane python3 scripts/vt_share.py frm_lane build/frm_lane/6_final.v
-vt_share_top python3 scripts/vt_share.py frm_top build/frm_top/6_final.v
-scan_shift_lane scripts/scan_shift_sim.sh frm_lane
-scan_shift_top scripts/scan_shift_sim.sh frm_top
-scan_shift_self_test scripts/scan_shift_sim.sh --self-test
-flat_timing scripts/flat_timing.sh
-view_compare scripts/view_compare.sh
-clock_metrics scripts/clock_metrics.sh
-liberty_check scripts/liberty_check.sh --level frm_lane --level frm_top
-lane_utilization python3 scripts/floorplan_check.py frm_lane build/frm_lane/6_final.odb --final
+&rate_switch_netlist tests/rate_switch_netlist.sh --from $build $rate_switch_args
+vt_share_lane python3 scripts/vt_share.py frm_lane $build/frm_lane/6_final.v
+vt_share_top python3 scripts/vt_share.py frm_top $build/frm_top/6_final.v
+scan_shift_lane scripts/scan_shift_sim.sh frm_lane --build $build
+scan_shift_top scripts/scan_shift_sim.sh frm_top --build $build
+scan_shift_self_test scripts/scan_shift_sim.sh --self-test --build $build
+flat_timing scripts/flat_timing.sh --build $build
+view_compare scripts/view_compare.sh --build $build
+clock_metrics scripts/clock_metrics.sh --build $build
+liberty_check scripts/liberty_check.sh --database $build --level frm_lane --level frm_top
+lane_utilization python3 scripts/floorplan_check.py frm_lane $build/frm_lane/6_final.odb --final
 EOF
 fi
 

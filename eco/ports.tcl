@@ -17,7 +17,7 @@ file mkdir $build/reports
 exec -ignorestderr env LEVEL=$level STAGE=5_2_eco_setup openroad -no_init -no_splash -threads $::env(FLOW_THREADS) \
   -exit flow/extract.tcl > $build/logs/5_3_eco_ports_extract.log
 exec -ignorestderr env LEVEL=$level STAGE=5_2_eco_setup PORT_WIRES=$build/reports/5_3_port_wires.txt \
-  openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/port_wires.tcl > $build/logs/5_3_eco_ports_wires.log
+  openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit eco/port_wires.tcl > $build/logs/5_3_eco_ports_wires.log
 set slow_wires {}
 set channel [open $build/reports/5_3_port_wires.txt]
 foreach line [split [read $channel] "\n"] {
