@@ -5,13 +5,10 @@ set ::clock_tree_built 1
 # OUTPUT DRIVERS AT THEIR PINS
 # A hand-off view's output table is its port driver's own table at lumped loads, plus the arrival at the
 # pin with no load: the resistance of the port net between driver and pin is not in its load slope, and
-# the Liberty check sets the port net aside. The placer left some output drivers of the top far from
-# their pins, pulled towards their fan-in beside a macro: scan_out[5] had 45.6 um of port net and 6.4 ps
-# of wire delay at SS, and its view read 3.8 ps over the layout with that wire set aside. An output whose
-# port wire is slower than port_wire_limit (the Liberty check's tolerance) has its driver moved to the
-# pin's side of the nearest placeable area, so that the long wire is on the driver's input net, where
-# the view times it at every load. Every other cell keeps its place, and only the moved drivers' nets
-# are routed again.
+# the Liberty check sets the port net aside. An output whose port wire is slower than port_wire_limit
+# (the Liberty check's tolerance) has its driver moved to the pin's side of the nearest placeable area,
+# so that the long wire is on the driver's input net, where the view times it at every load. Every other
+# cell keeps its place, and only the moved drivers' nets are routed again.
 set port_wire_limit 3.0
 file mkdir $build/reports
 exec -ignorestderr env LEVEL=$level STAGE=5_2_eco_setup openroad -no_init -no_splash -threads $::env(FLOW_THREADS) \
