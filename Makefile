@@ -5,6 +5,10 @@ SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 RATE_SWITCH_ARGS ?= --parts 8 --jobs 8
 
+# The frozen flow's own hand-off (make handoff) keeps its text views in the build folder, and make
+# eco-handoff copies the release's to handoff/.
+HANDOFF_DIR := build/handoff/text
+
 include flow/flow.mk
 include eco/eco.mk
 

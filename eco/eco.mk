@@ -73,5 +73,5 @@ eco-handoff: eco-lane eco-top
 		|| exit 1; done
 	python3 scripts/pin_order_check.py frm_lane $(ECO_BUILD)/handoff/frm_lane/frm_lane_pins.txt
 	python3 scripts/pin_order_check.py frm_top $(ECO_BUILD)/handoff/frm_top/frm_top_pins.txt --lane $(ECO_BUILD)/handoff/frm_lane/frm_lane_pins.txt
-	@for file in $(HANDOFF_TEXT); do mkdir -p $(HANDOFF_DIR)/$$(dirname $$file); cp $(ECO_BUILD)/handoff/$$file $(HANDOFF_DIR)/$$file; done
-	@echo "eco-handoff: $(ECO_BUILD)/handoff/frm_lane and frm_top assembled, $(words $(HANDOFF_TEXT)) text views copied to $(HANDOFF_DIR)/"
+	@for file in $(HANDOFF_TEXT); do mkdir -p handoff/$$(dirname $$file); cp $(ECO_BUILD)/handoff/$$file handoff/$$file; done
+	@echo "eco-handoff: $(ECO_BUILD)/handoff/frm_lane and frm_top assembled, $(words $(HANDOFF_TEXT)) text views copied to handoff/"
