@@ -15,11 +15,11 @@ lane-route-5 and top-route-21 of the working build, and the top's sign-off figur
 on that layout. Every measured figure in these notes comes from release 1.1 or from our own checks on its layouts,
 and each names its run. A figure from release 1.0 (commit 8c1f38f) or from an earlier run says so.
 
-Release 1.4 is commit 45d670d. It keeps the partition of release 1.2 (commit 5179b18, ``runs/release12.rst``) and
-the top of release 1.2 up to its setup ECO, after which a port ECO moved three scan output drivers of the top beside
-their pins (``runs/release14.rst``). Its sign-off runs pass on those layouts. The hand-off views, the pin order and
-the integrator's constraints of ``make handoff`` are those of release 1.4, and the sign-off figures of
-``doc/release.rst`` are those of its runs, equal to release 1.3's: the top's setup at SS
+Release 1.5 is commit 23b05e5. Its layouts are those of release 1.2 (commit 5179b18, ``runs/release12.rst``) up
+to the setup ECO, after which a port ECO moved three scan output drivers of the top beside their pins
+(``runs/release15.rst``). Its sign-off runs pass on those layouts. The hand-off views, the pin order and the
+integrator's constraints of ``make eco-handoff`` are those of release 1.5, equal to release 1.4's, and the sign-off
+figures of ``doc/release.rst`` are those of its runs: the top's setup at SS
 +9.2 ps (FUNC800) and +10.0 ps (FUNC600), its hold at FF +7.4, +6.9 and +5.6 ps, IR drop 0.40 % in the partition
 and 1.33 % in the top, and 218.9 mW for the top. The measured figures below that name a release11 run (clock pin
 slews, latencies, the port means and the write-path margins) were not measured again on the release 1.2 layouts.
@@ -667,8 +667,8 @@ neither timed nor simulated.
 Hand-off views
 ==============
 
-``make handoff`` builds the hand-off views of both levels and assembles one folder for each in ``build/handoff/``
-(``frm_lane`` and ``frm_top``). The folder is all that the chip needs besides the ASAP7 platform, which supplies the
+``make eco-handoff`` builds the hand-off views of both levels from the ECO's final layouts and assembles one folder
+for each in ``build/eco/build/handoff/`` (``frm_lane`` and ``frm_top``). The folder is all that the chip needs besides the ASAP7 platform, which supplies the
 standard cells and the register file's LEF and Liberty (``fakeregfile_64x64``).
 
 .. list-table::
@@ -757,20 +757,21 @@ constraints at every endpoint of a path from an input or to an output, to 0.001 
 either release run and was not repeated on the release layouts.
 
 We compare each released Liberty view with STA on the level's own netlist and SPEF at SS, TT and FF: setup, hold,
-clock-to-output delay and slew, clock insertion and pin capacitance (``scripts/liberty_check.sh``). On the release 1.4
+clock-to-output delay and slew, clock insertion and pin capacitance (``scripts/liberty_check.sh``). On the release 1.5
 views both levels match on every arc at SS, TT and FF within the check's 3 ps, 304,288 arcs a corner at the
-partition and 129,274 at the top (run release14-libcheck). An output's table keeps part of the delay of the wire
-between its driver and its pin, which the check sets aside; the flow keeps every port wire of both levels under 3 ps
-at SS (``flow/eco_ports.tcl``), and the largest difference left is 1.76 ps, on ``odu_data[53]``. The top's clock
+partition and 129,274 at the top (run release15-libcheck). An output's table keeps part of the delay of the wire
+between its driver and its pin, which the check sets aside; the port ECO keeps every port wire of both levels under
+3 ps at SS (``eco/ports.tcl``), and the largest difference left is 1.76 ps, on ``odu_data[53]``. The top's clock
 insertion includes the partitions' internal latency. Note
 that these views, like the top's own sign-off, read the partitions through the partition's views, so the gaps between
 the views and flat timing under Known limits apply at the partition boundary.
 
 The pin order, the integrator's constraints and the partition's LEF are also kept in ``handoff/`` in the repository.
-The kept files are those of release 1.4 (``runs/release14.rst``): the partition's equal those of release 1.2, and of
-the top's only the two SCAN_SHIFT constraint files differ, by up to 0.02 ps. Those of release 1.1 are in commit a0859c0.
-``make handoff`` rewrites them, and the sign-off run of each level (its ``rebuilt`` check, listed in
-``signoff/frm_lane.toml`` and ``signoff/frm_top.toml``) fails when the kept copy differs from one made from the current layouts. In the release 1.4 sign-off runs all 15 kept text views equal a fresh copy (8 at the partition, 7 at the top).
+The kept files are those of release 1.5 (``runs/release15.rst``), equal to release 1.4's. Those of release 1.1 are
+in commit a0859c0. ``make eco-handoff`` rewrites them, and the sign-off run of each level (its ``rebuilt`` check,
+listed in ``signoff/frm_lane_eco.toml`` and ``signoff/frm_top_eco.toml``) fails when the kept copy differs from one
+made from the current layouts. In the release 1.5 sign-off runs all 15 kept text views equal a fresh copy (8 at the
+partition, 7 at the top).
 ``make pin-order-check`` runs in CI and checks each kept pin order against the port tables of the interface document
 and the pin order of the specification (section Floorplan).
 
@@ -814,11 +815,11 @@ Known limits
    * - FUNC800 pulse at the mux outputs (``clock_metrics``)
      - 442.3 ps at SS and 443.7 ps at FF against 444 ps, shortest at ``u_lane0`` on the high phase. Insertion
        (538.6 ps at most) and skew (93.3 ps over the five trees, 54.0 ps in a partition) pass.
-     - release14-clock
+     - release15-clock
    * - pulse in the rate-switch test on the netlists (``rate_switch_netlist``)
      - 442.4 ps at SS and 444.3 ps at FF against 444 ps in steady FUNC800, with frame lock after all 16
        switches at both corners. No switch makes a pulse shorter than the steady clock.
-     - release14-rate-gl
+     - release15-rate-gl
 
 The names in parentheses are the keys of the open items in ``signoff/pending``. With both edges on the narrower side
 of the derates, the two phases of a mux output add up to less than the period, so even a mux with no distortion would
@@ -826,21 +827,21 @@ read about 442.7 ps at SS. The rate-switch test applies the SDF's late delays wi
 ``ck_lf`` trunk gives 1.93 ps of the 2.04 ps by which the narrowest phase falls short of half the period at SS
 (``runs/release13.rst``).
 
-The partition views agree with flat timing on the release 1.4 views: every port group and the clock insertion within
+The partition views agree with flat timing on the release 1.5 views: every port group and the clock insertion within
 1.4 ps in setup at SS and hold at FF, in every mode, and the gaps of ``rate_sel`` and the resets, which enter
 synchronizers under bounds that ignore clock latency, are the partitions' early clock latency to those synchronizers
-(run release14-views). The views' clock-to-output arcs match the layout (run release14-libcheck), so the top's
+(run release15-views). The views' clock-to-output arcs match the layout (run release15-libcheck), so the top's
 figures at the partition boundary carry no offset from them.
 
-Three further limits pass on the release 1.4 layouts:
+Three further limits pass on the release 1.5 layouts:
 
 - Flat timing (``flat_timing``): setup +9.3 ps at SS, hold +6.1 ps (FUNC800 and FUNC600) and +10.1 ps (shift) at FF,
-  with no slew or capacitance over its limit (run release14-flat).
-- The Liberty views of both levels (``liberty_check``): both pass on every arc at SS, TT and FF (run release14-libcheck).
+  with no slew or capacitance over its limit (run release15-flat).
+- The Liberty views of both levels (``liberty_check``): both pass on every arc at SS, TT and FF (run release15-libcheck).
 - Partition utilization (``lane_utilization``): 52.69 % against 54 %, with the die of 7,884.9 um2 inside the locked
-  goal of 7,850 to 8,050 um2 (run release14-util).
+  goal of 7,850 to 8,050 um2 (run release15-util).
 
 The partition synthesizes to 27,767 cells against a first estimate of 24,000, and the top's own logic to 10,905
-against 15,000 (runs release14-lane-signoff and release14-top-signoff). As placed, with the clock trees, hold cells
+against 15,000 (runs release15-lane-signoff and release15-top-signoff). As placed, with the clock trees, hold cells
 and repeaters, the partition has 28,310 cells and the top 19,570. The specification plans the measured sizes (section
 Size and cells).

@@ -1,3 +1,80 @@
+Release 1.5
+===========
+
+Release 1.5 of Astypalea-FRM is commit 23b05e5. It hands off the layouts of release 1.4, and a clean
+checkout rebuilds them with ``make signoff``, except that the top's detailed placement does not repeat in
+every run. The flow in ``flow/`` is that of release 1.2 (commit 5179b18),
+file for file, and builds both levels up to the setup ECO. The ECO in ``eco/`` runs on those databases in a
+copy of the flow with its patches applied: the port ECO, the fill, and the views written with the patch that
+reads the parasitics again once a view's port loads are set. Each level's ECO has its own sign-off
+configuration, with the level's limits and a ``[frozen]`` table against the setup ECO database.
+
+Both levels pass ``signoff run --release`` with the ECO's configurations, the partition with 30 checks
+and the top with 32, the lock, the sign-off record and the frozen layouts compared at each. The
+design is not signed off. Of the project's own checks, two miss on the release build: the FUNC800 mux output
+pulse, and the rate-switch test on the netlists on the same pulse at SS, both with release 1.4's figures.
+The released Liberty of both levels, flat timing, the views against flat, the scan shift of both levels, the
+SLVT share, the partition's utilization and the IR split pass.
+
+What changed
+------------
+
+- Frozen flow. ``flow/`` is again the flow of release 1.2, so ``make`` rebuilds its layouts up to the setup
+  ECO from any checkout. ``FLOW_FROZEN`` is gone from the build. Release 1.4's rebuild with it works only at
+  commit 45d670d, and the make rule is kept outside the build in ``eco/release14_frozen.mk``.
+- ECO. ``eco/eco.mk`` copies the flow, the constraints and the design files to ``build/eco``, applies
+  ``eco/views.patch`` (the view session reads the parasitics again) and ``eco/fill.patch`` (the fill starts
+  from the port ECO), and runs the port ECO (``eco/ports.tcl``), the fill, and the copy's own GDS, view,
+  hand-off and report recipes in ``build/eco/build``.
+- Sign-off. ``signoff/frm_lane_eco.toml`` and ``signoff/frm_top_eco.toml`` sign off the ECO's layouts under the
+  design's name, so the record and the open items of each level apply. Their ``[frozen]`` tables keep the
+  ports, netlist, clock tree, logic, placement, pins, pin order, outline and every signal layer, except the
+  three drivers that the port ECO moves and their six nets. ``make eco-handoff`` assembles the hand-off.
+
+Release run
+-----------
+
+The run record is ``runs/release15.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - release15-build
+     - frozen flow of both levels from a clean checkout
+     - every stage database equal to release 1.2's; the top's detailed placement equal at its second run, after
+       a first run that did not repeat (release15-top-place-div)
+   * - release15-lane-eco, release15-top-eco
+     - port ECO, fill, views, hand-off and reports
+     - final databases, netlists, partition views and hand-off text views equal release 1.4's byte for byte;
+       the top's SS and FF views hold the same arcs, some in another order
+   * - release15-lane-signoff
+     - ``signoff run --release`` on ``frm_lane_eco.toml``
+     - SIGNOFF PASS, 30 checks
+   * - release15-top-signoff
+     - ``signoff run --release`` on ``frm_top_eco.toml``
+     - SIGNOFF PASS, 32 checks
+   * - release15-own
+     - the own-check runner
+     - OWN OPEN, 9 passed and 2 failed, each listed (``clock_metrics``, ``rate_switch_netlist``), with release 1.4's figures
+
+Open items
+----------
+
+Each has its row in ``signoff/pending``, with the release run's figure.
+
+- ``clock_metrics``: FUNC800 mux output pulse 442.3 ps at SS and 443.7 ps at FF against 444 ps.
+- ``rate_switch_netlist``: lock after every switch at SS and FF, pulse check failing at 442.4 ps at SS, below
+  release 1.1's 443.2 ps, with the top's ``ck_lf`` trunk giving 1.93 ps of the shortfall (``runs/release13.rst``).
+- A new layout of the top against the corrected partition views ends worse (``runs/top_views_relayout.rst``),
+  so the frozen flow builds the top against the views of release 1.2.
+- The top's detailed placement and the order of arcs in the views do not repeat in every run, so a rebuild
+  can differ from the release (README, section Open items).
+- Design review items D1 (FUNC600 ``odu_ready`` stall of 3 core cycles) and D2 (a map applied a
+  multiframe early after an early relock) stand as described in the design review.
+
 Release 1.4
 ===========
 

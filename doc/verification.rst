@@ -8,8 +8,9 @@ cases in ``tests/cases/``. The self-checking top-level testbench ``tb/frm_tb.sv`
 ``frm_top`` and compares each ODU word with the model. Two unit tests drive cases that the top cannot set up
 directly, and our own scripts cover the targets that the ``signoff`` command does not measure.
 
-The partitions are tested where they stand in the top's bench. Sign-off runs ``signoff/frm_lane.toml`` first and then
-``signoff/frm_top.toml``. A target that is not met yet stands in ``signoff/pending`` with its figure, and the run
+The partitions are tested where they stand in the top's bench. Sign-off runs the ECO's configurations,
+``signoff/frm_lane_eco.toml`` first and then ``signoff/frm_top_eco.toml``, on the released layouts, and CI runs
+``signoff/frm_lane.toml`` and ``signoff/frm_top.toml``, which describe the frozen flow's layouts. A target that is not met yet stands in ``signoff/pending`` with its figure, and the run
 records in ``runs/`` say what was run and what failed.
 
 
@@ -18,9 +19,9 @@ Bench runs
 
 Each run is a plusarg of ``tb/frm_tb.sv``. All twelve together stay under 40 s in Verilator. Every run checks each ODU
 word once, in order, against the model, and ends with BENCH PASS only if nothing failed. All twelve pass on the RTL at
-both levels, and the workload run measured 842.1 Gb/s (run bench-rtl-1). The release 1.4 sign-off runs passed all
+both levels, and the workload run measured 842.1 Gb/s (run bench-rtl-1). The release 1.5 sign-off runs passed all
 twelve again on the RTL, with 842.1 Gb/s, and on the synthesized and final netlists of both levels (runs
-release14-lane-signoff and release14-top-signoff).
+release15-lane-signoff and release15-top-signoff).
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +157,7 @@ script that cannot run counts as a failure.
      - The same procedure on both final netlists in Icarus, with SDF delays from OpenSTA at SS and FF. Each
        corner's 16 switches run in parts that each start from bring-up. Every pulse at the five mux outputs,
        lock after each switch and bring-up, and the annotation are judged. Timing checks are not simulated.
-     - Fails on the pulses at SS (run release14-rate-gl, on the release 1.4 netlists). Frame lock is found after all 16 switches and at each bring-up, at SS and at FF. The shortest pulse is
+     - Fails on the pulses at SS (run release15-rate-gl, on the release 1.5 netlists). Frame lock is found after all 16 switches and at each bring-up, at SS and at FF. The shortest pulse is
        the steady FUNC800 one, 442.4 ps at SS (``u_lane0``, high phase) against 444 ps, and 444.3 ps at FF. On
        the release 1.1 netlists it read 443.2 ps at SS and 443.4 ps at FF (release11-rate-gl).
        Release 1.0 read 441.8 and 443.7 ps (release-rate-gl), and rate-gl-2 434.0 ps at SS and 438.2 ps at FF on
@@ -174,17 +175,14 @@ script that cannot run counts as a failure.
    * - scan shift simulation (``scripts/scan_shift_sim.sh``)
      - A pattern through every chain, 4 per partition and 20 in the top's netlist, in SCAN_SHIFT on the final
        netlists.
-     - Every chain shifts with its listed length and polarity on the release 1.4 netlists, 4 of 4 in the
-       partition (run release14-scan) and 20 of 20 in the top (run release14-scan-2), in Icarus and in two
-       Verilator runs. In the own-check runner's run (release14-scan) the top's four chains of its own failed out
-       of order, on a chain list that a layout run started by mistake in the release build had written again
-       (``runs/release14.rst``); with the release list put back they pass. Fails on each of its six bad inputs
-       (``--self-test``, 6 of 6 in release14-scan).
+     - Every chain shifts with its listed length and polarity on the release 1.5 netlists, 4 of 4 in the
+       partition and 20 of 20 in the top (run release15-scan), in Icarus and in two Verilator runs. Fails on each
+       of its six bad inputs (``--self-test``, 6 of 6 in release15-scan).
    * - flat timing (``scripts/flat_timing.sh``)
      - Both levels linked flat with their parasitics, every mode at SS and FF, compared with the top read with
        the lane's views. Max slew and capacitance on every net against the Liberty and SDC limits. The top's port
        paths timed against the block's mean and against the sign-off command's mean alone. Covers R9, D4 and D5.
-     - Passes on the release 1.4 layouts (run release14-flat): setup +9.3 ps (FUNC800) and +9.8 ps (FUNC600) at
+     - Passes on the release 1.5 layouts (run release15-flat): setup +9.3 ps (FUNC800) and +9.8 ps (FUNC600) at
        SS, hold +6.1 ps (FUNC800 and FUNC600) and +10.1 ps (shift) at FF, no slew or capacitance over its limit,
        and every port path passing against both means. Release 1.0 failed (release-flat: -19.3 ps setup behind an
        unbuffered partition input, -17.2 ps shift hold). The self-test fails on a partition without its SPEF, a
@@ -192,7 +190,7 @@ script that cannot run counts as a failure.
    * - skew, insertion and pulse width (``scripts/clock_metrics.sh``)
      - Lane clock insertion below 600 ps, skew within 100 ps over all five mux outputs and 80 ps within a partition,
        and minimum pulse width on both phases at the mux outputs at SS and FF. Covers R8.
-     - Fails (run release14-clock) on the FUNC800 pulse width: 442.3 ps at SS and 443.7 ps at FF at least,
+     - Fails (run release15-clock) on the FUNC800 pulse width: 442.3 ps at SS and 443.7 ps at FF at least,
        against 442.0 and 443.4 ps in release11-clock. Insertion (538.6 ps) and skew (93.3 ps, 54.0 ps in a
        partition) pass.
    * - views against flat (``scripts/view_compare.sh``)
@@ -201,7 +199,7 @@ script that cannot run counts as a failure.
        from different registers, so that register's arrival is taken out of each gap. A gap over 5 ps needs a
        listed explanation whose terms add up to it within 1 ps, and a listed explanation that matches no gap
        fails too.
-     - Passes on the release 1.4 views (run release14-views): every port group and the insertion agree within
+     - Passes on the release 1.5 views (run release15-views): every port group and the insertion agree within
        1.4 ps in every mode, and the three ``rate_sel`` and reset gaps (+29.2, +28.2 and +223.7 ps) equal their
        measured terms within 0.3 ps. In release 1.3 the own-check runner's run (release13-views) failed on two
        explanations measured on release 1.1's layouts. Release 1.2's views failed 41 checks on their late outputs
@@ -211,21 +209,21 @@ script that cannot run counts as a failure.
      - Each level's released Liberty against STA on its netlist and SPEF at SS, TT and FF: setup and hold,
        clock-to-output delay and slew, clock insertion and pin capacitance.
      - Both levels pass at SS, TT and FF, 304,288 arcs a corner at the partition and 129,274 at the top (run
-       release14-libcheck); the largest clock-to-output difference is 1.76 ps (``odu_data[53]``). On release 1.3's
+       release15-libcheck); the largest clock-to-output difference is 1.76 ps (``odu_data[53]``). On release 1.3's
        top, 56 arcs a corner of ``scan_out[5]`` and ``scan_out[7]`` read 3.24 to 3.82 ps late, on port wires of 6.4
        and 5.8 ps that the port ECO has since made short (release13-libcheck, ``runs/release14.rst``). Release
        1.2's views failed on every clock-to-output arc (release12-libcheck), and the self-test fails on a setup
        arc and an early clock-to-output arc moved by 20 ps.
    * - partition utilization (``scripts/floorplan_check.py --final``)
      - Cells, taps, clock tree and hold cells over the partition's core, at most 54 %.
-     - 52.69 % on the release 1.2 partition, which release 1.4 keeps (run release14-util), 53.47 % on release 1.1's. Fails on the release 1.0
+     - 52.69 % on the release 1.2 partition, which release 1.5 keeps (run release15-util), 53.47 % on release 1.1's. Fails on the release 1.0
        partition (55.77 %) and on a bad case with a tighter target.
    * - SLVT share (``scripts/vt_share.py``)
      - SLVT at most 28 % of the cells at each level.
-     - Lane 4.1 % of 28,310 cells, top 0.6 % of 19,570 (run release14-vt). Both pass.
+     - Lane 4.1 % of 28,310 cells, top 0.6 % of 19,570 (run release15-vt). Both pass.
    * - IR split (``scripts/ir_split.py``)
      - Static IR drop of a partition and of the top together within 3 %, from both sign-off reports.
-     - 0.40 % and 1.33 %, 1.73 % together, pass (run release14-ir).
+     - 0.40 % and 1.33 %, 1.73 % together, pass (run release15-ir).
 
 The cell counts that cover R11 come from the synthesis reports (runs lane-synth-w48, lane-synth-w32,
 lane-synth-hier and top-synth-1).
@@ -238,6 +236,6 @@ Sign-off
 clock-domain crossings, setup and hold in every mode at the slow and fast corners with 5 % OCV, port budgets, skew at
 the port registers, slew, capacitance and fanout, the layout, the power grid and static IR drop, DRC and LVS. CI runs
 ``signoff run --only lock,design,bench,coverage``, the mutants and ``signoff run --early`` on each level. Both levels
-pass the release 1.4 run, ``signoff run --release`` on the release 1.4 layouts at commit b0cb88b, with 29 checks
-passed at the partition and 31 at the top, the lock and the record compared at each (runs release14-lane-signoff
-and release14-top-signoff).
+pass the release 1.5 run, ``signoff run --release`` with the ECO's configurations on the layouts that a clean
+checkout of 23b05e5 built, with 30 checks passed at the partition and 32 at the top, the lock, the
+record and the frozen layouts compared at each (runs release15-lane-signoff and release15-top-signoff).
