@@ -99,3 +99,12 @@ scheme = "other"
 from = ["staged_map_a", "staged_map_b"]
 to = ["committed_map_a", "committed_map_b"]
 reason = "the staged maps are ring-domain registers loaded into the committed maps on map_apply; the top's ring node refuses every staged-map write while an apply is pending, and software waits for each write's response before it requests an apply, so the staged maps are stable for many lane cycles around map_apply (checked by the testbench's map_change run)"
+
+# EXTRA BENCH
+# The slice status registers at the partition's ports with one slice in frame and the other out.
+# The top-level bench is locked, so these runs stand in a bench of their own (doc/verification.rst,
+# Extra benches).
+[[extra_bench]]
+top = "frm_lane_extra_tb"
+files = ["tests/frm_extra_pkg.sv", "tests/frm_lane_extra_tb.sv"]
+plusargs = ["+test=slice_a_only", "+test=loss_a"]

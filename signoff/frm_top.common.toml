@@ -122,3 +122,12 @@ scheme = "other"
 from = ["rate_sel", "rst_lane_n", "rst_ring_n"]
 to = ["u_lane*.rate_sel", "u_lane*.rst_lane_n", "u_lane*.rst_ring_n"]
 reason = "asynchronous pins passed to the partitions, which synchronize them inside; the partition's own sign-off run checks those synchronizers"
+
+# EXTRA BENCH
+# The target two ahead of the most advanced slice while slice 0 is a frame behind, and the slice
+# status registers with one slice of a lane in frame and the other out. The top-level bench is
+# locked, so these runs stand in a bench of their own (doc/verification.rst, Extra benches).
+[[extra_bench]]
+top = "frm_top_extra_tb"
+files = ["tests/frm_extra_pkg.sv", "tests/frm_top_extra_tb.sv"]
+plusargs = ["+test=arm_skew", "+test=status_split"]
