@@ -12,7 +12,7 @@ HANDOFF_DIR := build/handoff/text
 include flow/flow.mk
 include eco/eco.mk
 
-.PHONY: ci test docs unit bench-lane bench-top mutants-lane mutants-top early-lane early-top synth-top floorplan-check \
+.PHONY: ci test docs unit bench-lane bench-top bench-faults bench-faults-self-test mutants-lane mutants-top early-lane early-top synth-top floorplan-check \
 	floorplan-check-bad pin-order-check
 
 # CI
@@ -32,6 +32,13 @@ bench-lane:
 
 bench-top:
 	$(SIGNOFF) run signoff/frm_top.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/ci_top_bench
+
+# The faults that only the extra benches catch, planted in copies, and the check's own bad inputs
+bench-faults:
+	python3 tests/bench_faults.py
+
+bench-faults-self-test:
+	python3 tests/bench_faults.py --self-test
 
 mutants-lane:
 	$(SIGNOFF) run signoff/frm_lane.toml --only mutants -j $(THREADS) --out build/signoff/ci_lane_mutants

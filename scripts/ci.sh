@@ -33,6 +33,8 @@ function_group() {
   step own_final_self_test scripts/own_final.sh --self-test
   step bench_lane make bench-lane
   step bench_top make bench-top
+  step bench_faults make bench-faults
+  step bench_faults_self_test make bench-faults-self-test
   step mutants_lane make mutants-lane
   step mutants_top make mutants-top
 }
