@@ -48,7 +48,8 @@ release run of 1.2 has not been made. Each row names the bench run
        frame start and choose targets 42 and 43. The earlier slice then overflows.
      - medium
      - One arm synchronizer and one target register in ``frm_align_ctrl``, two ahead of the most advanced slice.
-     - ``+test=skew``
+     - ``+test=skew``; the target's exact value while slice 0 is a frame behind: ``frm_top_extra_tb``
+       ``+test=arm_skew``
    * - R5
      - In FUNC600 with slots 15 to 19 unequipped and the decoder at 3 valid words in 4, the window peaks above 32
        bytes every 20 cycles. A 32-byte window overflows, and throughput would depend on ``SRC_WINDOW``.

@@ -17,7 +17,8 @@ records in ``runs/`` say what was run and what failed.
 Bench runs
 ==========
 
-Each run is a plusarg of ``tb/frm_tb.sv``. All twelve together stay under 40 s in Verilator. Every run checks each ODU
+Each run is a plusarg of ``tb/frm_tb.sv``, which is locked (see Extra benches). All twelve together stay under 40 s
+in Verilator. Every run checks each ODU
 word once, in order, against the model, and ends with BENCH PASS only if nothing failed. All twelve pass on the RTL at
 both levels, and the workload run measured 842.1 Gb/s (run bench-rtl-1). The release 1.5 sign-off runs passed all
 twelve again on the RTL, with 842.1 Gb/s, and on the synthesized and final netlists of both levels (runs
@@ -98,6 +99,67 @@ and the release.
 
 No run holds ``odu_ready`` low for the full stall limit (10 cycles in FUNC800, 3 in FUNC600), and no run drops it
 after a release in FUNC600. No run covers the open cases D1 and D2 of the design review.
+
+
+Extra benches
+=============
+
+The top-level bench is locked: the ``signoff`` lock check fails when ``tb/frm_tb.sv`` differs from the locked
+copy, so the bench is not changed here. Two checks that it lacks stand in extra benches of their own, one a level:
+``tests/frm_top_extra_tb.sv`` with ``frm_top`` as ``dut`` and ``tests/frm_lane_extra_tb.sv`` with ``frm_lane`` as
+``dut``. Both build their FUNC800 line streams and ring packets from ``tests/frm_extra_pkg.sv``. Each level's
+configuration names its bench under ``[[extra_bench]]``, so the sign-off's coverage and mutant checks run it too,
+and they count the locked bench alone at a release. All four runs pass on the RTL (run extra-bench-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - run
+     - what it shows
+     - covers
+   * - ``frm_top_extra_tb`` ``+test=arm_skew``
+     - Slice 3 leads, and slice 0 starts each frame 44 words (about 53 ns) after it, the other slices between.
+       Three arms: 80 ns before the leading frame start, at it, while slice 0 is still a frame behind, and 85 ns
+       after it. TARGET reads two ahead of the most advanced slice's MFAS at the arm's capture, exactly, and the
+       first released word carries that MFAS in every slice. The capture sees the line as it was 21.3 to 30.7 ns
+       after the enable write (run arm-probe-1), and the bench places each arm so that no slice starts a frame of
+       a new most advanced MFAS from 15 to 40 ns after the write.
+     - R4
+   * - ``frm_top_extra_tb`` ``+test=status_split``
+     - Slice 5 never sees a good FAS. With the other seven in frame, every slice's STATUS reads in frame with its
+       FAS position, or out of frame with position 0. Then slice 0 loses frame to errored FAS, and every STATUS is
+       read again: lane 0 has slice a out and slice b in, lane 2 the reverse.
+     - lane STATUS registers
+   * - ``frm_lane_extra_tb`` ``+test=slice_a_only``
+     - At the partition's ports: slice b never sees a good FAS. STATUS_A reads in frame with slice a's FAS
+       position, STATUS_B out of frame with position 0 and no multiframe lock, and no reserved bit is set.
+     - lane STATUS registers
+   * - ``frm_lane_extra_tb`` ``+test=loss_a``
+     - Both slices in frame with their positions; then slice a loses frame to errored FAS, and STATUS_A reads
+       out of frame with position 0 while STATUS_B keeps its position.
+     - lane STATUS registers
+
+The locked bench has two gaps that these runs close. Its arm checks accept either of two targets whenever a slice
+starts a frame from 25 ns before an enable write to 60 ns after it. So at an arm just after the leading slice's
+frame start, with slice 0 still a frame behind, a target taken from slice 0's MFAS alone passes it, and its skew
+run has one such arm. It reads the FAS position only with both slices of a lane in frame, so a position masked by
+the other slice's in-frame bit passes it.
+
+``tests/bench_faults.py`` plants one-line faults that the locked bench does not catch, each in a copy of the
+sources, and builds and runs the extra benches on each (``make bench-faults``, in CI). A fault is caught when
+every run named for it fails, and the same runs must pass on the unchanged sources built the same way:
+
+- ``ahead_any`` never set in ``frm_align_ctrl`` (the target taken as slice 0's MFAS + 2): ``arm_skew`` fails on
+  TARGET at the arm in the skew.
+- STATUS_A's FAS position masked by slice b's in-frame bit in ``frm_lane_ring``: ``status_split``,
+  ``slice_a_only`` and ``loss_a`` fail, at the default ``SRC_WINDOW`` of 32 and again with ``frm_lane``'s default
+  set to 64.
+
+All 14 items passed (run bench-faults-1). Its self-test (``make bench-faults-self-test``, in CI) gives it a run
+that misses its fault and a fault whose line no longer holds the old text, and passes only when both are reported
+as failures. ``tests/bench_faults.py --probe`` patches copies of the locked bench and of ``frm_top_extra_tb`` to
+time the arm's capture inside the design, which a bench may not do, and gives the window above.
 
 
 Unit tests

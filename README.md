@@ -123,6 +123,12 @@ Each own check that misses has its row in `signoff/pending`, with its figure fro
   cause of the top's spread was not examined (release15-clock).
 - Surviving mutants of the sign-off draw are listed in `runs/release12.rst`. The draw meets its bars, and
   those survivors have no better tests yet.
+- The locked top-level bench accepts either of two targets whenever a slice starts a frame from 25 ns
+  before an enable write to 60 ns after it, and it reads the slices' FAS positions only with both slices
+  of a lane in frame. A target taken from slice 0's MFAS alone (at an arm just after the leading slice's
+  frame start), and a STATUS_A position masked by slice b's in-frame bit, pass it. The extra benches catch both (`doc/verification.rst`, Extra benches; run
+  bench-faults-1), but at a release the sign-off counts the locked bench alone, so the release's coverage
+  and mutant figures do not include them.
 - The longest lossless `odu_ready` stall in FUNC600 is 3 core cycles (`doc/design_review.rst`, D1).
 - A slice that relocks before the others reach MFAS 0 after a map apply can run the new map a
   multiframe early (`doc/design_review.rst`, D2).
@@ -167,7 +173,8 @@ bash .ci/run
 It installs what it needs and runs `make ci` (`scripts/ci.sh`), which prints `ci: N passed, N failed`:
 the document check, the model self-tests, the unit tests (`tests/run_unit.sh`), the four-state reset
 simulation and the rate-switch test on the RTL (`tests/own_checks.sh`), the own-check runner's
-self-test, `signoff run --only lock,design,bench,coverage` and the mutants at both levels, the lane
+self-test, `signoff run --only lock,design,bench,coverage` and the mutants at both levels, with each
+level's extra bench, the fault check of the extra benches (`tests/bench_faults.py`) and its self-test, the lane
 flow through global placement with its constraint checks, `signoff run --early` on the placed lane and
 on the synthesized top, and the floorplan check on both placed levels together with its bad-input test.
 
@@ -183,9 +190,9 @@ on the synthesized top, and the floorplan check on both placed levels together w
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, with the macro model `fakeregfile_64x64.sv` |
-| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `tb/` | the self-checking top-level testbench (twelve runs), locked: the sign-off's lock check compares it |
 | `model/` | the Python reference model and the case generator |
-| `tests/` | unit tests, own checks and the committed cases (`tests/cases/`) |
+| `tests/` | the extra benches of both levels, unit tests, own checks and the committed cases (`tests/cases/`) |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the Tcl flow, driven by `flow/flow.mk`, frozen at release 1.2 |
 | `eco/` | the port ECO, its patches to a copy of the flow, and `eco/eco.mk` |
@@ -196,7 +203,8 @@ on the synthesized top, and the floorplan check on both placed levels together w
 
 ## RTL freeze
 
-The RTL and the testbench were frozen at commit 2d48bce. Release 1.2 changes the RTL at cde332a, after the
+The RTL and the testbench were frozen at commit 2d48bce. The top-level testbench is now locked by the
+sign-off, and checks that it lacks stand in the extra benches under `tests/`. Release 1.2 changes the RTL at cde332a, after the
 two reset defects of `runs/reset_fixes.rst`, and extends the testbench at c612a31 with the runs that failed
 on the old RTL. A later RTL change needs a reason from a report, a review finding or a failing test, and is
 recorded with it in `runs/`.
